@@ -125,3 +125,9 @@ max = 7
 [[goal]]
 figure = "bench_bist_cycles"
 max = 14999
+
+# Outline fixed at RTL freeze: square core of 2177.28 um at 52% utilization
+# placed with scan, in the 2904 um square die that the pad ring gives
+[[goal]]
+figure = "die_area_um2"
+max = 8433216
