@@ -13,6 +13,8 @@ all: place
 -include flow/flow.mk flow/backend.mk
 -include tb/bench.mk
 -include signoff.mk
+-include flow/handoff.mk
+-include tests/final_netlist.mk
 
 # Unit benches of the RTL and the coefficient table
 unit:

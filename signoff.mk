@@ -19,7 +19,8 @@ CHECK_TARGETS = check-final-floorplan check-hold-buffers check-fire-window check
 # Each step runs even when an earlier one fails, and the target fails if any
 # does. The steps run one at a time to keep within the thread budget.
 signoff: gds
-	$(MAKE) --no-print-directory -j1 -k signoff-run signoff-scan checks
+	$(MAKE) --no-print-directory -j1 -k handoff-chains signoff-run signoff-scan checks bscan-netlist \
+	  bist-netlist handoff
 
 signoff-run:
 	signoff run signoff/armyworm.toml -j 8 --out $(SIGNOFF_OUT)
@@ -81,7 +82,7 @@ checks-bad-inputs:
 	  >> $(CHECKS_BAD)/constraints/clocks.tcl
 
 # Show that each check fails on its doctored input, with the fault named
-checks-fail-demo: checks-bad-inputs
+checks-fail-demo: checks-bad-inputs final-netlist-fail-demo
 	$(EXPECT_FAIL) $(CHECKS_BAD)/keepout_wire.log "FAIL: signal net bad_keepout_net has a Metal3 shape in the keep-out" \
 	  env CHECK_ODB=$(CHECKS_BAD)/keepout_wire.odb CHECK_PLACED_ODB=$(PLACED_ODB) \
 	  $(CHECK_OPENROAD) $(CHECKS_DIR)/final_floorplan.tcl

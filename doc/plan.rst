@@ -319,6 +319,160 @@ Budgets
      - about 30,000, counted at the first synthesis
      - ``TAPS`` is set within 2 to 6 to come nearest; the sign-off ceiling is 60,000
 
+Firing window
+~~~~~~~~~~~~~
+
+The 16 ``fire`` pads must switch within a window of 1.0 ns at each corner, with the board's 10 pF
+on every pad. The window is taken on rising edges at the pads, all launched by the same ``clk_core``
+edge. It runs from the earliest early-derated arrival (x0.95) at any ``fire`` pad to the latest
+late-derated arrival (x1.05) at any ``fire`` pad, less a credit for the clock path that the 16
+registers share. The credit is the smaller of the rise and the fall difference between late and
+early arrival at the last clock pin common to the 16 registers, because one edge cannot be late and
+early at the same pin. Nothing else is credited, and the pads' own derate counts in full. Arrivals
+are those of mode ``func`` with the sign-off parasitics and the corner's Liberty views (slow
+1.08 V, 3.0 V I/O, 125 C and fast 1.32 V, 3.6 V I/O, -40 C). The firing-window check
+(``make check-fire-window``) measures it at both corners.
+
+You can split the window by stage with the breakdown script, run in the same way as the check,
+once per corner:
+
+.. code-block:: text
+
+    CHECK_ODB=<final database> CHECK_CORNER=slow CHECK_SPEF_DIR=build/signoff/armyworm/parasitics \
+      openroad -exit -no_init -threads 2 scripts/fire_breakdown.tcl
+
+It splits the latest late edge and the earliest early edge into stages, lists every register with
+its pad and its tree below the common pin, and times the layout again with 30 mA pads and without
+the slew of constant inputs, in memory only. On the layout of run r05 it gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 10 10 10 10
+
+   * - Stage (ns)
+     - Slow, late
+     - Slow, early
+     - Slow, share
+     - Fast, late
+     - Fast, early
+     - Fast, share
+   * - ``clk`` pad to ``clkbuf_fire_driver/X``, shared and credited
+     - 2.439
+     - 2.117
+     - 0
+     - 1.106
+     - 0.951
+     - 0
+   * - clock tree below it, one leaf buffer
+     - 0.311
+     - 0.276
+     - 0.034
+     - 0.126
+     - 0.108
+     - 0.018
+   * - register clock to output
+     - 0.409
+     - 0.352
+     - 0.057
+     - 0.159
+     - 0.140
+     - 0.019
+   * - scan-out multiplexer and boundary-scan output cell (an inverter and an ``sg13g2_o21ai_1``)
+       to ``c2p``
+     - 0.890
+     - 0.699
+     - 0.191
+     - 0.380
+     - 0.296
+     - 0.084
+   * - ``sg13g2_IOPadOut16mA``, ``c2p`` to pad at 10 pF
+     - 5.688
+     - 4.181
+     - 1.507
+     - 2.260
+     - 1.780
+     - 0.480
+   * - window
+     -
+     -
+     - 1.789
+     -
+     -
+     - 0.601
+
+The late column is that of the latest edge (``fire[1]`` at slow, ``fire[0]`` at fast) and the
+early column that of the earliest (``fire[2]`` and ``fire[3]``). The common pin is the output of
+``clkbuf_fire_driver`` (``sg13g2_buf_8``, centre at 2515.0, 1695.3 um on the die), the tenth
+buffer after the ``clk`` pad. Each register is one level below it, through ``clkbuf_fire_leaf_0`` for
+``fire[0]`` to ``fire[7]`` and ``clkbuf_fire_leaf_1`` for ``fire[8]`` to ``fire[15]``, with 0.285
+to 0.321 ns late at slow. The registers stand in a column at x = 2508.7 um, each within 4 um in y
+of its pad, and the pads sit at x = 2674.0 um from y = 854 to 2528 um.
+
+Most of the window at slow is the pad stage, and most of that is not the pad's own derate. The 5%
+derate on the pad's 4.4 ns at 10 pF accounts for 0.44 ns of its 1.507 ns. The other 1.07 ns comes
+from the slew at ``c2p``, 2.35 ns on the late edge against 0.40 ns on the early one, as the pad's
+delay grows by about 0.5 ns for each ns of input slew. Neither slew belongs to the fire path. In
+mode ``func`` case analysis holds ``extest`` at 0, and the boundary-scan output gate passes the
+fire data on its ``A2`` input alone. The installed OpenROAD still merges into that gate's output
+slew the slews of its inputs held constant. ``extest`` drives 57 loads unbuffered with a slew of
+8.9 ns at slow and sets the late 2.35 ns. The gate's other constant input, which comes from the
+update stage, sets the early 0.40 ns. OpenSTA has since been corrected to leave arcs from constant
+inputs out of the delay calculation. The same run, with these changes made in memory:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing of the run r05 layout
+     - Slow (ns)
+     - Fast (ns)
+   * - as timed
+     - 1.789
+     - 0.601
+   * - ``sg13g2_IOPadOut30mA`` pads
+     - 1.772
+     - 0.600
+   * - no slew from the constant inputs of the 48 gates on the fire paths
+     - 0.853
+     - 0.362
+   * - both
+     - 0.837
+     - 0.361
+
+A common clock point closer to the registers can win back at most the tree's share below
+``clkbuf_fire_driver``, 0.034 ns at slow (0.050 ns without the constant slews), because the
+registers already stand beside their pads and one leaf level separates them from the driver. The
+30 mA pad wins 0.017 ns. Both pads share one footprint (80 x 180 um) and one ``c2p`` capacitance
+(0.037 pF at slow, 0.042 pF at fast), and the kit's tables at 10 pF and 0.33 ns input slew give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rising edge at 10 pF
+     - ``sg13g2_IOPadOut16mA``
+     - ``sg13g2_IOPadOut30mA``
+   * - delay at slow, and its derate spread
+     - 4.365 ns, 0.436 ns
+     - 4.207 ns, 0.421 ns
+   * - delay at fast, and its derate spread
+     - 1.935 ns, 0.194 ns
+     - 1.925 ns, 0.192 ns
+   * - pad transition at slow and fast
+     - 3.75 ns, 1.73 ns
+     - 2.44 ns, 1.18 ns
+   * - ``iovdd`` internal energy of one pulse at slow and fast
+     - 11.6 pJ, 18.8 pJ
+     - 37.1 pJ, 64.8 pJ
+   * - rated drive current, per pad and for all 16
+     - 16 mA, 256 mA
+     - 30 mA, 480 mA
+
+The 10 pF load itself takes 90 pJ a pulse at slow and 130 pJ at fast. The 30 mA pad is not worth
+its supply current for the window. The breakdown points instead at the slew of ``extest`` and of
+the other constant inputs of the boundary-scan output gates. Buffer ``extest`` to the kit's slew
+limit in the routing ECO. That removes the late 2.35 ns but not the early 0.40 ns, so the fire
+paths must also be timed without the slew of constant inputs, with a corrected timer or with those
+inputs disabled in mode ``func``.
+
 Floorplan
 ---------
 

@@ -38,7 +38,8 @@ route: cts
 # Timing ECO on the routed database; the route stage's database stays as
 # 5_route_base.odb, and each run of this stage starts from it
 eco: route
-	$(BACKEND_STAGE) eco --input $(CURDIR)/flow/eco.tcl --input $(CURDIR)/flow/clock_tools.tcl \
+	$(BACKEND_STAGE) eco --input $(CURDIR)/flow/eco.tcl --input $(CURDIR)/flow/sram_lead_eco.tcl \
+	  --input $(CURDIR)/flow/clock_tools.tcl \
 	  $(BACKEND_CONSTRAINTS) --input $(CURDIR)/flow/check_route.tcl \
 	  --check 'ECO_STEP=extract $(FLOW_OPENROAD) $(CURDIR)/flow/eco.tcl' \
 	  --check '$(FLOW_OPENROAD) $(CURDIR)/flow/eco.tcl' \

@@ -50,8 +50,15 @@ foreach left $macros {
     set y1 [expr { min([$a yMax], [$b yMax]) }]
     if { $y1 - $y0 < 0.5 * min([$a getDY], [$b getDY]) } { continue }
     set blockage [odb::dbBlockage_create $block [$a xMax] $y0 [$b xMin] $y1]
-    $blockage setSoft
-    puts [format "channels: soft blockage on (%.1f %.1f %.1f %.1f) between %s and %s" \
+    # A gap that ends at the core's edge leads nowhere, so it takes no cells
+    # at all: repair buffers legalized into the one between the zone
+    # memories left global route congested there (run r07)
+    set kind hard
+    if { $y0 > [[$block getCoreArea] yMin] } {
+      $blockage setSoft
+      set kind soft
+    }
+    puts [format "channels: %s blockage on (%.1f %.1f %.1f %.1f) between %s and %s" $kind \
       [expr { double([$a xMax]) / $dbu }] [expr { double($y0) / $dbu }] [expr { double([$b xMin]) / $dbu }] \
       [expr { double($y1) / $dbu }] [$left getName] [$right getName]]
     incr gaps

@@ -8,6 +8,7 @@ namespace eval ::armyworm {
   variable lead_high 0.80
   variable sram_masters { RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist }
   variable clock_pads { u_pad_clk clk_core u_pad_adc_clk clk_adc u_pad_host_clk clk_host u_pad_tck clk_tck }
+  variable fanout_limit 8
   namespace export *
 }
 
@@ -54,6 +55,10 @@ proc ::armyworm::pin_of { iterm } {
 proc ::armyworm::center { iterm } {
   set box [$iterm getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc ::armyworm::midpoint { a b } {
+  return [list [expr { ([lindex $a 0] + [lindex $b 0]) / 2 }] [expr { ([lindex $a 1] + [lindex $b 1]) / 2 }]]
 }
 
 proc ::armyworm::distance { a b } {
@@ -214,7 +219,8 @@ proc ::armyworm::nearest_tap { tappable wanted } {
   set best ""
   set best_error 1e9
   foreach step $tappable {
-    if { [regexp {^clkbuf_(gate|sram|fire)_} [[[lindex $step 1] getInst] getName]] } { continue }
+    if { [regexp {^clkbuf_(gate|sram|fire|link)_} [[[lindex $step 1] getInst] getName]] } { continue }
+    if { ![tap_room $step] } { continue }
     set arrival [driver_arrival $step]
     if { ![string is double -strict $arrival] || abs($arrival) > 1e3 } { continue }
     set error [expr { abs($arrival - $wanted) }]
@@ -276,15 +282,15 @@ proc ::armyworm::nearby { iterms point microns } {
   return $found
 }
 
-# Registers around an SRAM: those that launch into or capture from it,
-# within 300 um of its clock pins
+# Registers around an SRAM: the rising-edge core registers that launch into
+# or capture from it, as the clock-tree check counts them
 proc ::armyworm::neighbours { sram } {
   set cell [get_cells [$sram getName]]
   set inputs [get_pins -of_objects $cell -filter "direction==input"]
   set outputs [get_pins -of_objects $cell -filter "direction==output"]
   set registers [core_registers [concat [get_fanin -to $inputs -startpoints_only -flat] \
     [get_fanout -from $outputs -endpoints_only -flat]]]
-  return [nearby $registers [center [lindex [sram_clock_pins $sram] 0]] 300]
+  return $registers
 }
 
 # Lead of each SRAM's clock pins over its registers, at both corners
@@ -439,6 +445,9 @@ proc ::armyworm::apply_branch { branch index rung } {
     set first [lindex $buffers 0]
     retap $first $step
     $first setLocation {*}[tap_point $step [dict get $branch point]]
+    if { [dict exists $branch repeater] } {
+      [dict get $branch repeater] setLocation {*}[midpoint [center $first] [dict get $branch point]]
+    }
   }
   dict set branch rung $rung
   dict set branch tap_index $index
@@ -459,22 +468,50 @@ proc ::armyworm::step_branch { branch late } {
   }
   set last_rung [expr { [llength [dict get $branch ladder]] - 1 }]
   set middle [expr { $last_rung / 2 }]
+  set tappable [dict get $branch tappable]
   if { $late > 0 } {
     if { $rung > 0 } {
       incr rung -1
-    } elseif { $index < [llength [dict get $branch tappable]] - 1 } {
-      incr index
-      set rung $middle
+    } else {
+      set next [free_tap $tappable $index 1]
+      if { $next >= 0 } {
+        set index $next
+        set rung $middle
+      }
     }
   } else {
     if { $rung < $last_rung } {
       incr rung
-    } elseif { $index > 0 } {
-      incr index -1
-      set rung $middle
+    } else {
+      set next [free_tap $tappable $index -1]
+      if { $next >= 0 } {
+        set index $next
+        set rung $middle
+      }
     }
   }
   return [apply_branch $branch $index $rung]
+}
+
+# Move a branch more than 150 ps off a whole level at once, keeping its
+# sizes, or else one notch. A branch jumps back the way it came only once,
+# since the levels either side of a full tap net can straddle its goal.
+proc ::armyworm::trim_branch { branch late } {
+  set direction [expr { $late > 0 ? 1 : -1 }]
+  if { abs($late) > 0.15 && ![dict exists $branch reversed] } {
+    set next [free_tap [dict get $branch tappable] [dict get $branch tap_index] $direction]
+    if { $next >= 0 } {
+      if { [dict exists $branch jumped] && [dict get $branch jumped] != $direction } {
+        dict set branch reversed 1
+      }
+      dict set branch jumped $direction
+      if { ![dict exists $branch best] || abs($late) < [lindex [dict get $branch best] 0] } {
+        dict set branch best [list [expr { abs($late) }] [dict get $branch tap_index] [dict get $branch rung]]
+      }
+      return [apply_branch $branch $next [dict get $branch rung]]
+    }
+  }
+  return [step_branch $branch $late]
 }
 
 # Put a branch back on the best setting seen, if it is not on it
@@ -486,11 +523,35 @@ proc ::armyworm::settle_branch { branch late } {
   return $branch
 }
 
+# A tap net takes one more branch only below the fanout limit
+proc ::armyworm::tap_room { step } {
+  variable fanout_limit
+  return [expr { [load_count [lindex $step 0]] < $fanout_limit }]
+}
+
+proc ::armyworm::load_count { net } {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } { incr loads }
+  }
+  return $loads
+}
+
+# The next tappable step from an index in a direction that has room, or -1
+proc ::armyworm::free_tap { tappable index direction } {
+  for { set next [expr { $index + $direction }] } { $next >= 0 && $next < [llength $tappable] } { incr next $direction } {
+    if { [tap_room [lindex $tappable $next]] } {
+      return $next
+    }
+  }
+  return -1
+}
+
 # Tappable steps without the branches already added
 proc ::armyworm::tree_steps { tappable } {
   set kept {}
   foreach step $tappable {
-    if { ![regexp {^clkbuf_(gate|sram|fire)_} [[[lindex $step 1] getInst] getName]] } {
+    if { ![regexp {^clkbuf_(gate|sram|fire|link)_} [[[lindex $step 1] getInst] getName]] } {
       lappend kept $step
     }
   }
@@ -601,6 +662,41 @@ proc ::armyworm::buffer_link_pads { } {
   note "out link: $added pads given a driving buffer"
 }
 
+# Drive the out_clk OR gate straight from its registers
+# A repair that buffers the phase register's net for its other loads can
+# leave the OR gate at the end of the buffer chain, which delays out_clk
+# against the link data (1.16 ns behind three buffers after the tree, and
+# -0.26 ns of hold at out_d in the slow corner). The gate goes back on the
+# register's own net.
+proc ::armyworm::drive_out_clk_from_registers { } {
+  set block [ord::get_db_block]
+  set gate [$block findInst u_core.u_out_link.u_out_clk_or]
+  if { $gate == "NULL" } {
+    utl::error FLW 225 "no out_clk OR gate u_core.u_out_link.u_out_clk_or"
+  }
+  set kept [$gate isDoNotTouch]
+  $gate setDoNotTouch 0
+  set moved 0
+  foreach name { A B } {
+    set iterm [$gate findITerm $name]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    set skipped 0
+    while { $driver != "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      set net [[[$driver getInst] findITerm A] getNet]
+      set driver [$net getFirstOutput]
+      incr skipped
+    }
+    if { $skipped > 0 } {
+      $iterm disconnect
+      $iterm connect $net
+      incr moved
+    }
+  }
+  $gate setDoNotTouch $kept
+  note "out link: $moved inputs of the out_clk OR gate moved onto their registers' nets"
+}
+
 # Set the output link aside while the flow repairs and reports timing
 # With both corners in one session the forwarded clock's latency mixes them
 # (slow data against a fast out_clk edge), so the flow sees setup and hold
@@ -613,4 +709,263 @@ proc ::armyworm::set_out_link_aside { } {
 
 proc ::armyworm::restore_out_link { } {
   sta::unset_path_exceptions -to [get_ports {out_d[*] out_valid}]
+}
+
+# Nets of the clock networks, from each clock pad through buffers,
+# inverters, delay cells and the clock gates
+proc ::armyworm::clock_nets { } {
+  variable clock_pads
+  set block [ord::get_db_block]
+  set pending {}
+  foreach {pad clock} $clock_pads {
+    lappend pending [[[$block findInst $pad] findITerm p2c] getNet]
+  }
+  set seen [dict create]
+  set nets {}
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { $net == "NULL" || [dict exists $seen [$net getName]] } { continue }
+    dict set seen [$net getName] 1
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } { continue }
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if { [string match sg13g2_*lgcp_* $name] } {
+        if { [[$iterm getMTerm] getName] == "CLK" } {
+          lappend pending [[[$iterm getInst] findITerm GCLK] getNet]
+        }
+      } elseif { [string match sg13g2_inv_* $name] } {
+        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      } elseif { [regexp {^sg13g2_(buf|dlygate)} $name] } {
+        lappend pending [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# Input loads of a net
+proc ::armyworm::input_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } { lappend loads $iterm }
+  }
+  return $loads
+}
+
+# Split a list of loads into a number of groups along their longer spread
+proc ::armyworm::spatial_groups { loads count } {
+  set points [lmap iterm $loads { center $iterm }]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set keyed [lsort -integer -index 0 [lmap iterm $loads point $points { list [lindex $point $axis] $iterm }]]
+  set size [expr { int(ceil([llength $loads] / double($count))) }]
+  set groups {}
+  for { set first 0 } { $first < [llength $keyed] } { incr first $size } {
+    lappend groups [lmap pair [lrange $keyed $first [expr { $first + $size - 1 }]] { lindex $pair 1 }]
+  }
+  return $groups
+}
+
+# Move a group of loads behind a new buffer at their middle
+proc ::armyworm::buffer_loads { net loads name master } {
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr { round([mean [lmap iterm $loads { lindex [center $iterm] 0 }]]) }]
+  set y [expr { round([mean [lmap iterm $loads { lindex [center $iterm] 1 }]]) }]
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - 20000) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - 4000) }]
+  set buffer [clock_buffer $name $master [list $x $y]]
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  return $buffer
+}
+
+# Split every clock net above the fanout limit into groups behind buffers
+# A buffer of the driver's own size drives each group, so the loads see about
+# the edge they had. Branch taps are left where they are.
+proc ::armyworm::split_clock_fanout { prefix } {
+  variable fanout_limit
+  set added 0
+  foreach net [clock_nets] {
+    set count [load_count $net]
+    if { $count <= $fanout_limit } { continue }
+    set driver [$net getFirstOutput]
+    set master sg13g2_buf_8
+    if { $driver != "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      set master [[[$driver getInst] getMaster] getName]
+    }
+    set loads [input_loads $net]
+    set taps {}
+    set movable {}
+    foreach iterm $loads {
+      if { [regexp {^clkbuf_(gate|sram|fire|link)_} [[$iterm getInst] getName]] } {
+        lappend taps $iterm
+      } else {
+        lappend movable $iterm
+      }
+    }
+    set groups [expr { int(ceil([llength $movable] / double($fanout_limit))) }]
+    if { $groups + [llength $taps] > $fanout_limit } {
+      utl::warn FLW 225 "[$net getName] keeps [expr { $groups + [llength $taps] }] loads after the split"
+    }
+    foreach group [spatial_groups $movable $groups] {
+      buffer_loads $net $group ${prefix}_$added $master
+      incr added
+    }
+  }
+  forget_walks
+  return $added
+}
+
+# Macro outlines, for the clock wires that would detour round them
+proc ::armyworm::macro_boxes { } {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getType] != "BLOCK" } { continue }
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+proc ::armyworm::segment_hits { x0 y0 x1 y1 box } {
+  lassign $box left bottom right top
+  return [expr { max($x0, $x1) > $left && min($x0, $x1) < $right && max($y0, $y1) > $bottom && min($y0, $y1) < $top }]
+}
+
+# Both L-shaped routes between two points cross a macro
+proc ::armyworm::blocked { from to boxes } {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set first 0
+  set second 0
+  foreach box $boxes {
+    if { [segment_hits $x0 $y0 $x1 $y0 $box] || [segment_hits $x1 $y0 $x1 $y1 $box] } { set first 1 }
+    if { [segment_hits $x0 $y0 $x0 $y1 $box] || [segment_hits $x0 $y1 $x1 $y1 $box] } { set second 1 }
+  }
+  return [expr { $first && $second }]
+}
+
+# Give the clock sinks beyond a macro or far from their driver a buffer
+# beside them. The global route takes such a wire round the macro, and a
+# sink at the end of it sees an edge several times the one the placement
+# estimate shows; the buffer's input alone sees the long wire. Sinks are
+# gathered in groups of up to the fanout limit within half the reach of
+# each other. Tree buffers stay on the nets, since their input edge is not
+# a clock pin's and the tree's upper wires are long by design.
+proc ::armyworm::bridge_clock_loads { prefix reach_um } {
+  variable fanout_limit
+  set block [ord::get_db_block]
+  set reach [expr { $reach_um * [$block getDbUnitsPerMicron] }]
+  set boxes [macro_boxes]
+  set added 0
+  foreach net [clock_nets] {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } { continue }
+    set driver_point [center $driver]
+    set far {}
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      if { [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] } { continue }
+      set point [center $iterm]
+      if { [distance $point $driver_point] > $reach || [blocked $driver_point $point $boxes] } {
+        lappend far $iterm
+      }
+    }
+    while { [llength $far] > 0 } {
+      set seed [lindex $far 0]
+      set seed_point [center $seed]
+      set keyed [lsort -integer -index 0 [lmap iterm $far { list [distance [center $iterm] $seed_point] $iterm }]]
+      set group {}
+      foreach pair $keyed {
+        if { [llength $group] >= $fanout_limit || [lindex $pair 0] > $reach / 2 } { break }
+        if { [blocked $seed_point [center [lindex $pair 1]] $boxes] } { continue }
+        lappend group [lindex $pair 1]
+      }
+      buffer_loads $net $group ${prefix}_$added sg13g2_buf_8
+      incr added
+      set rest {}
+      foreach iterm $far {
+        if { $iterm ni $group } { lappend rest $iterm }
+      }
+      set far $rest
+    }
+  }
+  forget_walks
+  return $added
+}
+
+# Latency of a register's active clock edge at the slow corner
+# A register behind an inverter takes the falling edge, half a period later.
+proc ::armyworm::slow_latency { iterm } {
+  lassign [clock_walk $iterm] steps tappable inversions
+  set latency [slow_arrival [pin_of $iterm]]
+  if { $inversions % 2 } {
+    set latency [expr { $latency - [get_property [get_clocks clk_core] period] / 2.0 }]
+  }
+  return $latency
+}
+
+# Core clock pins of the registers that launch the fire and output link pins
+proc ::armyworm::port_registers { } {
+  set found {}
+  foreach cell [concat [fire_cells] [get_cells {u_core.u_out_link.rise_bits* u_core.u_out_link.fall_bits*}]] {
+    lappend found [[sta::sta_to_db_inst $cell] findITerm CLK]
+  }
+  if { [llength $found] != 34 } {
+    utl::error FLW 226 "expected 34 core port registers, found [llength $found]"
+  }
+  return $found
+}
+
+# Spread of the core port registers' latency about their mean
+proc ::armyworm::port_figures { } {
+  set registers [port_registers]
+  set latencies [lmap iterm $registers { slow_latency $iterm }]
+  set mean_latency [mean $latencies]
+  set worst 0.0
+  set worst_name ""
+  foreach iterm $registers latency $latencies {
+    if { abs($latency - $mean_latency) > abs($worst) } {
+      set worst [expr { $latency - $mean_latency }]
+      set worst_name [[$iterm getInst] getName]
+    }
+  }
+  note [format "port registers  %d on clk_core, slow latency mean %.3f ns (%.3f to %.3f), worst %+.3f ns at %s" \
+    [llength $registers] $mean_latency [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
+    $worst $worst_name]
+  return $worst
+}
+
+# Worst clock-pin slew at the slow corner and the fanout of the clock drivers
+proc ::armyworm::clock_net_figures { } {
+  variable fanout_limit
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  set largest 0
+  foreach net [clock_nets] {
+    set largest [expr { max($largest, [load_count $net]) }]
+    if { [load_count $net] > $fanout_limit } { incr over }
+    foreach iterm [input_loads $net] {
+      set master [[$iterm getInst] getMaster]
+      if { !([$master isSequential] || [$master getType] == "BLOCK") } { continue }
+      set slew [get_property [pin_of $iterm] slew_max]
+      if { $slew > $worst } {
+        set worst $slew
+        set worst_pin [get_full_name [pin_of $iterm]]
+      }
+    }
+  }
+  note [format "clock nets  %d drivers above fanout %d (largest %d), worst clock-pin slew at slow %.0f ps at %s" \
+    $over $fanout_limit $largest [expr { $worst * 1e3 }] $worst_pin]
+  return $over
 }

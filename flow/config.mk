@@ -115,6 +115,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # state that repair_design refused (EST-0104)
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/grt_pre.tcl
+# Longest unbuffered wire that the repair at global route leaves, in um. The
+# detours through the gaps beside the SRAMs run to 2 mm and more. At 500 um
+# the repair put 2,820 buffers on routes over the macros, legalization moved
+# some of them 500 um away, and a second round left global route congested.
+export MAX_WIRE_UM = 800
 export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/grt_post.tcl
 
 # Finishing

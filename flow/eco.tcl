@@ -67,6 +67,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Trim the SRAM clock leads before the hold repair, so that it sees the
+# final clock arrivals
+source [file join [file dirname [info script]] sram_lead_eco.tcl]
+
 # Hold only: a run that also repaired slew, capacitance and setup (123
 # buffers, 42 resized cells) gained 0.28 ns of setup, and the router then
 # left 38 violations that it could not clear in 64 iterations

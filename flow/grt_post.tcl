@@ -11,9 +11,18 @@ namespace import ::armyworm::*
 # its incremental route stops on the least overflow; here the incremental
 # route may leave some for the detailed router, and reports it. A full new
 # route after the repair was tried and took the setup back to -4.19 ns.
+# Slew and capacitance keep a fifth of their limits in hand, and no wire
+# runs longer than MAX_WIRE_UM unbuffered, since the extracted detours past
+# the SRAM rows came out longer than their global routes (run r05: 491 slew
+# misses at the slow corner, one net of 3.76 mm under a single NOR3).
+# The flow's constraints hold EXTEST off, so no repair saw its net, which
+# fans out unbuffered to every output cell of the boundary-scan register
+# (8.9 ns slew at the slow corner in run r05). It is freed for this repair.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_design_helper
+unset_case_analysis [get_pins {u_tap.extest*/Q}]
+repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin 20 -cap_margin 20 -verbose
+set_case_analysis 0 [get_pins {u_tap.extest*/Q}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
@@ -21,6 +30,7 @@ global_route -end_incremental -allow_congestion \
 estimate_parasitics -global_routing
 repair_timing_helper -setup
 repair_timing_helper -hold
+drive_out_clk_from_registers
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \

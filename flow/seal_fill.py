@@ -129,18 +129,24 @@ def squares(target, allowed, size, space, name):
 # Fill the metals as the kit's fill macros do: squares spaced from the
 # drawn metal, bigger squares first and small ones in what is left. Metal1,
 # Metal2 and Metal5 get denser fill than the kit's, at 1 um spacing (their
-# rule is 0.42 um), because the SRAMs, which take no fill, leave the 800 um
-# windows over the memories short of them: at 2 um spacing Metal2 came to
-# 34.8% over the die and 22.2% in the emptiest window, and Metal5 to 21.4%.
-metals = [("Metal1", 8, 1.0), ("Metal2", 10, 1.0), ("Metal3", 30, 2.0), ("Metal4", 50, 2.0),
-          ("Metal5", 67, 1.0)]
-for name, number, space in metals:
+# rule is 0.42 um), because the SRAMs leave the 800 um windows over the
+# memories short of them: at 2 um spacing Metal2 came to 34.8% over the die
+# and 22.2% in the emptiest window, and Metal5 to 21.4%. At 1 um they still
+# came to 23.6% and 24.9% there. So the small squares of Metal2 sit at the
+# rule's 0.42 um, and Metal5, which the SRAMs do not use, is filled over
+# them too; with 0.42 um squares as well, Metal5 reached 59.5% over the die
+# against the rule's 60%.
+metals = [("Metal1", 8, 1.0, 1.0, False), ("Metal2", 10, 1.0, 0.42, False), ("Metal3", 30, 2.0, 2.0, False),
+          ("Metal4", 50, 2.0, 2.0, False), ("Metal5", 67, 1.0, 1.0, True)]
+for name, number, space, small_space, over_macros in metals:
     drawn = region(number, 0) + region(number, 2) + region(number, 22) + region(number, 24)
-    blocked = drawn.sized(um(0.42)) + region(number, 23) + trans.sized(um(1.0)) + no_metal_fill + macros
+    blocked = drawn.sized(um(0.42)) + region(number, 23) + trans.sized(um(1.0)) + no_metal_fill
+    if not over_macros:
+        blocked += macros
     allowed = inner - blocked
     large = squares(layer(number, 22), allowed, 4.0, space, f"{name}_large")
-    rest = allowed - region(number, 22).sized(um(space))
-    small = squares(layer(number, 22), rest, 1.0, space, f"{name}_small")
+    rest = allowed - region(number, 22).sized(um(small_space))
+    small = squares(layer(number, 22), rest, 1.0, small_space, f"{name}_small")
     say(f"{name}: {large} large and {small} small fill squares")
 
 # Fill the top metals with the kit's 5 x 10 um bars, kept 5 um from the
@@ -184,6 +190,7 @@ columns = max(1, (die.width() + tile - 1) // tile)
 rows = max(1, (die.height() + tile - 1) // tile)
 failures = []
 lines = []
+window_lines = []
 for name, number in numbers.items():
     areas = {}
     for column in range(columns):
@@ -207,6 +214,7 @@ for name, number in numbers.items():
                          if key in areas]
                 ratios.append(sum(area for area, _ in parts) / sum(total for _, total in parts))
         worst_low, worst_high = min(ratios), max(ratios)
+        window_lines.append(f"{name:9s} " + " ".join(f"{100 * ratio:4.1f}" for ratio in ratios))
         window_verdict = "ok" if low <= worst_low and worst_high <= high else "MISS"
         if window_verdict == "MISS":
             failures.append(f"{name} 800 um windows from {100 * worst_low:.1f} to {100 * worst_high:.1f}%")
@@ -217,6 +225,8 @@ for name, number in numbers.items():
 with open(report, "w") as handle:  # noqa: F821
     handle.write("# Fill densities, written by flow/seal_fill.py\n")
     handle.write("\n".join(lines) + "\n")
+    handle.write("# Density in % of each 800 um window, by column from the west, each column from the south\n")
+    handle.write("\n".join(window_lines) + "\n")
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False

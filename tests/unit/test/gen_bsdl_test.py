@@ -42,6 +42,12 @@ def edited(name, source, old, new, count=1):
     return path
 
 
+def states_deviation(text):
+    comment = " ".join(line[2:].strip() for line in text.splitlines() if line.startswith("--"))
+    return all(phrase in comment for phrase in ("Deviation from IEEE 1149.1", "no pull resistors",
+                                                  "pull tms and tdi up and trst_n down"))
+
+
 def expect_failure(name, top, tap, message):
     result = generate(top, tap, WORK / f"{name}.bsd")
     said = (result.stderr + result.stdout).strip()
@@ -75,7 +81,11 @@ def main():
     report('"0001" &' in fresh and '"1010001110110001" &' in fresh and '"00000000000" &' in fresh,
            "IDCODE 1A3B1001")
     report('INSTRUCTION_CAPTURE of armyworm : entity is "0001"' in fresh, "instruction capture 0001")
-    report("pull tms and tdi up and trst_n down" in fresh, "pull resistor deviation stated")
+
+    # The board's pull resistors stand in the comments as a deviation, and the check sees them go
+    report(states_deviation(fresh), "pull resistor deviation in the comments")
+    stripped = "\n".join(line for line in fresh.splitlines() if not (line.startswith("--") and "pull" in line))
+    report(not states_deviation(stripped), "deviation check fails on a file without it")
 
     # Bad tables fail loudly
     print("gen_bsdl_test: bad inputs")

@@ -1,0 +1,118 @@
+# SRAM clock lead trim on the routed layout
+
+# Resized buffers keep their old wires in the loaded SPEF until the ECO
+# reroutes them. The trim aims inside 0.72 to 0.78 ns rather than the full
+# 0.70 to 0.80 ns window, to leave 20 ps each side for that reroute.
+set lead_floor 0.72
+set lead_ceiling 0.78
+
+# Tap and driver sizes from the fastest rung to the slowest, as the tree
+# stage trims its branches
+set sram_ladder {
+  { sg13g2_buf_16 sg13g2_buf_16 } { sg13g2_buf_16 sg13g2_buf_8 } { sg13g2_buf_16 sg13g2_buf_4 }
+  { sg13g2_buf_8 sg13g2_buf_16 } { sg13g2_buf_8 sg13g2_buf_8 } { sg13g2_buf_8 sg13g2_buf_4 }
+  { sg13g2_buf_4 sg13g2_buf_16 } { sg13g2_buf_4 sg13g2_buf_8 } { sg13g2_buf_4 sg13g2_buf_4 }
+  { sg13g2_buf_2 sg13g2_buf_8 } { sg13g2_buf_2 sg13g2_buf_4 } { sg13g2_buf_2 sg13g2_buf_2 }
+  { sg13g2_buf_1 sg13g2_buf_8 } { sg13g2_buf_1 sg13g2_buf_4 } { sg13g2_dlygate4sd1_1 sg13g2_buf_8 }
+}
+
+# The tap and driver buffers in front of an SRAM's clock pins
+proc ::armyworm::sram_branch { sram } {
+  set nets [lsort -unique [lmap iterm [sram_clock_pins $sram] { $iterm getNet }]]
+  if { [llength $nets] != 1 || [lindex $nets 0] == "NULL" } {
+    utl::error FLW 260 "[$sram getName]: clock pins are not on one net"
+  }
+  set driver [[lindex $nets 0] getFirstOutput]
+  set driver_name [expr { $driver == "NULL" ? "nothing" : [[$driver getInst] getName] }]
+  if { ![regexp {^clkbuf_sram_(\d+)$} $driver_name -> index] } {
+    utl::error FLW 261 "[$sram getName]: no SRAM branch, its clock pins are driven by $driver_name"
+  }
+  set tap [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  set tap_name [expr { $tap == "NULL" ? "nothing" : [[$tap getInst] getName] }]
+  if { $tap_name != "clkbuf_sram_${index}_tap" } {
+    utl::error FLW 262 "[$sram getName]: $driver_name is driven by $tap_name, not by clkbuf_sram_${index}_tap"
+  }
+  return [list $tap_name $driver_name]
+}
+
+proc ::armyworm::branch_lead { pins registers } {
+  return [expr { [mean [lmap pin $registers { slow_arrival $pin }]] - [mean [lmap pin $pins { slow_arrival $pin }]] }]
+}
+
+proc ::armyworm::set_rung { buffers ladder rung } {
+  foreach name $buffers master [lindex $ladder $rung] {
+    replace_cell $name $master
+  }
+}
+
+# Find every branch before anything is resized
+set lead_branches [dict create]
+foreach sram [::armyworm::srams] {
+  set buffers [::armyworm::sram_branch $sram]
+  set sizes [lmap name $buffers { [[[ord::get_db_block] findInst $name] getMaster] getName }]
+  set rung [lsearch -exact [lmap rung $sram_ladder { join $rung }] [join $sizes]]
+  if { $rung < 0 } {
+    utl::error FLW 263 "[$sram getName]: branch sizes $sizes are not on the ladder"
+  }
+  set pins [lmap iterm [::armyworm::sram_clock_pins $sram] { ::armyworm::pin_of $iterm }]
+  set registers [lmap iterm [::armyworm::neighbours $sram] { ::armyworm::pin_of $iterm }]
+  dict set lead_branches [$sram getName] [dict create buffers $buffers pins $pins registers $registers \
+    rung $rung start_rung $rung start_lead [::armyworm::branch_lead $pins $registers]]
+}
+if { [dict size $lead_branches] != 12 } {
+  utl::error FLW 264 "found [dict size $lead_branches] SRAM branches, expected 12"
+}
+
+# Step each branch along the ladder until its lead is inside the window
+# Rungs are not evenly spaced, so a branch that steps past the window goes
+# back to the best rung seen. Branches that share a tap net shift each
+# other's registers by some 10 ps, so the rounds repeat until none moves.
+for { set round 1 } { $round <= 3 } { incr round } {
+  set moved 0
+  dict for {name branch} $lead_branches {
+    dict with branch {
+      set lead [::armyworm::branch_lead $pins $registers]
+      set first_rung $rung
+      set best [list [expr { abs($lead - $::armyworm::lead_goal) }] $rung]
+      set direction [expr { $lead < $::armyworm::lead_goal ? -1 : 1 }]
+      while { $lead < $lead_floor || $lead > $lead_ceiling } {
+        if { ($lead < $::armyworm::lead_goal ? -1 : 1) != $direction } { break }
+        set next [expr { $rung + $direction }]
+        if { $next < 0 || $next >= [llength $sram_ladder] } { break }
+        set rung $next
+        ::armyworm::set_rung $buffers $sram_ladder $rung
+        set lead [::armyworm::branch_lead $pins $registers]
+        puts [format "sram lead: round %d %s rung %d (%s) lead %.3f ns" $round $name $rung \
+          [join [lindex $sram_ladder $rung]] $lead]
+        if { abs($lead - $::armyworm::lead_goal) < [lindex $best 0] } {
+          set best [list [expr { abs($lead - $::armyworm::lead_goal) }] $rung]
+        }
+      }
+      if { [lindex $best 1] != $rung } {
+        set rung [lindex $best 1]
+        ::armyworm::set_rung $buffers $sram_ladder $rung
+      }
+      if { $rung != $first_rung } { incr moved }
+    }
+    dict set lead_branches $name $branch
+  }
+  puts "sram lead: round $round, $moved branches resized"
+  if { $moved == 0 } { break }
+}
+
+# Report every lead once all branches are set
+set lead_outside 0
+dict for {name branch} $lead_branches {
+  dict with branch {
+    set lead [::armyworm::branch_lead $pins $registers]
+    set verdict ok
+    if { $lead < $::armyworm::lead_low || $lead > $::armyworm::lead_high } {
+      set verdict MISS
+      incr lead_outside
+    }
+    ::armyworm::note [format "sram lead %-50s %.3f -> %.3f ns  rung %2d -> %2d, tap %s driver %s  %s" $name $start_lead \
+      $lead $start_rung $rung {*}[lindex $sram_ladder $rung] $verdict]
+  }
+}
+::armyworm::note "sram lead: $lead_outside of [dict size $lead_branches] SRAMs outside\
+ $::armyworm::lead_low to $::armyworm::lead_high ns, on the old wires of the resized buffers"
