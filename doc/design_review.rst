@@ -128,3 +128,80 @@ failing case. The plan was then fixed, and each row names the test or run that c
      - minor
      - ``ZONE_LEN`` has a floor of four samples a zone, and engine reads win the port.
      - bench run ``config``
+
+First RTL change after freeze
+-----------------------------
+
+Run r05 missed setup at the slow corner by up to 3.15 ns in the lane scheduler's issue decision and
+the trackers' position adders. The change registers the scheduler's issue and advance masks and its
+zone and shot ends, splits each tracker's position add at bit 10, registers the law-word decode
+that loads the receive delays, and gates each chain's output to its fire pad with ``scan_en``. It
+was reviewed once against the interface and the plan by working the cases below through the new
+RTL, with the bench, the engine unit benches and a side-by-side bench of the engine against the
+frozen RTL (15 settings). That side-by-side bench was run in a scratch build and is not part of the
+repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - Nothing in the change itself shows that it closes the misses it was made for. The worst
+       path of r05 (``u_sched.place[3]`` to ``zone_advance[13]``) spent 5.62 ns in one NOR3 driving
+       890 fF, and the registered decode takes about 3.3 ns of it. ``issue`` still runs from the
+       16 trackers' ``ready`` through a 16-input AND-OR into the enables of ``step``,
+       ``zone_advance``, ``place`` and the masks. ``u_shot.zone_load`` to ``aperture`` (-2.114 ns)
+       and ``zone_preload`` to ``next_increment`` (-0.314 ns) are not touched, and the new
+       ``field_advance`` adder sits in both.
+     - moderate
+     - Take the change through the whole flow and compare these endpoint groups with r05. The
+       890 fF net is the repair's, at global route. If the zone paths still miss, register
+       ``zone_rd_data``, ``zone_load`` and ``zone_preload`` once in ``beam_engine``, which the
+       side-by-side bench passed.
+     - run r08
+   * - R17
+     - Worked, passes. ``ready`` can be stale, but never early enough to read an unwritten sample:
+       after an issue in cycle t the position is complete in t+3 and ``ready`` in t+4, and a
+       channel comes back after 5, 5 and 6 issues. The margin is one cycle (two before). At the
+       start the compare of the cycle after ``track_start`` misses the carry into the high part,
+       and is held low. Without that hold the engine issues sample 137 at a write pointer of 74; a
+       ``ready`` one more cycle late fails at the start (sample 60 at a write pointer of 59).
+     - minor
+     - The latency rule is written into the tracker row of the plan, so that a later pipeline
+       stage on ``ready`` or on the position holds the scheduler for the extra cycle.
+     - ``tests/unit/engine`` run ``start``, the issue watch, and its runs with ``ready`` delayed
+       and without the start hold, which fail
+   * - R18
+     - Worked, passes. The registered masks and zone ends give the same lane issues, ``step`` and
+       ``zone_advance`` as the frozen RTL, issue by issue: ``ZONE_LEN`` of 0 and 1 (raised to 3 by
+       shot control), 3, 4 and 5 (the shot's last sample in each slot), 255 and random lengths,
+       trackers held not ready at zone changes, a trigger during every shot, a law write during a
+       shot, and ``rst_n`` in the middle of a shot.
+     - minor
+     - None in the RTL
+     - ``tests/unit/engine`` runs ``shots``, ``throughput``, ``held`` and ``reset`` at ``TAPS`` 2
+       to 6
+   * - R19
+     - Worked, passes. The first sample of a shot, and the receive delays loaded a cycle after
+       their law word: with every delay within one sample the first issue is one cycle later than
+       before and the sums are unchanged. The last receive delay (word 11) loads three cycles before
+       word 15 ends the load, and no law load runs during a shot.
+     - minor
+     - None
+     - bench runs ``workload`` (sums bit-exact), ``capacity`` (5.334 cycles per sum),
+       ``trigger`` (4.99 cycles), ``bist`` (5,124 cycles), ``tap``, ``config``, ``range``, ``reset``
+   * - R20
+     - The interface's pads table said that in test mode ``fire[k]`` is the output of scan chain
+       k. With the scan-out gate the pad is low in capture and whenever ``trig`` is low in test
+       mode. Worked by reading the RTL: in functional mode and in EXTEST ``test_mode`` is low and
+       the gate is off the path; in shift the gate passes the chain.
+     - minor
+     - The pads table states it.
+     - scan shift test (``tests/scan_shift/run.py``) and the bench's ``reset`` run under gate
+       simulation, on the final netlist of run r08
+

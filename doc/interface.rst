@@ -49,7 +49,7 @@ All signal pads are 3.3 V I/O cells of the kit. Inputs have no pull resistors.
      - out
      - ``clk``
      - Transmit pulse of element e, active high. In test mode ``fire[k]`` is the output of scan
-       chain k.
+       chain k while ``trig`` (the scan enable) is high, and low while it is low.
    * - ``host_clk``
      - in
      - own

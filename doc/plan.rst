@@ -103,11 +103,15 @@ and from there to the trackers and the firing sequencer, whose outputs sit at th
      - ``delay_tracker`` x16
      - core
      - read position in 1/16 sample; one step (add increment, compare with the write pointer,
-       select the address) a cycle
+       select the address) a cycle. The add is split at bit 10 and its carry enters the high part a
+       cycle later, so ``ready`` is valid four cycles after an issue, and a channel is issued at
+       most every fifth cycle. The compare in the cycle after ``track_start`` is held low, and
+       ``sched_start`` comes at least one cycle after ``track_start``
    * - lane scheduler
      - ``lane_sched``
      - core
-     - issues channels c, c+1, c+2 (mod 16) every cycle
+     - issues channels c, c+1, c+2 (mod 16) every cycle; the issue and advance masks and the zone
+       and shot ends are registers, prepared one cycle ahead of the walk
    * - interpolation lane
      - ``interp_lane`` x3, ``coef_rom``
      - core
@@ -502,10 +506,21 @@ it.
    * - east strip, north of the keep-out
      - firing sequencer and the ``fire`` output registers
    * - south band, west of the keep-out
-     - zone and law memories and the output FIFO in two rows, pins facing a shared channel with the
-       packet decoder, shot control, FIFO control and output link
+     - zone memories on the core's edge and, above them, the output FIFO and the law memory packed
+       to the west; pins face a shared channel with the packet decoder, FIFO control, output link
+       and the zone and law read registers. The upper row leaves a gap of about 130 um beside the
+       keep-out, so the channel opens into the east strip, where the shot control, scheduler and
+       trackers that read these memories sit
    * - north-east
      - TAP, clock and reset entry
+
+The SRAMs block Metal1 to Metal4, and Metal2 and Metal4 are the vertical layers, so a vertical
+wire passes a macro row only through a gap beside a macro or at its end. A placement-only blockage
+keeps cells out of the gaps between side-by-side macros, so that routes and the clock tree can use
+them. The gap between the two zone memories ends at the core's edge and takes no cells at all. In
+run r05 the upper south-band row ended flush with the keep-out, and wires from the channel below it
+to the east strip ran 700 um west to the gap between the FIFO and the law memory and back (run
+r07).
 
 Signals use Metal1 to Metal5. The power grid has a core ring and straps on TopMetal1 (vertical) and
 TopMetal2 (horizontal), Metal1 followpins, Metal5 stripes across each SRAM's Metal4 supply pins, and

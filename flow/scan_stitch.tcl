@@ -208,11 +208,11 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   }
   lappend scan_in_nets $net
   lappend scan_in_points [::scan_stitch::center $pad]
-  set mux [::scan_stitch::find_inst $block "u_scan_out_mux\[$chain\].u_cell"]
-  set scan_out [$mux findITerm A1]
+  set gate [::scan_stitch::find_inst $block "u_scan_out_gate\[$chain\].u_cell"]
+  set scan_out [$gate findITerm A]
   set tie [::scan_stitch::driver [$scan_out getNet]]
   if { $tie == "NULL" || ![string match sg13g2_tie* [[[$tie getInst] getMaster] getName]] } {
-    error "scan: [$mux getName]/A1 is not tied off, so the database looks stitched already"
+    error "scan: [$gate getName]/A is not tied off, so the database looks stitched already"
   }
   lappend scan_out_pins $scan_out
 }

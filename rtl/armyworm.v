@@ -50,6 +50,7 @@ module armyworm #(
     wire [7:0]  core_out_d;
     wire [15:0] core_scan_out;
     wire [15:0] fire_data;
+    wire [15:0] scan_data;
 
     wire        test_mode;
     wire        scan_en;
@@ -225,11 +226,22 @@ module armyworm #(
         .X (scan_en)
     );
 
+    // Hold the fire pads low in test mode except while shifting
+    // The pulsers stay connected in production test, so a chain's last flop
+    // reaches its fire pad only while scan_en is high, never in capture.
     generate
+        for (chain = 0; chain < 16; chain = chain + 1) begin : u_scan_out_gate
+            sg13g2_and2_1 u_cell (
+                .A (core_scan_out[chain]),
+                .B (scan_en),
+                .X (scan_data[chain])
+            );
+        end
+
         for (chain = 0; chain < 16; chain = chain + 1) begin : u_scan_out_mux
             sg13g2_mux2_1 u_cell (
                 .A0 (core_fire[chain]),
-                .A1 (core_scan_out[chain]),
+                .A1 (scan_data[chain]),
                 .S  (test_mode),
                 .X  (fire_data[chain])
             );

@@ -61,6 +61,9 @@ module beam_engine #(
 
     reg  [15:0]  arrival_count;
     reg  [15:0]  write_pointer;
+    reg  [7:0]   delay_load;
+    reg  [31:0]  delay_start;
+    integer      pair;
 
     wire [7:0]   write_busy;
     wire [239:0] near_words;
@@ -164,6 +167,23 @@ module beam_engine #(
         end
     end
 
+    // Load the receive delays a cycle after their law word.
+    // Word 4 + k holds the delays of trackers 2k and 2k+1. Registering the
+    // word decode keeps it off the position inputs of the 16 trackers.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            delay_load <= 8'd0;
+        end else begin
+            for (pair = 0; pair < 8; pair = pair + 1) begin
+                delay_load[pair] <= law_word_valid && law_word == pair[3:0] + 4'd4;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        delay_start <= {law_rd_data[47:32], law_rd_data[15:0]};
+    end
+
     genvar index;
     generate
         for (index = 0; index < 8; index = index + 1) begin : u_delay
@@ -216,8 +236,8 @@ module beam_engine #(
         for (index = 0; index < 16; index = index + 1) begin : u_track
             delay_tracker u_tracker (
                 .clk           (clk),
-                .rx_load       (law_word_valid && law_word == 4 + index / 2),
-                .rx_start      (law_rd_data[32*(index%2) +: 16]),
+                .rx_load       (delay_load[index/2]),
+                .rx_start      (delay_start[16*(index%2) +: 16]),
                 .start         (track_start),
                 .origin        (origin),
                 .step          (step[index]),

@@ -22,52 +22,75 @@ module delay_tracker (
     output reg         ready
 );
 
-    reg  [19:0] position;
+    reg  [9:0]  position_low;
+    reg  [9:0]  position_high;
+    reg  [1:0]  carry;
+    reg         started;
     reg         zone_aperture;
-    reg  [2:0]  zone_increment;
+    reg  [4:0]  advance;
     reg         next_aperture;
-    reg  [2:0]  next_increment;
+    reg  [4:0]  next_advance;
 
-    wire [4:0]  advance = 5'd16 + {{2{zone_increment[2]}}, zone_increment};
-    wire [15:0] lead    = write_pointer - position[19:4];
+    wire [4:0]  field_advance = 5'd16 + {{2{zone_field[2]}}, zone_field[2:0]};
+    wire [15:0] lead          = write_pointer - {position_high, position_low[9:4]};
 
     // Step the read position, or add the time origin at the start.
     // The origin input is zero outside the start cycle and one step short in it,
-    // and the preload clears the increment, so start needs no multiplexer here.
+    // and the load clears the advance to one sample, so start needs no multiplexer here.
+    // The add is split at bit 10, and the high part takes the carry a cycle later.
     always @(posedge clk) begin
         if (rx_load) begin
-            position <= {4'd0, rx_start};
+            position_low <= rx_start[9:0];
+            carry        <= 2'd0;
         end else if (start || step) begin
-            position <= position + origin + {15'd0, advance};
+            {carry, position_low} <= {2'd0, position_low} + {2'd0, origin[9:0]} + {7'd0, advance};
+        end else begin
+            carry <= 2'd0;
         end
     end
 
-    // Hold the fields of this zone and the next
+    // Add the high part of the origin, and the carry of the low part
     always @(posedge clk) begin
         if (rx_load) begin
-            zone_aperture  <= 1'b0;
-            zone_increment <= 3'd0;
+            position_high <= {4'd0, rx_start[15:10]};
+        end else begin
+            position_high <= position_high + origin[19:10] + {8'd0, carry};
+        end
+    end
+
+    // Hold the step size and aperture of this zone and the next
+    always @(posedge clk) begin
+        if (rx_load) begin
+            zone_aperture <= 1'b0;
+            advance       <= 5'd16;
         end else if (zone_load) begin
-            {zone_aperture, zone_increment} <= zone_field;
+            zone_aperture <= zone_field[3];
+            advance       <= field_advance;
         end else if (zone_advance) begin
-            zone_aperture  <= next_aperture;
-            zone_increment <= next_increment;
+            zone_aperture <= next_aperture;
+            advance       <= next_advance;
         end
     end
 
     always @(posedge clk) begin
         if (zone_preload) begin
-            {next_aperture, next_increment} <= zone_field;
+            next_aperture <= zone_field[3];
+            next_advance  <= field_advance;
         end
     end
 
-    // Compare with the write pointer
+    // Compare with the write pointer.
+    // Ready stays low for the compare made in the cycle after the start, which
+    // sees the high part without its carry. Steps need no such hold, because
+    // ready has settled four cycles after an issue and the scheduler issues a
+    // channel at most every fifth cycle.
     always @(posedge clk) begin
-        ready <= !lead[15];
+        started <= start;
+        ready   <= !lead[15] && !started;
     end
 
-    assign sample   = position[11:4];
-    assign phase    = position[3:0];
+    assign sample   = {position_high[1:0], position_low[9:4]};
+    assign phase    = position_low[3:0];
     assign aperture = zone_aperture;
 
 endmodule

@@ -220,14 +220,14 @@ proc ::scan_check::run { block chains_file } {
   set placed [dict create]
   set latch_total 0
   dict for {index chain} $defined {
-    set mux [find_inst $block "u_scan_out_mux\[$index\].u_cell"]
+    set gate [find_inst $block "u_scan_out_gate\[$index\].u_cell"]
     set pad [find_inst $block u_pad_adc_d_[expr { 2 * $index }]]
-    if { $mux == "NULL" || $pad == "NULL" } {
-      fail "chain $index has no scan-out multiplexer or no scan-in pad"
+    if { $gate == "NULL" || $pad == "NULL" } {
+      fail "chain $index has no scan-out gate or no scan-in pad"
       continue
     }
     set scan_in [[$pad findITerm p2c] getNet]
-    set net [upstream [[$mux findITerm A1] getNet]]
+    set net [upstream [[$gate findITerm A] getNet]]
     set walked {}
     set steps 0
     while { $net != $scan_in } {

@@ -194,15 +194,6 @@ from = ["rst_n", "u_core.u_adc_sync.toggle", "u_core.u_adc_sync.held_code", "u_c
 modes = ["shift", "capture"]
 reason = "The tester runs clk, adc_clk and host_clk in phase at 50 ns, and the SDC times the three domains together. In test mode rst_n bypasses the synchronizers."
 
-# The scan chains' last flops, as stitched in this layout (armyworm.chains
-# in the flow's results); the chains' ends move with the placement
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_zone[1].u_sram.rdata[63]", "u_core.u_engine.u_track[15].u_tracker.zone_increment[2]", "u_core.u_fire_seq.u_element[15].remaining[1]", "u_core.u_fire_seq.u_element[11].remaining[3]", "u_core.u_fire_seq.u_element[3].remaining[4]", "u_core.u_fire_seq.u_element[2].remaining[4]", "u_core.u_engine.u_lane[0].g_first.u_interp.filter_flags[2]", "u_core.u_engine.u_sum.sum_value[12]", "u_core.u_engine.u_sum.partial[18]", "u_core.u_engine.u_sum.partial[16]", "u_core.u_engine.u_lane[1].g_other.u_interp.sum_value[10]", "u_core.u_engine.u_lane[0].g_first.u_interp.part_low[43]", "u_core.u_engine.u_lane[0].g_first.u_interp.part_low[42]", "u_core.u_engine.u_lane[0].g_first.u_interp.part_low[27]"]
-to = ["u_bsr_*.scan_out"]
-modes = ["capture"]
-reason = "In a scan test the fire pads carry each chain's last flop, and the boundary-scan cells on those pads sample them on tck. The scan test reads the chains through the pads and never the boundary-scan register, so what it samples is not used."
-
 # Scan
 
 [[allow]]
@@ -213,4 +204,10 @@ reason = "Lockup latches hold the last bit of a clock tree for half a cycle wher
 [[inserted]]
 hold = { "u_scan_en_gate/A" = 0, "u_scan_out_mux*/S" = 0 }
 stage = "layout"
-reason = "The scan chains are stitched after global placement, through each flop's scan data pin. In functional mode test_mode is low: it is the scan-enable gate's input A, so the scan enable is low, and the select of the scan-out multiplexers ahead of the fire pads, so the pads follow the core."
+reason = "The scan chains are stitched after global placement, through each flop's scan data pin, and each chain ends on its scan-out gate ahead of a fire pad. In functional mode test_mode is low: it is the scan-enable gate's input A, so the scan enable is low, and the select of the scan-out multiplexers ahead of the fire pads, so the pads follow the core."
+
+# Hand-off views
+
+[[rebuilt]]
+committed = "views/armyworm_chains.txt"
+built = "build/handoff/armyworm_chains.txt"

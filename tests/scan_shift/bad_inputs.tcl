@@ -71,7 +71,7 @@ switch $::env(SCAN_FAULT) {
       exit 1
     }
     set name [lindex $cells $stage]
-    set scan_out [[find_inst $block "u_scan_out_mux\[$chain\].u_cell"] findITerm A1]
+    set scan_out [[find_inst $block "u_scan_out_gate\[$chain\].u_cell"] findITerm A]
     $scan_out disconnect
     $scan_out connect [[[find_inst $block $name] findITerm Q] getNet]
     puts "bad_inputs: chain $chain now ends on $name"

@@ -503,6 +503,45 @@ module engine_tb;
         end
     endgenerate
 
+    // Flag an issue of a channel whose newest sample is not written yet.
+    // The sample number counts the carry still on its way to the high part.
+    genvar watched;
+    generate
+        for (watched = 0; watched < 16; watched = watched + 1) begin : g_issue_watch
+            wire [15:0] newest = {dut.u_track[watched].u_tracker.position_high,
+                                  dut.u_track[watched].u_tracker.position_low[9:4]}
+                                 + {dut.u_track[watched].u_tracker.carry, 6'd0};
+
+            always @(posedge clk) begin
+                if (dut.u_sched.issue && dut.u_sched.issue_mask[watched]
+                    && dut.write_pointer - newest >= 16'h8000) begin
+                    $display("FAIL: channel %0d issued for sample %0d with the write pointer at %0d",
+                             watched, newest, dut.write_pointer);
+                    errors = errors + 1;
+                end
+            end
+
+            // Drop the hold of ready after the start, for +no_start_hold
+            initial begin
+                if ($test$plusargs("no_start_hold")) begin
+                    force dut.u_track[watched].u_tracker.started = 1'b0;
+                end
+            end
+        end
+    endgenerate
+
+    // Delay the trackers' ready on its way to the scheduler by 1 to 3 cycles, for +ready_delay
+    integer      ready_delay = 0;
+    reg  [15:0]  ready_late [0:2];
+    wire [15:0]  ready_seen = (ready_delay == 1) ? ready_late[0] : (ready_delay == 2) ? ready_late[1] : ready_late[2];
+    wire         waiting_late = |(dut.u_sched.issue_mask & ~ready_seen);
+
+    always @(posedge clk) begin
+        ready_late[0] <= dut.ready;
+        ready_late[1] <= ready_late[0];
+        ready_late[2] <= ready_late[1];
+    end
+
     // Drive a trigger pulse from a clock edge
     task pulse_trigger;
         begin
@@ -757,6 +796,32 @@ module engine_tb;
         end
     endtask
 
+    // Receive delays whose low position bits carry at the start, so that the
+    // trackers' high bits are one cycle late when the scheduler starts
+    task run_start;
+        begin
+            $display("test start: TAPS=%0d", TAPS);
+            fill_law(0, 16*4, 0);
+            for (word = 4; word < 12; word = word + 1) begin
+                law_mem[{5'd0, word[3:0]}][15:0]  = 16'd1023;
+                law_mem[{5'd0, word[3:0]}][47:32] = 16'd1019;
+            end
+            cfg_zone_len = 3;
+            interval_min = 5;
+            interval_max = 6;
+            start_engine;
+            repeat (300) @(negedge clk);
+            wait_ready;
+            cfg_enable   = 1'b1;
+            expected_law = 0;
+            pulse_trigger;
+            wait_shot_end;
+            wait_ready;
+            pulse_trigger;
+            wait_shot_end;
+        end
+    endtask
+
     // Reset in the middle of a record, then shoot again
     task run_reset;
         begin
@@ -847,6 +912,10 @@ module engine_tb;
             $display("write pointer forced to advance at sample arrival");
             force dut.write_pointer = dut.arrival_count;
         end
+        if ($value$plusargs("ready_delay=%d", ready_delay)) begin
+            $display("ready reaches the scheduler %0d cycles late", ready_delay);
+            force dut.u_sched.waiting = waiting_late;
+        end
 
         if (test_name == "shots") begin
             run_shots;
@@ -854,6 +923,8 @@ module engine_tb;
             run_throughput;
         end else if (test_name == "held") begin
             run_held;
+        end else if (test_name == "start") begin
+            run_start;
         end else if (test_name == "reset") begin
             run_reset;
         end else if (test_name == "bist") begin

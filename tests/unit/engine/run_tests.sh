@@ -84,7 +84,7 @@ for taps in 2 3 4 5 6; do
         fail "Icarus build, TAPS=$taps, see $out/build_$taps.log"
         continue
     fi
-    for test in shots throughput held reset bist; do
+    for test in shots throughput held start reset bist; do
         echo " TAPS=$taps $test"
         expect_pass "$out/${test}_$taps.log" vvp -n "$out/engine_$taps.vvp" +test=$test
     done
@@ -93,12 +93,18 @@ done
 echo "held write with the write pointer advanced at arrival"
 expect_fail "$out/held_early.log" vvp -n "$out/engine_6.vvp" +test=held +early_pointer
 
+echo "ready one cycle late at the scheduler"
+expect_fail "$out/held_ready_late.log" vvp -n "$out/engine_3.vvp" +test=held +ready_delay=1
+
+echo "trackers without the hold of ready after the start"
+expect_fail "$out/start_no_hold.log" vvp -n "$out/engine_3.vvp" +test=start +no_start_hold
+
 echo "engine bench with Verilator, TAPS=3"
 rm -rf "$out/verilator"
 if verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -DFUNCTIONAL -GTAPS=3 \
         --top-module engine_tb --Mdir "$out/verilator" -o engine_tb \
         "$here/engine_tb.v" $rtl $models > "$out/verilator_build.log" 2>&1; then
-    for test in shots held; do
+    for test in shots held start; do
         echo " TAPS=3 $test"
         expect_pass "$out/verilator_$test.log" "$out/verilator/engine_tb" +test=$test
     done
