@@ -30,21 +30,11 @@ global_route -end_incremental -allow_congestion \
 estimate_parasitics -global_routing
 repair_timing_helper -setup
 repair_timing_helper -hold
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
-
-# Repair again the nets that the reroute after the timing repair lengthened
-# With one round, setup read +0.006 ns after the timing repair and -2.744 ns
-# once the nets were rerouted, behind a single O21AI on a long wire (run r07)
-estimate_parasitics -global_routing
-repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin 20 -cap_margin 20 -verbose
 drive_out_clk_from_registers
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 # Antenna repair at global route, as the flow would run it
 repair_antennas -iterations 5
