@@ -78,3 +78,26 @@ did not produce that figure.
      - 42,414 fill-spacing and 2 density markers
      - 826,414
      - ``r06_signoff_rerun.rst``
+   * - r07
+     - f4ea33f
+     - trials a to e on the r05 netlist: tree stage, global route; DRC of the r05 layout with a new
+       fill
+     - -0.015 after the tree (trial e); +0.006 after the timing repair at global route, -2.744
+       after the reroute (trial e)
+     - -0.015 (trial e, tree)
+     - +0.050 after the tree (trial e)
+     - 21 nets through the keep-out after a second repair round (trial a)
+     - DRC: every rule of the kit's deck passes on the r05 layout with the new fill
+     - 786,490 (trial e, tree)
+     - ``r07_floorplan_and_repair_trials.rst``
+   * - r08
+     - fa8f207
+     - pipelined RTL, new south band, whole flow; see the record for the stage reached
+     - +0.006 after the tree; -0.030 at global route
+     - -0.032 at global route
+     - +0.050 after the tree; -0.416 at global route (before the hold ECO)
+     - 0 at global route
+     - see the record
+     - 850,046 (global route)
+     - ``r08_second_full_pass.rst``
+

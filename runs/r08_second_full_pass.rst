@@ -1,0 +1,53 @@
+Run r08: second full pass, with the pipelined engine and the new south band
+==========================================================================
+
+The flow of commit fa8f207 from synthesis of the pipelined RTL (commit bcc099a) to a filled GDS,
+``make gds NUM_CORES=8``, then ``signoff run signoff/armyworm.toml -j 11 --record`` on that GDS and
+the project checks, the scan shift test, the final-netlist TAP tests and ``make handoff``.
+
+Flow figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r05
+     - r08
+   * - cells with scan, synthesis to placement
+     - 5,255 scan flops, chains of 328 and 329
+     - 5,412 scan flops, chains of 338 and 339 (spread 0.30%), 13 lockup latches
+   * - after the tree: setup, hold (both corners, placement wires)
+     - +0.025, +0.050 ns
+     - +0.006, +0.050 ns; 870 hold buffers (1.77%)
+   * - SRAM leads after the tree
+     - 0.723 to 0.783 ns
+     - 0.727 to 0.775 ns
+   * - out link after the tree, slow corner
+     - not reported
+     - setup 1.837 ns, hold 1.314 ns
+   * - global route wire
+     - 4,604,666 um
+     - 4,624,178 um (more cells; the tree adds sinks behind their own buffers)
+   * - repair at global route
+     - 474 buffers in 271 nets
+     - 1,693 buffers in 846 nets (694 long wires, 327 slew, 181 capacitance)
+   * - setup at global route before and after the timing repair
+     - 310 endpoints, -1.237 ns after
+     - 133 endpoints, -3.857 ns before, +0.002 ns after
+   * - setup and hold at global route, after the antenna repair
+     - -2.448 ns, -1.143 ns
+     - -0.030 ns, -0.416 ns
+   * - cell area at global route
+     - 798,370 um2
+     - 850,046 um2
+
+Two attempts at global route did not finish and were stopped. Both added a second round of slew
+and capacitance repair after the timing repair's reroute, because in run r07 (trial e) a single
+round had read +0.006 ns after the timing repair and -2.744 ns once the nets were rerouted. The
+first attempt's incremental route after that round took 21 nets through the keep-out, where global
+route has no tracks (1,034 of its 1,544 overflowing tiles were there), and the antenna repair's
+reroute then ran for 16 minutes with no end, disabling the non-default rules of clock nets one by
+one. The second attempt routed the whole design again after that round, and stopped the same way.
+The third attempt has the single round of run r07, and its antenna repair converged in three rounds
+(252, 47, 6, 3, 0 violations).

@@ -8,20 +8,23 @@ a 4-bit link. The chip has about 30,000 cells, 12 SRAM macros and 90 pads, with 
 gating, March C- memory BIST and an IEEE 1149.1 port.
 
 The design is **not signed off**. The first full pass (run r05) took it from the synthesized
-netlist to a routed, filled GDS with the kit's seal ring, and the whole `signoff run` was made on
-that GDS; run r06 made it again once the fill was put on the kit's grid. Both verdicts are SIGNOFF
-FAIL: `runs/r05_first_full_pass.rst` and `runs/r06_signoff_rerun.rst` give every line, and each
-miss that the layout still has stands in `signoff/pending` with its figure. The largest are setup
-at the slow corner (-3.15 ns, 270 endpoints, in the scheduler and the trackers), slew and
-capacitance on long nets, and the SRAM clock leads of review R6.
+netlist to a routed, filled GDS with the kit's seal ring, and the whole `signoff run` on it gave
+SIGNOFF FAIL (`runs/r05_first_full_pass.rst`, `runs/r06_signoff_rerun.rst`). Its largest miss,
+setup at the slow corner (-3.15 ns), came from wires that detoured 700 um around the south band's
+macro row and from the scheduler's and trackers' logic depth. Run r07 tried the fixes on the r05
+netlist at the tree and global route, and run r08 takes the pipelined RTL with the new south band
+through the whole flow: setup at global route is -0.030 ns there, against -2.448 ns in r05
+(`runs/r08_second_full_pass.rst`). Every miss that stands stands in `signoff/pending` with its figure
+and run.
 
 ![Final layout with seal ring and fill, run r05](runs/layout.png)
 
 ## RTL freeze and outline
 
-RTL freeze is declared at commit 43dfcc7, the RTL of run r05 (the RTL has not changed since commit
-38964b6). From here an RTL change needs a reason from a report, a review or a failing test, named in
-its commit.
+RTL freeze is declared at commit 43dfcc7, the RTL of run r05. The first change after freeze,
+commit bcc099a, pipelines the lane scheduler's issue decision and the trackers' position adders
+(reason: run r05's setup misses) and holds the fire pads low in test mode except while shifting. It
+was reviewed once against the interface and the plan (design review, rows R16 to R20).
 
 Outline at freeze, from the placed area with scan (run r05, `scripts/checks/final_floorplan.tcl`):
 a square core of 2177.28 x 2177.28 um at 51.39% utilization placed (52% targeted; 55.53% with the
@@ -31,17 +34,17 @@ tree, repair and hold buffers), and the die that the pad ring gives, 2904 x 2904
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner | 8.474 ns | setup -3.149 ns (270 of 12,113 endpoints), sign-off timing on the extracted layout | r05, 43dfcc7 |
+| Core clock, slow corner | 8.474 ns | setup -3.149 ns (270 of 12,113 endpoints), sign-off timing on the extracted layout; -0.030 ns at global route with the pipelined RTL | r05, 43dfcc7; r08, fa8f207 |
 | Hold, every mode and corner | no miss | no register hold miss (sign-off, after the hold ECO); `out_valid` output hold -0.162 ns at slow | r05, r06 |
-| Throughput | at most 5.34 core cycles per sum | 5.334 | bench `capacity` in the r05 sign-off run |
-| Trigger to first fire edge | at most 7 core cycles beyond the programmed delay | 4.99 (RTL) | bench `trigger`, r05 |
+| Throughput | at most 5.34 core cycles per sum | 5.334, before and after the pipelining | bench `capacity`: r05 sign-off run; `signoff --only bench` on bcc099a |
+| Trigger to first fire edge | at most 7 core cycles beyond the programmed delay | 4.99 (RTL), before and after | bench `trigger`, r05; bcc099a |
 | Memory BIST of all 12 macros | under 15,000 core cycles | 5,124 | bench `bist`, r05 |
 | Bench, coverage, mutants | every run passes; 90% lines and branches | pass on the RTL; coverage and mutants pass | r05 sign-off run |
 | Cells | about 30,000 (ceiling 60,000) | 31,716 logic cells at `TAPS` = 3 | r01 |
 | Utilization of the square core | 52% | 51.39% placed | r05 |
 | Scan chains | 16, lengths within 2% | 16 chains of 328 or 329 flops (0.30%); all shift on the final netlist | r05 |
 | Routing | no overflow, no DRC | global route 0 overflow, detailed route 0 violations | r05 |
-| Kit DRC on the filled GDS | no marker | r05: 993,116 markers, all in the project's fill (off the 5 nm grid; GatPoly end caps); r06, with the fill corrected: 2, Metal2 and Metal5 density in one 800 um window each over the SRAMs | r05, r06 |
+| Kit DRC on the filled GDS | no marker | r05: 993,116 markers, all in the project's fill; r06: GatPoly fill spacing and two density windows; r07: every rule passes on the r05 layout with the corrected fill | r05, r06, r07 (f4ea33f) |
 | LVS | every pin and port on its net | pass | r05, r06 |
 | Power on the workload; static IR drop per rail | drop at most 1.6% | 119.83 mW; 0.97% on VDD, 0.76% on VSS | r05 |
 | Hold buffers | under 10% of cell area | 2.25% | r05 |
@@ -70,12 +73,40 @@ The whole build and sign-off, from a clean checkout (about three hours on 8 thre
 It runs synthesis, floorplan, placement with scan stitching, the clock trees, global and detailed
 route, the hold ECO, the final report, the GDS with seal ring and fill, then `signoff run
 signoff/armyworm.toml` whole, the scan shift test on the final netlist and the project checks
-below. Each flow stage saves its database and runs again only when the content of its inputs
-changes. `NUM_CORES` is pinned at 8, since routing repeats exactly only at a fixed thread count.
+below, the final-netlist TAP tests and the hand-off views. Each flow stage saves its database and
+runs again only when the content of its inputs changes. `NUM_CORES` is pinned at 8, since routing
+repeats exactly only at a fixed thread count.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds`,
 `picture`, `checks` (the project checks on the existing databases), `checks-fail-demo` (each
-project check on a doctored input), `bench`, `bench-icarus`, `cases`, `taps6`, `unit`, `proofs`.
+project check on a doctored input), `handoff`, `bscan-netlist`, `bist-netlist`, `bench`,
+`bench-icarus`, `cases`, `taps6`, `unit`, `proofs`.
+
+### Simulations of the final netlist
+
+| Simulation | Carried by | Netlist and SRAM model |
+|---|---|---|
+| shift through every chain | `tests/scan_shift/run.py` (`make signoff-scan`) | final netlist written from `6_final.odb`, the kit's cell models with 0.1 ns on every flop output, the kit's SRAM models (`FUNCTIONAL`) |
+| full March C- BIST through the TAP (MBIST, MBIST_STATUS), with the cycle count, and once with a stuck SRAM cell | the bench's run `bist` under sign-off's gate simulation; `tests/bist_tap/run.py` (`make bist-netlist`, `final-netlist-fail-demo`) | sign-off: Verilator, cells from Liberty; project: Icarus, as above |
+| IDCODE after Test-Logic-Reset, BYPASS, SAMPLE/PRELOAD, EXTEST on every pad in the BSDL file's cell order | the bench's run `tap` under sign-off's gate simulation; `tests/bscan/run.py` (`make bscan-netlist`), which fails on a BSDL with two cells swapped | as above |
+
+On the r05 database the project's two TAP tests passed (boundary scan 11 of 11 checks; BIST 12 of
+12 macros in 5,124 core cycles), and each failed on its doctored input.
+
+### Hand-off views
+
+`make handoff` builds them from the final database into `build/handoff/`; none is committed.
+
+| View | File | Target |
+|---|---|---|
+| GDS with seal ring and fill | `armyworm.gds` | `handoff-gds` |
+| LEF abstract | `armyworm.lef` | `handoff-netlist` |
+| Verilog netlist, without and with supply pins | `armyworm.v`, `armyworm_pg.v` | `handoff-netlist` |
+| Liberty, functional mode, slow, typical and fast corners | `lib/armyworm_func_<corner>.lib` | `handoff-models` |
+| SPEF per corner (sign-off's extraction) | `spef/armyworm_<corner>.spef` | `handoff-spef` |
+| SDC of each mode, sourced files inlined | `sdc/armyworm_<mode>.sdc` | `handoff-sdc` |
+| scan chain definitions | `armyworm_chains.txt`, committed as `views/armyworm_chains.txt` and compared by sign-off | `handoff-chains` |
+| boundary-scan description | `views/armyworm.bsd` (committed, from `scripts/gen_bsdl.py`) | |
 
 ## Project checks
 
@@ -94,10 +125,11 @@ signoff`, each seen to fail on a doctored input (`make checks-fail-demo`):
 | TopMetal2 spacing beside wide lines | `scripts/checks/tm2_spacing.py` | pass, 0 markers |
 | clock-path slew | `scripts/checks/clock_slew.tcl` | not applicable: the SDC sets no clock-path limit |
 
-One item stands in for a `signoff` item that cannot serve the design: its `routing` item counts the
-bond pads and the I/O cells' own pad pins, which are TopMetal2 shapes of the pad ring, as signals
-above Metal5. The project's floorplan check, which reads the routed wires, stands in: it finds no
-signal wire above Metal5 (`signoff/pending`, row `armyworm:routing`).
+One item stands open because a locked limit misstates the requirement for this chip: sign-off's
+`routing` item counts ports, as its layout help states, and every port of a chip with its own pad
+ring is a bond pad or an I/O cell pin on TopMetal2. The requirement, signal routing on Metal1 to
+Metal5, is checked by the project's floorplan check, which reads the routed wires and finds none
+above Metal5 (`signoff/pending`, row `armyworm:routing`).
 
 ## Layout of the repository
 
@@ -108,8 +140,8 @@ signal wire above Metal5 (`signoff/pending`, row `armyworm:routing`).
 | `model/` | Python reference model and the generator of the bench cases |
 | `constraints/` | SDC for the modes `func`, `shift`, `capture`, `bist`, `bscan` and the flow; proofs behind exceptions |
 | `flow/` | ORFS configuration and hook scripts (pads, macros, keep-out, grid, scan, clock trees, ECO, seal ring and fill) |
-| `scripts/` | the project checks, the chain check and the BSDL generator |
+| `scripts/` | the project checks, the chain check, the chain-definition and BSDL generators, the fire-window breakdown |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `doc/` | plan, interface, design review, integration notes |
 | `runs/` | records of the runs that decided something, the sign-off figures and the layout picture |
-| `views/` | BSDL file |
+| `views/` | BSDL file and scan chain definitions |
