@@ -29,6 +29,11 @@ proc ::armyworm::sram_branch { sram } {
   }
   set tap [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
   set tap_name [expr { $tap == "NULL" ? "nothing" : [[$tap getInst] getName] }]
+  # Step over the repeater that the tree stage puts in a long branch
+  if { $tap_name == "clkbuf_sram_${index}_mid" } {
+    set tap [[[[$tap getInst] findITerm A] getNet] getFirstOutput]
+    set tap_name [expr { $tap == "NULL" ? "nothing" : [[$tap getInst] getName] }]
+  }
   if { $tap_name != "clkbuf_sram_${index}_tap" } {
     utl::error FLW 262 "[$sram getName]: $driver_name is driven by $tap_name, not by clkbuf_sram_${index}_tap"
   }
