@@ -71,9 +71,14 @@ foreach inst [$block getInsts] {
 # final clock arrivals
 source [file join [file dirname [info script]] sram_lead_eco.tcl]
 
-# Hold only: a run that also repaired slew, capacitance and setup (123
-# buffers, 42 resized cells) gained 0.28 ns of setup, and the router then
-# left 38 violations that it could not clear in 64 iterations
+# Repair slew and capacitance on the extracted wires, then hold
+# The reroute after the timing repair at global route can leave a long net
+# behind a weak gate: in run r07 (trial e) one O21AI drove a rerouted net
+# into a tracker with 7.66 ns of delay, -4.695 ns of setup. Setup itself is
+# not repaired here: a run that also repaired setup (123 buffers, 42
+# resized cells) gained 0.28 ns, and the router then left 38 violations
+# that it could not clear in 64 iterations.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing_helper -hold
 
 # Only new and resized cells move

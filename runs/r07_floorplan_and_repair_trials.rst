@@ -102,11 +102,62 @@ Every rule of the kit's deck passed; the only failing item is the open-item row 
 DRC. With Metal5's small squares at 0.42 um as well, Metal5 had come to 59.5% over the die against
 the rule's 60%, so they stay at 1 um.
 
+Trial e routed
+--------------
+
+Trial e, with the gap between the zone memories closed to cells, went on through the route stage,
+the ECO and the finish stage on the r05 netlist (one repair round at global route). Global route
+left no overflow and the antenna repair converged (194, 44, 3, 1, 0); the detailed router reached
+0 violations. The ECO trimmed the SRAM leads, repaired hold, rerouted 228 nets and left 0 router
+violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, TNS (ns)
+     - Hold WNS (ns)
+     - Notes
+   * - global route, after the timing repair
+     - +0.006, 0
+     - 
+     - 
+   * - global route, after the reroute and the antenna repair
+     - -2.744, -27.628
+     - -0.517
+     - ``clk_core`` skew 2.87 ns on global-route wires
+   * - finish, extracted, both corners
+     - -4.695, -33.416
+     - +0.046
+     - SRAM leads 0.655 to 0.754 ns (3 of 12 outside); ``out_d`` hold -0.013 ns at slow
+
+Nearly all of the setup miss is one net. A single ``sg13g2_o21ai_1`` in the path from
+``u_cfg_decode.zone_bank[1]`` to ``u_track[10].aperture`` drives a net that the incremental route
+after the timing repair made long, 7.66 ns of delay on the extracted wires::
+
+    u_core.u_cfg_decode.zone_bank[1]$_DFF_PN0_/Q   0.66
+    fanout10103/X, fanout10098/X, fanout10096/X    1.04
+    _60407_/Y (sg13g2_o21ai_1)                     7.66
+    _63597_/Y (sg13g2_nand2_1)                     1.88
+
+The net, ``_25530_``, joins the O21AI at (1864, 605) um in the channel under the law memory to two
+gates at (1993, 839) and (1996, 850) um beside it, a span of about 370 um, with 3,301 um of wire.
+The route stage's own guides were not read for it, so why the router left the 130 um gap beside the
+keep-out for a 3 mm detour is not yet shown; a full gap is the likely cause and must be checked
+against the congestion map of the next run.
+
+The ECO was then given a repair of slew and capacitance on the extracted wires ahead of the hold
+repair, and run again on the same routed database: it found 27 slew and 11 capacitance
+violations, inserted 22 buffers, rerouted 308 nets and left 0 router violations, so it was
+applied. Setup stayed at -4.694 ns (TNS -24.244 ns, from -33.416), hold came to -0.037 ns in the
+flow's two-corner session, and ``_25530_`` kept its length.
+
 What follows
 ------------
 
 Run r08 takes the new RTL through the whole flow with trial e's tree, the link fix, the south band
-of trial a, and one repair round at global route with a maximum wire of 800 um. The ECO stage now
+of trial a, and one repair round at global route with a maximum wire of 800 um. Trial e routed
+shows that the south band's east gap does not yet carry the channel's wires without detours. The ECO stage now
 also trims the SRAM leads on the extracted wires (``flow/sram_lead_eco.tcl``): on the r05 routed
 database it brought 9 of 12 leads inside 0.70 to 0.80 ns after a reroute and a new extraction, from
 5 of 12 by the tree stage's count, and 0 router violations.

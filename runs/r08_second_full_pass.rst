@@ -51,3 +51,23 @@ reroute then ran for 16 minutes with no end, disabling the non-default rules of 
 one. The second attempt routed the whole design again after that round, and stopped the same way.
 The third attempt has the single round of run r07, and its antenna repair converged in three rounds
 (252, 47, 6, 3, 0 violations).
+
+Detailed route
+--------------
+
+The detailed router of the third attempt went from 30,931 violations to 1,334 after three
+iterations (r05: 898), then slowly: 391 after six, 200 after ten, 61 after 20, 19 after 22, and 11
+from iteration 25 on (two Metal2 spacing, six Metal2, two Metal3 and one Metal5 shorts). At
+iteration 43 of 64 it still held those 11, each stubborn-tiles iteration taking up to 20 minutes
+at eight threads, and the run had not reached the ECO when this record was written. Nothing after
+global route has been measured on the new RTL: no extracted timing, no sign-off run, no DRC or LVS
+of its GDS.
+
+What the figures so far show
+----------------------------
+
+The pipelined RTL and the new south band meet setup at global route within 30 ps, with 133
+endpoints over before the timing repair against 310 in r05. Trial e of run r07 routed the same
+floorplan and flow with the r05 RTL to the end, and lost 4.7 ns of setup on one net rerouted 3.3 mm
+past the east gap of the south band. That net class, the channel's wires to the east strip, is
+what the next run must look at first, on the congestion map of the gap, before the ECO.
