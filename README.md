@@ -13,9 +13,12 @@ SIGNOFF FAIL (`runs/r05_first_full_pass.rst`, `runs/r06_signoff_rerun.rst`). Its
 setup at the slow corner (-3.15 ns), came from wires that detoured 700 um around the south band's
 macro row and from the scheduler's and trackers' logic depth. Run r07 tried the fixes on the r05
 netlist at the tree and global route, and run r08 takes the pipelined RTL with the new south band
-through the whole flow: setup at global route is -0.030 ns there, against -2.448 ns in r05
-(`runs/r08_second_full_pass.rst`). Every miss that stands stands in `signoff/pending` with its figure
-and run.
+through the whole flow: setup at global route is -0.030 ns there, against -2.448 ns in r05, and its
+detailed route held 11 violations from iteration 25 on (`runs/r08_second_full_pass.rst`). Nothing
+after global route has been measured on the pipelined RTL yet. Every miss of the last whole
+sign-off run (r05) stands in `signoff/pending` with its figure and run. The committed chain
+definitions (`views/armyworm_chains.txt`) describe the r05 layout and are made again from the
+next final database.
 
 ![Final layout with seal ring and fill, run r05](runs/layout.png)
 
