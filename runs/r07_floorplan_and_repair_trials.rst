@@ -142,9 +142,11 @@ after the timing repair made long, 7.66 ns of delay on the extracted wires::
 
 The net, ``_25530_``, joins the O21AI at (1864, 605) um in the channel under the law memory to two
 gates at (1993, 839) and (1996, 850) um beside it, a span of about 370 um, with 3,301 um of wire.
-The route stage's own guides were not read for it, so why the router left the 130 um gap beside the
-keep-out for a 3 mm detour is not yet shown; a full gap is the likely cause and must be checked
-against the congestion map of the next run.
+Global route's guide for it runs straight, on Metal3 east along y = 630 um and up the east gap on
+Metal4 at x = 1998 um, about 370 um. The detailed router's wire is already 3,301 um in the route
+stage's database, before the ECO touches it, so the detour is the detailed router's, away from its
+guide. Why it left the guide is not yet shown; the Metal4 guide column at the law memory's east
+edge is the first place to look.
 
 The ECO was then given a repair of slew and capacitance on the extracted wires ahead of the hold
 repair, and run again on the same routed database: it found 27 slew and 11 capacitance

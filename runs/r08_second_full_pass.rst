@@ -69,5 +69,5 @@ What the figures so far show
 The pipelined RTL and the new south band meet setup at global route within 30 ps, with 133
 endpoints over before the timing repair against 310 in r05. Trial e of run r07 routed the same
 floorplan and flow with the r05 RTL to the end, and lost 4.7 ns of setup on one net rerouted 3.3 mm
-past the east gap of the south band. That net class, the channel's wires to the east strip, is
-what the next run must look at first, on the congestion map of the gap, before the ECO.
+by the detailed router, away from a 370 um global-route guide up the east gap of the south band.
+That net class, the channel's wires to the east strip, is what the next run must look at first.
