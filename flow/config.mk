@@ -121,6 +121,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/grt_pre.tcl
 # some of them 500 um away, and a second round left global route congested.
 export MAX_WIRE_UM = 800
 export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/grt_post.tcl
+# The detailed router of run r08 held the same 11 violations from iteration
+# 25 to 43, at two pin-crowded spots beside leaf clock buffers, each later
+# iteration taking 2 to 20 minutes. The route stage stops at iteration 25;
+# the ECO stage moves the cells under what is left and reroutes their nets
+# (flow/eco.tcl), and repairs antennas, so that a violation held by the
+# placement does not cost one stuck router run per antenna round here.
+export DETAILED_ROUTE_END_ITERATION = 25
+export MAX_REPAIR_ANTENNAS_ITER_DRT =
 
 # Finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
