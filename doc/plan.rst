@@ -522,6 +522,14 @@ run r05 the upper south-band row ended flush with the keep-out, and wires from t
 to the east strip ran 700 um west to the gap between the FIFO and the law memory and back (run
 r07).
 
+The gap does not carry all of that traffic yet. In run r08, global route sent 105 nets on guides
+more than three times their pins' half-perimeter, up to 4.2 mm, most of them from the channel under
+the law memory to the logic north of the upper row: down the gap between the zone memories, along
+the core's south edge outside the core, and up its east edge. Repair at global route buffers them,
+so setup there was -0.030 ns, but they cost wire and delay. Giving the upper row more vertical
+capacity (a wider east gap, or the logic that talks across the row kept on one side of it) is the
+next floorplan change.
+
 Signals use Metal1 to Metal5. The power grid has a core ring and straps on TopMetal1 (vertical) and
 TopMetal2 (horizontal), Metal1 followpins, Metal5 stripes across each SRAM's Metal4 supply pins, and
 stacked vias at the strap crossings. Where a TopMetal2 line is wider than 5 um, TopMetal2 lines that

@@ -1,13 +1,8 @@
-# Armyworm timing ECO on the routed database
-#
-# Reads the routed database as the route stage left it (5_route_base.odb)
-# and its extracted wires (a first session with ECO_STEP=extract writes
-# them), repairs hold on them, moves only new
-# and resized cells, reroutes only the nets whose pins changed or moved, and
-# writes 5_route.odb for the finishing stage, which reports the figures
-# after it. Run by the stage runner with the flow's variables in the
-# environment. If the router leaves more violations than the route stage
-# did, the ECO is not applied and the route stage's database goes on.
+# Armyworm ECO on the routed database
+
+# The route stage's database (5_route_base.odb) comes in and 5_route.odb goes
+# out. If the router leaves more violations than the route stage did, the
+# route stage's database goes on unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_base.odb 5_route.sdc
@@ -81,10 +76,72 @@ source [file join [file dirname [info script]] sram_lead_eco.tcl]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing_helper -hold
 
-# Only new and resized cells move
+# The route stage stops its router at a fixed iteration (config.mk), and a
+# violation that it holds that long sits where the placement crowds the pins
+# (run r08: a tie cell abutting a leaf clock buffer, and a gate under one).
+# The cells under each violation left move, with two free sites kept on each
+# side of them while they are legalized, and the nets named in it are routed
+# again.
+proc ::armyworm::router_markers { path } {
+  if { ![file exists $path] } { utl::error FLW 251 "no router report $path" }
+  set markers {}
+  set nets {}
+  set channel [open $path]
+  while { [gets $channel line] >= 0 } {
+    if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      set nets {}
+      foreach token [split [string trim $sources] " "] {
+        if { [string match "net:*" $token] } { lappend nets [string range $token 4 end] }
+      }
+    } elseif { [regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                  $line -> x0 y0 x1 y1 layer] } {
+      lappend markers [list $x0 $y0 $x1 $y1 $layer $nets]
+    } elseif { [regexp {^\s*violation type:} $line] } {
+      set nets {}
+    } elseif { [string trim $line] ne "" } {
+      utl::error FLW 252 "unparsed line in [file tail $path]: $line"
+    }
+  }
+  close $channel
+  return $markers
+}
+
+# Cells and nets under the markers, each marker widened by half a micron
+proc ::armyworm::under_markers { block markers } {
+  set dbu [$block getDefUnits]
+  set cells [dict create]
+  set nets [dict create]
+  foreach marker $markers {
+    lassign $marker x0 y0 x1 y1 layer names
+    foreach name $names { dict set nets $name 1 }
+    set bx0 [expr { int(($x0 - 0.5) * $dbu) }]
+    set by0 [expr { int(($y0 - 0.5) * $dbu) }]
+    set bx1 [expr { int(($x1 + 0.5) * $dbu) }]
+    set by1 [expr { int(($y1 + 0.5) * $dbu) }]
+    foreach inst [$block getInsts] {
+      if { [$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE" } { continue }
+      set box [$inst getBBox]
+      if { [$box xMax] > $bx0 && [$box xMin] < $bx1 && [$box yMax] > $by0 && [$box yMin] < $by1 } {
+        dict set cells [$inst getName] 1
+      }
+    }
+  }
+  return [list $cells $nets]
+}
+
+set markers [::armyworm::router_markers $::env(REPORTS_DIR)/5_route_drc.rpt]
+lassign [::armyworm::under_markers $block $markers] nudged marker_nets
+foreach name [dict keys $nudged] {
+  dpl::set_padding_inst [$block findInst $name] 2 2
+}
+puts "eco: [llength $markers] router violations left by the route stage;\
+ [dict size $nudged] cells under them move, [dict size $marker_nets] nets in them are routed again"
+
+# Only new and resized cells, and the cells under violations, move
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if { [dict exists $nudged $name] } { continue }
   if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name] && \
        [dict get $placed $name] eq [[$inst getMaster] getName] } {
     $inst setPlacementStatus LOCKED
@@ -96,6 +153,9 @@ detailed_placement
 foreach name $locked {
   [$block findInst $name] setPlacementStatus PLACED
 }
+foreach name [dict keys $nudged] {
+  dpl::set_padding_inst [$block findInst $name] 0 0
+}
 check_placement -verbose
 
 # Reroute the nets whose pins changed or moved
@@ -103,7 +163,8 @@ set after [::armyworm::net_signatures $block]
 set changed 0
 global_route -start_incremental
 dict for {name pins} $after {
-  if { [dict exists $before $name] && [dict get $before $name] eq $pins } { continue }
+  if { [dict exists $before $name] && [dict get $before $name] eq $pins && \
+       ![dict exists $marker_nets $name] } { continue }
   set net [$block findNet $name]
   set wire [$net getWire]
   if { $wire != "NULL" } { odb::dbWire_destroy $wire }
@@ -111,11 +172,61 @@ dict for {name pins} $after {
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 puts "eco: $changed nets rerouted"
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-if { [check_antennas] } {
+# The router stops where the route stage's does; the antenna repair that the
+# route stage leaves out runs here, five rounds at most as in the stock flow
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+detailed_route {*}$route_args
+set antenna_rounds 0
+while { [check_antennas] && $antenna_rounds < 5 } {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+  detailed_route {*}$route_args
+  incr antenna_rounds
 }
+puts "eco: $antenna_rounds antenna repair rounds"
+
+# Move the cells under what the router still leaves, up to three rounds
+proc ::armyworm::clear_markers { block route_args } {
+  set report $::env(REPORTS_DIR)/5_eco_drc.rpt
+  set markers [::armyworm::router_markers $report]
+  if { [llength $markers] == 0 } { return 0 }
+  lassign [::armyworm::under_markers $block $markers] cells nets
+  puts "eco: [llength $markers] router violations left; [dict size $cells] cells under them move"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] ne "PLACED" } { continue }
+    if { [dict exists $cells [$inst getName]] } {
+      dpl::set_padding_inst $inst 2 2
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && [$net getSigType] ni { POWER GROUND } } { dict set nets [$net getName] 1 }
+      }
+    } else {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach name [dict keys $cells] { dpl::set_padding_inst [$block findInst $name] 0 0 }
+
+  # Reroute the nets in the markers and on the moved cells
+  global_route -start_incremental
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if { $net == "NULL" } { continue }
+    set wire [$net getWire]
+    if { $wire != "NULL" } { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route {*}$route_args
+  return [llength $markers]
+}
+set clear_rounds 0
+while { $clear_rounds < 3 && [::armyworm::clear_markers $block $route_args] > 0 } {
+  incr clear_rounds
+}
+puts "eco: $clear_rounds rounds of moves under router violations after the antenna repair"
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 
 # Fill cells go in once the diodes are placed

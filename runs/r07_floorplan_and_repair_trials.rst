@@ -142,11 +142,17 @@ after the timing repair made long, 7.66 ns of delay on the extracted wires::
 
 The net, ``_25530_``, joins the O21AI at (1864, 605) um in the channel under the law memory to two
 gates at (1993, 839) and (1996, 850) um beside it, a span of about 370 um, with 3,301 um of wire.
-Global route's guide for it runs straight, on Metal3 east along y = 630 um and up the east gap on
-Metal4 at x = 1998 um, about 370 um. The detailed router's wire is already 3,301 um in the route
-stage's database, before the ECO touches it, so the detour is the detailed router's, away from its
-guide. Why it left the guide is not yet shown; the Metal4 guide column at the law memory's east
-edge is the first place to look.
+Global route already took it that way. Its guides in the route stage's global-route database
+(``5_1_grt.odb``, after the antenna repair's last incremental route) come to 3,334 um: west to
+x = 1,290 um, down the dead-end gap between the zone memories, east along the core's south edge
+outside the core, up beside the core's east edge to y = 850 um and back west along Metal5. The
+detailed router followed that guide (3,301 um of wire). A first reading, made on the guides of an
+earlier database, had put the detour on the detailed router; it was wrong. The same database holds
+98 nets whose guides run more than three times their pins' half-perimeter and 400 um beyond it. The
+twenty longest (3.3 to 4.1 mm) all join the channel under the law memory to logic north of it,
+because no vertical layer
+crosses the upper south-band row (the macros block Metal1 to Metal4, and Metal5 runs east-west) and
+its two gaps are full.
 
 The ECO was then given a repair of slew and capacitance on the extracted wires ahead of the hold
 repair, and run again on the same routed database: it found 27 slew and 11 capacitance

@@ -69,5 +69,7 @@ What the figures so far show
 The pipelined RTL and the new south band meet setup at global route within 30 ps, with 133
 endpoints over before the timing repair against 310 in r05. Trial e of run r07 routed the same
 floorplan and flow with the r05 RTL to the end, and lost 4.7 ns of setup on one net rerouted 3.3 mm
-by the detailed router, away from a 370 um global-route guide up the east gap of the south band.
-That net class, the channel's wires to the east strip, is what the next run must look at first.
+by a global-route guide that runs round the outside of the core, since the gaps that cross the
+upper south-band row were full. Run r08's global route has 105 such nets (guides over three times
+their pins' half-perimeter, up to 4,241 um), the longest of them between the channel under the law
+memory and the logic north of it; at global route their repeaters still left setup at -0.030 ns.
