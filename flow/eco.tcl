@@ -206,12 +206,12 @@ proc ::armyworm::clear_markers { block markers route_args } {
   detailed_route {*}$route_args
 }
 
-# Each router run stops after six iterations. In the first ECO of run r09,
+# Each router run stops after iteration 4. In the first ECO of run r09,
 # iterations 6 to 9 took 13 to 16 minutes each on one worker and cleared few
 # violations, while moving the cells under a violation cleared those of run
 # r08. The antenna repair that the route stage leaves out runs here too.
 set eco_report $::env(REPORTS_DIR)/5_eco_drc.rpt
-set route_args [list -output_drc $eco_report -verbose 1 -droute_end_iter 6]
+set route_args [list -output_drc $eco_report -verbose 1 -droute_end_iter 4]
 detailed_route {*}$route_args
 set rounds 0
 while { $rounds < 5 } {
