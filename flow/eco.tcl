@@ -172,9 +172,24 @@ dict for {name pins} $after {
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 puts "eco: $changed nets rerouted"
+# The router stops where the route stage's does; the antenna repair that the
+# route stage leaves out runs here, five rounds at most as in the stock flow
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+detailed_route {*}$route_args
+set antenna_rounds 0
+while { [check_antennas] && $antenna_rounds < 5 } {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+puts "eco: $antenna_rounds antenna repair rounds"
 
-# Move the cells under what the router leaves and route their nets again
-proc ::armyworm::clear_markers { block markers route_args } {
+# Move the cells under what the router still leaves, up to three rounds
+proc ::armyworm::clear_markers { block route_args } {
+  set report $::env(REPORTS_DIR)/5_eco_drc.rpt
+  set markers [::armyworm::router_markers $report]
+  if { [llength $markers] == 0 } { return 0 }
   lassign [::armyworm::under_markers $block $markers] cells nets
   puts "eco: [llength $markers] router violations left; [dict size $cells] cells under them move"
   set locked {}
@@ -195,6 +210,7 @@ proc ::armyworm::clear_markers { block markers route_args } {
   foreach inst $locked { $inst setPlacementStatus PLACED }
   foreach name [dict keys $cells] { dpl::set_padding_inst [$block findInst $name] 0 0 }
 
+  # Reroute the nets in the markers and on the moved cells
   global_route -start_incremental
   foreach name [dict keys $nets] {
     set net [$block findNet $name]
@@ -204,31 +220,13 @@ proc ::armyworm::clear_markers { block markers route_args } {
   }
   global_route -end_incremental -allow_congestion
   detailed_route {*}$route_args
+  return [llength $markers]
 }
-
-# Each router run stops after iteration 4. In the first ECO of run r09,
-# iterations 6 to 9 took 13 to 16 minutes each on one worker and cleared few
-# violations, while moving the cells under a violation cleared those of run
-# r08. The antenna repair that the route stage leaves out runs here too.
-set eco_report $::env(REPORTS_DIR)/5_eco_drc.rpt
-set route_args [list -output_drc $eco_report -verbose 1 -droute_end_iter 4]
-detailed_route {*}$route_args
-set rounds 0
-while { $rounds < 5 } {
-  set markers [::armyworm::router_markers $eco_report]
-  set antennas [check_antennas]
-  puts "eco: round $rounds: [llength $markers] router violations, antenna check $antennas"
-  if { [llength $markers] == 0 && !$antennas } { break }
-  if { [llength $markers] > 0 } {
-    ::armyworm::clear_markers $block $markers $route_args
-  }
-  if { $antennas } {
-    repair_antennas
-    detailed_route {*}$route_args
-  }
-  incr rounds
+set clear_rounds 0
+while { $clear_rounds < 3 && [::armyworm::clear_markers $block $route_args] > 0 } {
+  incr clear_rounds
 }
-puts "eco: $rounds rounds of cell moves and antenna repair after the first route"
+puts "eco: $clear_rounds rounds of moves under router violations after the antenna repair"
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 
 # Fill cells go in once the diodes are placed
