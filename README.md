@@ -134,6 +134,27 @@ ring is a bond pad or an I/O cell pin on TopMetal2. The requirement, signal rout
 Metal5, is checked by the project's floorplan check, which reads the routed wires and finds none
 above Metal5 (`signoff/pending`, row `armyworm:routing`).
 
+## Known weaknesses
+
+These were found by probes or by reasoning and are not covered by a failing check:
+
+- Mutant 99 of the mutation check (control draw) survives: lane 0's channel compare in the read-port
+  selection of delay memory 6 stuck at 1. Lanes 1 and 2 override lane 0 whenever they address that
+  memory, and the three lanes never share one, so the mutant only adds port-B reads of memory 6 in
+  issue cycles whose data no valid lane takes (a lane takes the word read at the end of its own
+  slot cycle, and an invalid lane's output is forced to zero). With `TAPS` = 3 the far port is
+  tied off, so no output changes: instrumented simulations of all eight bench runs gave outputs
+  identical in every timestamp with and without it. With `TAPS` = 6 the far port follows and the
+  capacity run fails, but the mutation check covers `TAPS` = 3 only. Sign-off's proof of
+  equivalence stopped at its frame limit, so the mutant is counted as a survivor (19 of 20 control
+  mutants caught, bar 14).
+- Global route sends over 100 nets round the outside of the core (run r08: 105 nets with guides
+  over three times their pins' half-perimeter, up to 4.2 mm), because the south band's upper macro
+  row can be crossed only through its end gaps (design plan, section Floorplan). Repair buffers
+  them, but they cost delay and wire.
+- The ECO's router runs stop after iteration 4 and what they leave is cleared by moving cells; a
+  violation that no move clears stays in the database and in sign-off's DRC.
+
 ## Layout of the repository
 
 | Folder | Contents |
