@@ -152,8 +152,11 @@ These were found by probes or by reasoning and are not covered by a failing chec
   over three times their pins' half-perimeter, up to 4.2 mm), because the south band's upper macro
   row can be crossed only through its end gaps (design plan, section Floorplan). Repair buffers
   them, but they cost delay and wire.
-- The ECO's router runs stop after iteration 4 and what they leave is cleared by moving cells; a
-  violation that no move clears stays in the database and in sign-off's DRC.
+- The detailed router's late iterations can take 13 to 20 minutes each on a single worker (runs
+  r08 and r09), so the route stage and the ECO stop the router at iteration 25. The ECO moves the
+  cells under the violations left and routes their nets again, which cleared run r08's; on run
+  r09's database the router had not converged when its ECO was stopped. A violation that no move
+  clears stays in the database and in sign-off's DRC.
 
 ## Layout of the repository
 
