@@ -496,7 +496,9 @@ it.
    * - Region (core coordinates, origin south-west)
      - Contents
    * - west and north-west strips, about 120 um deep
-     - ADC capture and its clock tree, boundary cells of the ADC pads
+     - ADC capture and its clock tree, boundary cells of the ADC pads; in the south band the FIFO
+       takes the strip, and ``adc_d[4]`` to ``adc_d[6]`` reach their capture registers past it
+       (2.74 to 3.08 ns of margin at the slow corner in run r10)
    * - north-west block, about 1.45 x 1.25 mm
      - the eight delay memories in two columns of four; each column pairs an R0 macro over an MX
        macro, pins facing a shared channel of 120 to 200 um with the write packing, address
@@ -506,11 +508,11 @@ it.
    * - east strip, north of the keep-out
      - firing sequencer and the ``fire`` output registers
    * - south band, west of the keep-out
-     - zone memories on the core's edge and, above them, the output FIFO and the law memory packed
-       to the west; pins face a shared channel with the packet decoder, FIFO control, output link
-       and the zone and law read registers. The upper row leaves a gap of about 130 um beside the
-       keep-out, so the channel opens into the east strip, where the shot control, scheduler and
-       trackers that read these memories sit
+     - zone memories on the core's edge and, above them, the output FIFO and the law memory, the
+       FIFO on the core's west edge and 60 um between the two; pins face a shared channel with
+       the packet decoder, FIFO control, output link and the zone and law read registers. The
+       upper row leaves a gap of about 200 um beside the keep-out, so the channel opens into the
+       east strip, where the shot control, scheduler and trackers that read these memories sit
    * - north-east
      - TAP, clock and reset entry
 
@@ -522,13 +524,14 @@ run r05 the upper south-band row ended flush with the keep-out, and wires from t
 to the east strip ran 700 um west to the gap between the FIFO and the law memory and back (run
 r07).
 
-The gap does not carry all of that traffic yet. In run r08, global route sent 105 nets on guides
-more than three times their pins' half-perimeter, up to 4.2 mm, most of them from the channel under
-the law memory to the logic north of the upper row: down the gap between the zone memories, along
-the core's south edge outside the core, and up its east edge. Repair at global route buffers them,
-so setup there was -0.030 ns, but they cost wire and delay. Giving the upper row more vertical
-capacity (a wider east gap, or the logic that talks across the row kept on one side of it) is the
-next floorplan change.
+A gap of 132 um was not enough. In run r08, with the FIFO 120 um from the core's edge, global
+route sent 105 nets on guides more than three times their pins' half-perimeter, up to 4.2 mm, most
+of them from the channel under the law memory to the logic north of the upper row: down the gap
+between the zone memories, along the core's south edge outside the core, and up its east edge.
+Three quarters of the 427 nets that cross the row have their pins nearest the east gap. With the
+row moved to the core's west edge and 60 um between FIFO and law memory, 6 such nets were left at
+global route, the wire was 8% shorter and setup and hold were met there (run r10, global route
+only). The layouts measured so far (runs r05 to r09) have the earlier row.
 
 Signals use Metal1 to Metal5. The power grid has a core ring and straps on TopMetal1 (vertical) and
 TopMetal2 (horizontal), Metal1 followpins, Metal5 stripes across each SRAM's Metal4 supply pins, and

@@ -146,14 +146,16 @@ set west_x [expr { $core_x0 + $adc_strip }]
 set east_x [expr { $keepout_x0 - $table_width }]
 put_macro $zone(0) $west_x $core_y0 MX
 put_macro $zone(1) $east_x $core_y0 MX
-# Leave the upper row's gap at its east end, beside the keep-out, so that
-# the channel between the rows opens straight into the east strip, where
-# the shot control, scheduler and trackers that read the zone memories sit.
-# With the gap between the FIFO and the law memory, wires from the channel
-# to the east strip ran 700 um west to it and back (run r05).
+# Start the upper row on the core's west edge, past the ADC strip, so that
+# the gap beside the keep-out is about 200 um wide. Three quarters of the
+# nets that cross the row head for that gap; at 132 um it was full on Metal2,
+# and global route sent 105 nets round the outside of the core (run r08).
+# The 60 um gap between the FIFO and the law memory takes the crossings that
+# used the row's west end (run r10).
 set upper_y [expr { $core_y0 + $table_height + $band_channel }]
-put_macro $fifo $west_x $upper_y R0
-put_macro $law [expr { [[$fifo getBBox] xMax] + 2 * [um $::env(MACRO_HALO_UM)] }] $upper_y R0
+set middle_gap [um 60]
+put_macro $fifo [expr { $core_x0 + [um $::env(MACRO_HALO_UM)] }] $upper_y R0
+put_macro $law [expr { [[$fifo getBBox] xMax] + $middle_gap }] $upper_y R0
 set east_gap [expr { $keepout_x0 - [[$law getBBox] xMax] }]
 puts [format "macros: south band east gap %.2f um" [microns $east_gap]]
 if { $east_gap < [um 100] } {
