@@ -91,13 +91,33 @@ did not produce that figure.
      - 786,490 (trial e, tree)
      - ``r07_floorplan_and_repair_trials.rst``
    * - r08
-     - fa8f207
-     - pipelined RTL, new south band, whole flow; see the record for the stage reached
-     - +0.006 after the tree; -0.030 at global route
-     - -0.032 at global route
-     - +0.050 after the tree; -0.416 at global route (before the hold ECO)
+     - fa8f207; ECO and later 1a7f3c2
+     - pipelined RTL, new south band, whole flow to a filled GDS
+     - +0.006 after the tree; -0.030 at global route; -2.345 after the ECO (flow timing, extracted)
+     - -0.032 at global route; -22.155 after the ECO
+     - +0.050 after the tree; -0.416 at global route; +0.030 after the ECO
      - 0 at global route
-     - see the record
-     - 850,046 (global route)
+     - 11 router violations after the route stage, 0 after the ECO
+     - 851,353 (final)
      - ``r08_second_full_pass.rst``
 
+   * - r09
+     - d19afda to 0e56e3d
+     - release run from a clean clone: detailed route, then the ECO, stopped (see the record)
+     - +0.006 after the tree; -0.030 at global route; -2.428 routed, before the ECO (flow timing)
+     - -25.062 routed, before the ECO
+     - -0.148 routed, before the ECO
+     - 0 at global route
+     - 7 router violations after the route stage; the ECO did not finish
+     - 850,046 (global route)
+     - ``r09_release_run.rst``
+   * - r10
+     - 119398f
+     - south band trials f1 and f2 through global route (4 threads)
+     - +0.022 at global route (f2)
+     - 0.000 (f2)
+     - +0.046 at global route (f2)
+     - 0 (f2, after 8 extra iterations)
+     - -
+     - 822,152 (f2, global route)
+     - ``r10_south_band_trials.rst``

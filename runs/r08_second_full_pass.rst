@@ -73,3 +73,51 @@ by a global-route guide that runs round the outside of the core, since the gaps 
 upper south-band row were full. Run r08's global route has 105 such nets (guides over three times
 their pins' half-perimeter, up to 4,241 um), the longest of them between the channel under the law
 memory and the logic north of it; at global route their repeaters still left setup at -0.030 ns.
+
+Completion
+----------
+
+The first detailed route was stopped at iteration 43. Its database was routed again from the same
+global route with the router stopped at iteration 25 (commit d19afda's setting), which reproduced
+the first run's counts exactly and left the same 11 violations. The ECO of commit 1a7f3c2 (the same
+script as 119398f) then ran on it, followed by the finishing stage, the GDS with seal ring and fill,
+``signoff run`` (all but DRC on 9 jobs with ``--record``, DRC on its own) and the project checks,
+by hand with the flow's variables (``flow/backend_stage.py --checks-only``), since the route stage
+of this build has no stamp.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figures
+   * - routed, extracted, before the ECO (flow timing, both corners)
+     - setup -2.415 ns (TNS -24.818 ns), hold -0.145 ns
+   * - ECO repair
+     - 20 slew, 16 capacitance and 3 fanout misses found, 10 cells resized, 9 buffers; 62 hold
+       endpoints, 69 hold buffers; 4 cells moved from under the route stage's 11 violations;
+       234 nets rerouted
+   * - ECO router
+     - 1,169 violations at the first iteration, 0 at the 13th; four antenna rounds (88, 9, 1 and 1
+       nets), then 0 router violations and 0 antenna violations
+   * - after the finishing stage (flow timing, extracted)
+     - setup -2.345 ns (TNS -22.155 ns), hold +0.030 ns, cell area 851,353 um2, 1,656 hold
+       buffers (3.18%)
+   * - clock figures after the finishing stage, slow corner
+     - ``clk_core`` insertion 2.80 ns, skew 1.32 ns; SRAM leads 0.253 to 0.776 ns; fire-pad spread up
+       to 0.219 ns; output link setup 1.316 ns, hold 0.591 ns
+
+The worst path runs from ``u_cfg_decode.address[1]`` to ``u_cfg_decode.law_wdata[3]``. A NOR2 drives
+0.66 pF with a 4.3 ns slew (2.85 ns of cell delay and 0.72 ns of wire to its first repeater)::
+
+    2.85    6.88 ^ _53192_/Y (sg13g2_nor2_2)
+    1.67    8.55 ^ wire12694/X (sg13g2_buf_8)
+
+The ECO's repair of slew and capacitance left it. That repair judges its changes on the
+parasitics that the resizer estimates, and in the ECO session none are estimated, so it falls back
+to wire-load models::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+The slews and loads that the repair works with are therefore not those of the extracted wires that
+sign-off reads. Estimating parasitics from the routed guides ahead of the repair, or repairing from the
+SPEF, is the next change to the ECO.

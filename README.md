@@ -7,18 +7,18 @@ interpolation lanes, summation with depth gain, and a DDR output link. The host 
 a 4-bit link. The chip has about 30,000 cells, 12 SRAM macros and 90 pads, with full scan, clock
 gating, March C- memory BIST and an IEEE 1149.1 port.
 
-The design is **not signed off**. The first full pass (run r05) took it from the synthesized
-netlist to a routed, filled GDS with the kit's seal ring, and the whole `signoff run` on it gave
-SIGNOFF FAIL (`runs/r05_first_full_pass.rst`, `runs/r06_signoff_rerun.rst`). Its largest miss,
-setup at the slow corner (-3.15 ns), came from wires that detoured 700 um around the south band's
-macro row and from the scheduler's and trackers' logic depth. Run r07 tried the fixes on the r05
-netlist at the tree and global route, and run r08 takes the pipelined RTL with the new south band
-through the whole flow: setup at global route is -0.030 ns there, against -2.448 ns in r05, and its
-detailed route held 11 violations from iteration 25 on (`runs/r08_second_full_pass.rst`). Nothing
-after global route has been measured on the pipelined RTL yet. Every miss of the last whole
-sign-off run (r05) stands in `signoff/pending` with its figure and run. The committed chain
-definitions (`views/armyworm_chains.txt`) describe the r05 layout and are made again from the
-next final database.
+The design is **not signed off**, and release 1.0 has not been made. The first full pass (run
+r05, RTL of commit 43dfcc7) gave SIGNOFF FAIL, its largest miss setup at the slow corner
+(-3.15 ns). Run r08 takes the pipelined RTL (commit bcc099a) and a new south band through the
+whole flow to a filled GDS: 0 router violations and 0 antenna violations after the ECO, setup
+-2.345 ns and hold +0.030 ns in the flow's timing on the extracted wires. Its worst paths start at
+a gate that drives 0.66 pF with a 4.3 ns slew, which the ECO's slew repair leaves (it judges
+its changes on wire-load models there). The release run r09, from a clean clone, stopped in its ECO, where the
+detailed router did not converge in time (`runs/r09_release_run.rst`). Run r10 moved the south
+band's upper macro row, which removed 99 of 105 nets that global route had sent round the outside
+of the core, and met setup and hold at global route; the flow now has that floorplan, which has
+not yet been through detailed route. Every miss stands in `signoff/pending` with its figure and
+run.
 
 ![Final layout with seal ring and fill, run r05](runs/layout.png)
 
