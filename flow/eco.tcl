@@ -53,6 +53,10 @@ set_propagated_clock [all_clocks]
 ::armyworm::timing_figures "routed, before the ECO"
 
 remove_fillers
+# Start the incremental route ahead of every edit, so that the nets that the
+# repairs create get routed: started after them, it left all 78 new nets of
+# run r08's ECO without a wire
+global_route -start_incremental
 set before [::armyworm::net_signatures $block]
 # Cells by name and master; the repair may remove some, so no handles are kept
 set placed [dict create]
@@ -161,7 +165,6 @@ check_placement -verbose
 # Reroute the nets whose pins changed or moved
 set after [::armyworm::net_signatures $block]
 set changed 0
-global_route -start_incremental
 dict for {name pins} $after {
   if { [dict exists $before $name] && [dict get $before $name] eq $pins && \
        ![dict exists $marker_nets $name] } { continue }
@@ -193,6 +196,7 @@ proc ::armyworm::clear_markers { block route_args } {
   lassign [::armyworm::under_markers $block $markers] cells nets
   puts "eco: [llength $markers] router violations left; [dict size $cells] cells under them move"
   set locked {}
+  global_route -start_incremental
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] ne "PLACED" } { continue }
     if { [dict exists $cells [$inst getName]] } {
@@ -211,7 +215,6 @@ proc ::armyworm::clear_markers { block route_args } {
   foreach name [dict keys $cells] { dpl::set_padding_inst [$block findInst $name] 0 0 }
 
   # Reroute the nets in the markers and on the moved cells
-  global_route -start_incremental
   foreach name [dict keys $nets] {
     set net [$block findNet $name]
     if { $net == "NULL" } { continue }
@@ -233,6 +236,18 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# Stop on a signal net that has pins to join and no wire
+set unrouted {}
+foreach net [$block getNets] {
+  if { [$net getSigType] in { POWER GROUND } || [$net isSpecial] } { continue }
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } { continue }
+  if { [$net getWire] == "NULL" } { lappend unrouted [$net getName] }
+}
+if { [llength $unrouted] > 0 } {
+  utl::error FLW 253 "[llength $unrouted] signal nets have no wire after the ECO:\
+ [lrange $unrouted 0 4]"
+}
 
 # The router may not leave more violations than the route stage did
 proc ::armyworm::violations { path } {

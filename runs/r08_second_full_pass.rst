@@ -121,3 +121,15 @@ to wire-load models::
 The slews and loads that the repair works with are therefore not those of the extracted wires that
 sign-off reads. Estimating parasitics from the routed guides ahead of the repair, or repairing from the
 SPEF, is the next change to the ECO.
+
+Sign-off found 78 open nets in this database, all of them nets that the ECO's repairs created (69
+hold buffers and 9 repair buffers)::
+
+    fail opens: 78 of 49750 signal nets open: net14233 (hold14234/X on Metal1 at 2036.135 673.808 um
+    does not reach hold13756/A), ...
+
+The ECO started its incremental global route after the repairs, so the new nets never got a guide
+and the detailed router left them alone; its violation count could not show it. The ECO now starts
+the incremental route ahead of every edit and stops (FLW-0253) on a signal net without a wire. That
+check stops on this database (``78 signal nets have no wire after the ECO: net14200 ...``) and
+passes on the route stage's. The corrected ECO has not run yet.
