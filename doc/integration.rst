@@ -520,8 +520,8 @@ least 3.0 ns of setup and 3.0 ns of hold at the pads for each edge, with up to 1
 Time the receiver from ``out_clk`` and not from ``clk``.
 
 ``out_valid`` tells samples (high at both edges) from tagged words (high at the rising edge only).
-In an idle word ``out_valid`` and ``out_d`` are 0. The layout of run r05 misses the hold of
-``out_valid`` by 0.162 ns at the slow corner (see `Known limits`_).
+In an idle word ``out_valid`` and ``out_d`` are 0. The layout of run r05 missed the hold of
+``out_valid`` by 0.162 ns at the slow corner; that of run r08 has no output-hold miss.
 
 Port timing
 -----------
@@ -785,7 +785,7 @@ toggle with the chain data, which can be any pattern of pulses. Keep the pulsers
 shifting.
 
 In the layout of run r05, which has no such gate, the ``fire`` pads carry the chains for as long as
-SCAN is loaded.
+SCAN is loaded. The layout of run r08 has the gate, and its reset run passes on the final netlist.
 
 Chains
 ~~~~~~
@@ -793,10 +793,9 @@ Chains
 The chain file ``views/armyworm_chains.txt`` lists the chains cell by cell, with the clock pad and
 edge of each cell and the lockup latches. Its header gives the clocking of shift and capture.
 The stitching follows the placement, and the chains change with each layout. Use the file that
-comes with the GDS you have. The header of the present file, generated from a layout without the
-scan-out gate, still says that the ``fire`` pads follow the chains in capture as well.
+comes with the GDS you have. The present file was generated from the layout of run r08.
 
-In run r05 the 16 chains held 328 or 329 cells each (a spread of 0.30%) and 13 lockup latches.
+In run r08 the 16 chains held 338 or 339 cells each (a spread of 0.30%) and 13 lockup latches.
 Falling-edge cells come first in their chains. A chain that starts with falling-edge cells takes the
 scan-in pad at the falling edge of the same cycle. Its latency is then one less than its length,
 as long as the scan-in pad changes 5 to 10 ns after the rising edge. If the scan-in pad changes
@@ -1000,11 +999,9 @@ revision. The TopMetal1 and TopMetal2 power grid crosses it, and no signal pad f
 Known limits
 ------------
 
-The design is not signed off. The whole sign-off runs of r05 and r06 both end in SIGNOFF FAIL, and
-each miss that the layout still has stands as an open item with its figure. The figures are those
-of the r05 layout, the RTL of commit 43dfcc7 (the DRC row is from run r06, which ran the GDS stage
-again on it). That layout has no scan-out gate, and no layout of the present RTL has been through
-sign-off.
+The design is not signed off. The latest whole sign-off run is that of run r08, on a layout of
+the present RTL (commit bcc099a) with the ECO of commit 1a7f3c2. Each miss stands as an open item
+with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -1014,60 +1011,48 @@ sign-off.
      - Figure
      - Run
      - What it means for you
-   * - ``armyworm:slack``
-     - slow corner setup -3.149 ns at 270 of 12,113 endpoints (``u_sched.place`` to
-       ``zone_advance``), recovery -0.019 ns at one register, ``out_valid`` output hold -0.162 ns,
-       and no register hold miss in any mode or corner
-     - r05
-     - This layout does not reach 118 MHz at the slow corner. The receiver gets 2.838 ns of hold
-       at ``out_valid`` instead of 3.0 ns.
-   * - ``firing_window``
-     - slow corner 1.789 ns from the earliest to the latest ``fire`` edge after 0.322 ns of
-       common-path credit, against the specification of 1.0 ns (late edges alone spread
-       0.122 ns), and 0.601 ns at the fast corner
-     - r05
-     - The ``fire`` edges can spread beyond 1.0 ns at the slow corner. Timed without the slew
-       that the constant inputs of the boundary-scan output gates add, the same layout gives
-       0.853 ns (Armyworm-BF design plan, section Firing window).
-   * - ``sram_clock_lead``
-     - 10 of 12 SRAMs outside the clock advance of 0.7 to 0.8 ns at the slow corner, from
-       0.363 ns (``u_delay[3]``) to 0.875 ns (``u_delay[7]``)
-     - r05
-     - Inside the chip only. The SRAM read and hold budgets assume that advance.
-   * - ``armyworm:clocks``
-     - output-link port registers of ``clk_core`` 0.780 ns from the mean arrival at the slow
-       corner, against 0.5 ns, and clock slew of 1372 ps at the typical corner on 144 pins
-     - r05
-     - Inside the chip only.
-   * - ``armyworm:electrical``
-     - slow corner 491 pins over slew (worst 9.2 ns at ``_51812_/B``), 124 over capacitance
-       (worst 861 fF at ``u_law.rdata[46]``), 11 clock-gate leaf drivers at fanout 16
-     - r05
-     - Those pins switch slower than the kit allows, and their delays are less certain than the
-       slack suggests.
-   * - ``armyworm:antenna``
-     - 1 net over the rule, ``net6274`` on Metal3 at ``_63980_/B1``, ratio 247.82 against 200
-     - r05
-     - The gate on that net can be damaged in fabrication.
-   * - ``armyworm:gatesim``
-     - reset run of the final netlist (all four starts), ``fire[0]`` rises while the bench loads
-       SCAN ahead of ``trst_n``
-     - r05
-     - In that netlist the ``fire`` pads carry the chains while SCAN is loaded. The scan-out gate
-       of this release holds them low while ``trig`` is low, and no final netlist with the gate
-       has been simulated yet.
-   * - ``armyworm:drc``
-     - 42,414 GatPoly fill bars 0.4 um apart (GFil.c, 0.8 um), Metal2 below 25% in the 800 um
-       window (1600, 800) to (2400, 1600) um (M2Fil.h) and Metal5 in (1200, 400) to
-       (2000, 1200) um (M5Fil.h), windows over the SRAMs
-     - r06
-     - The fill bars have since been set 0.8 um apart. Run r07 checked a new fill on the r05
-       layout against the full rule deck of the kit without a marker, and the item is still open.
    * - ``armyworm:routing``
-     - the sign-off tool counts the bond pads and the pad pins of the I/O cells, TopMetal2 shapes
-       of the pad ring, as 74 signal nets above Metal5, and the floorplan check of the project
-       finds no routed signal wire above Metal5
-     - r05
-     - None. The item stands for a limit of the tool.
+     - 78 signal nets open, every net that the ECO's repairs created; the sign-off tool also counts
+       the bond pads and pad pins of the I/O cells, TopMetal2 shapes of the pad ring, as 74 signal
+       nets above Metal5
+     - r08
+     - That layout cannot be fabricated. The ECO has been corrected and stops on an open net; no
+       layout from it has been measured. The pad-ring count stands for a limit that misstates the
+       requirement, which the project's floorplan check holds (no routed signal above Metal5).
+   * - ``armyworm:parasitics``
+     - 78 loaded nets without parasitics, the open nets above
+     - r08
+     - Timing figures of paths through those hold buffers are less certain.
+   * - ``armyworm:slack``
+     - slow corner setup -3.156 ns at 63 of 12,426 endpoints (``u_cfg_decode.address[1]`` to
+       ``law_wdata[3]``), no hold, recovery or output-hold miss in any mode or corner
+     - r08
+     - This layout does not reach 118 MHz at the slow corner. The misses are in the packet
+       decoder's law-word path, through one gate that drives 740 fF.
+   * - ``armyworm:electrical``
+     - slow corner 16 pins over slew (worst 4.98 ns), 13 over capacitance (worst 740 fF on one NOR2,
+       and ``tdo`` at 10.25 pF against the pad's 10 pF)
+     - r08
+     - Those pins switch slower than the kit allows. Keep the board load on ``tdo`` under 10 pF
+       less the bond wire.
+   * - ``armyworm:clocks``
+     - ``clk_adc`` port registers 0.711 ns from the mean arrival at the slow corner (limit 0.6,
+       3 of 66), and clock slew of 175.6 ps on one boundary-scan register at the typical corner
+     - r08
+     - Three ADC capture registers (worst in ``u_adc[6]``) sit up to 0.11 ns further from the
+       mean clock arrival than the ADC port budget allows for.
+   * - ``firing_window``
+     - slow corner 1.195 ns from the earliest to the latest ``fire`` edge after 0.319 ns of
+       common-path credit, against the specification of 1.0 ns (late edges alone spread
+       0.247 ns), and 0.470 ns at the fast corner
+     - r08
+     - The ``fire`` edges can spread beyond 1.0 ns at the slow corner.
+   * - ``sram_clock_lead``
+     - 2 of 12 SRAMs outside the clock advance of 0.7 to 0.8 ns at the slow corner: the law memory
+       (0.227 ns) and the output FIFO (0.690 ns)
+     - r08
+     - Inside the chip only. The SRAM read and hold budgets assume that advance.
 
-The records of runs r05 and r06 give the full output of both sign-off runs.
+The sign-off run of r08 also found one crossing without an entry (the host link's write pointer,
+whose top Gray bit synthesis merged with the binary count's); the entry has been added since. The
+records of runs r05, r06 and r08 give the output of their sign-off runs.

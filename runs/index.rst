@@ -93,7 +93,7 @@ did not produce that figure.
    * - r08
      - fa8f207; ECO and later 1a7f3c2
      - pipelined RTL, new south band, whole flow to a filled GDS
-     - +0.006 after the tree; -0.030 at global route; -2.345 after the ECO (flow timing, extracted)
+     - +0.006 after the tree; -0.030 at global route; -2.345 after the ECO (flow timing); -3.156 (sign-off, slow corner)
      - -0.032 at global route; -22.155 after the ECO
      - +0.050 after the tree; -0.416 at global route; +0.030 after the ECO
      - 0 at global route

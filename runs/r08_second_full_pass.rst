@@ -133,3 +133,57 @@ and the detailed router left them alone; its violation count could not show it. 
 the incremental route ahead of every edit and stops (FLW-0253) on a signal net without a wire. That
 check stops on this database (``78 signal nets have no wire after the ECO: net14200 ...``) and
 passes on the route stage's. The corrected ECO has not run yet.
+
+Sign-off and project checks
+---------------------------
+
+``signoff run signoff/armyworm.toml -j 9 --record`` on this database, all items but DRC, gave::
+
+    SIGNOFF FAIL armyworm (not signed off): 20 passed; failed: gatesim, crossings, antenna, lvs,
+    parasitics; open: routing, slack, clocks, electrical; not run: drc
+
+Two of the failures are rows of ``signoff/pending`` under which nothing failed any more, and are
+removed: the final netlist now passes the bench's reset run (the scan-out gate holds the fire pads
+low in capture), and no net breaks the antenna rule. The crossing without an entry is the host
+link's write pointer, whose top Gray bit synthesis merged with the binary count's, as it already
+did for the read pointer; the entry is added. LVS, parasitics and routing fail on the 78 open nets
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r05
+     - r08
+   * - setup, slow corner
+     - -3.149 ns, 270 endpoints
+     - -3.156 ns, 63 of 12,426 endpoints (typical +1.606, fast +3.000 ns)
+   * - hold, recovery, output hold
+     - ``out_valid`` -0.162 ns, recovery -0.019 ns
+     - no miss; hold +0.084 ns slow, +0.044 ns fast
+   * - slew, capacitance, fanout (slow)
+     - 491, 124, 11 pins
+     - 16, 13, 0 pins
+   * - port skew, clock slew
+     - ``clk_core`` link 0.780 ns; 1,372 ps on 144 pins
+     - ``clk_adc`` 0.711 ns (limit 0.6, 3 of 66); 175.6 ps on one pin
+   * - antenna
+     - 1 net
+     - 0
+   * - power, IR drop
+     - 119.8 mW; 0.97%, 0.76%
+     - 122.5 mW; 0.97%, 0.77%
+   * - firing window, slow (project check)
+     - 1.789 ns
+     - 1.195 ns (fast 0.470 ns)
+   * - SRAM clock lead (project check)
+     - 10 of 12 outside
+     - 2 of 12 outside (law memory 0.227 ns, FIFO 0.690 ns)
+   * - hold buffers (project check)
+     - 2.25%
+     - 3.08%
+
+The scan shift test passed on all 16 chains, the boundary-scan test 11 of 11 checks and the BIST
+test 12 of 12 macros in 5,124 core cycles, all on the final netlist. The reset test, the floorplan
+check and the TopMetal2 spacing check passed. The chain definitions built from this database equal
+the committed ``views/armyworm_chains.txt``.

@@ -146,8 +146,8 @@ reason = "The held sample word is taken through a clock gate that the synchroniz
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_host_link.write_gray"]
-reason = "Gray write pointer of the host FIFO."
+from = ["u_core.u_host_link.write_gray", "u_core.u_host_link.write_bin[3]"]
+reason = "Gray write pointer of the host FIFO. Synthesis merges its top bit with the binary count's."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -190,7 +190,7 @@ reason = "Boundary-scan capture. In EXTEST the pads hold the values updated half
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "u_core.u_adc_sync.toggle", "u_core.u_adc_sync.held_code", "u_core.u_adc_sync.held_late", "u_core.u_host_link.write_gray", "u_core.u_host_link.read_gray", "u_core.u_host_link.read_bin[3]", "u_core.u_host_link.u_entry[*].value"]
+from = ["rst_n", "u_core.u_adc_sync.toggle", "u_core.u_adc_sync.held_code", "u_core.u_adc_sync.held_late", "u_core.u_host_link.write_gray", "u_core.u_host_link.write_bin[3]", "u_core.u_host_link.read_gray", "u_core.u_host_link.read_bin[3]", "u_core.u_host_link.u_entry[*].value"]
 modes = ["shift", "capture"]
 reason = "The tester runs clk, adc_clk and host_clk in phase at 50 ns, and the SDC times the three domains together. In test mode rst_n bypasses the synchronizers."
 

@@ -20,7 +20,7 @@ of the core, and met setup and hold at global route; the flow now has that floor
 not yet been through detailed route. Every miss stands in `signoff/pending` with its figure and
 run.
 
-![Final layout with seal ring and fill, run r05](runs/layout.png)
+![Final layout with seal ring and fill, run r08](runs/layout.png)
 
 ## RTL freeze and outline
 
@@ -37,22 +37,22 @@ tree, repair and hold buffers), and the die that the pad ring gives, 2904 x 2904
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner | 8.474 ns | setup -3.149 ns (270 of 12,113 endpoints), sign-off timing on the extracted layout; -0.030 ns at global route with the pipelined RTL | r05, 43dfcc7; r08, fa8f207 |
-| Hold, every mode and corner | no miss | no register hold miss (sign-off, after the hold ECO); `out_valid` output hold -0.162 ns at slow | r05, r06 |
-| Throughput | at most 5.34 core cycles per sum | 5.334, before and after the pipelining | bench `capacity`: r05 sign-off run; `signoff --only bench` on bcc099a |
-| Trigger to first fire edge | at most 7 core cycles beyond the programmed delay | 4.99 (RTL), before and after | bench `trigger`, r05; bcc099a |
-| Memory BIST of all 12 macros | under 15,000 core cycles | 5,124 | bench `bist`, r05 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches | pass on the RTL; coverage and mutants pass | r05 sign-off run |
+| Core clock, slow corner | 8.474 ns | setup -3.156 ns (63 of 12,426 endpoints), sign-off timing on the extracted layout; typical +1.606 ns, fast +3.000 ns (r05: -3.149 ns, 270 endpoints) | r08: RTL bcc099a, flow fa8f207, ECO 1a7f3c2 |
+| Hold, every mode and corner | no miss | no hold, recovery or output-hold miss; hold WNS +0.084 ns slow, +0.066 ns typical, +0.044 ns fast (r05: `out_valid` -0.162 ns, recovery -0.019 ns) | r08 |
+| Throughput | at most 5.34 core cycles per sum | 5.334 | bench `capacity`, r08 sign-off run |
+| Trigger to first fire edge | at most 7 core cycles beyond the programmed delay | 4.99 | bench `trigger`, r08 |
+| Memory BIST of all 12 macros | under 15,000 core cycles | 5,124 (RTL and final netlist) | bench `bist`, `make bist-netlist`, r08 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches | pass on the RTL and on the final netlist (gate simulation, all runs); coverage and mutants pass, one control survivor (see Known weaknesses) | r08 sign-off run |
 | Cells | about 30,000 (ceiling 60,000) | 31,716 logic cells at `TAPS` = 3 | r01 |
 | Utilization of the square core | 52% | 51.39% placed | r05 |
-| Scan chains | 16, lengths within 2% | 16 chains of 328 or 329 flops (0.30%); all shift on the final netlist | r05 |
-| Routing | no overflow, no DRC | global route 0 overflow, detailed route 0 violations | r05 |
-| Kit DRC on the filled GDS | no marker | r05: 993,116 markers, all in the project's fill; r06: GatPoly fill spacing and two density windows; r07: every rule passes on the r05 layout with the corrected fill | r05, r06, r07 (f4ea33f) |
-| LVS | every pin and port on its net | pass | r05, r06 |
-| Power on the workload; static IR drop per rail | drop at most 1.6% | 119.83 mW; 0.97% on VDD, 0.76% on VSS | r05 |
-| Hold buffers | under 10% of cell area | 2.25% | r05 |
-| Firing-pad window | 1.0 ns at each corner | slow 1.789 ns early-to-late (late edges alone 0.122 ns), fast 0.601 ns | r05, project check |
-| SRAM clock lead (review R6) | 0.7 to 0.8 ns at the slow corner | 2 of 12 inside, 0.363 to 0.875 ns | r05, project check |
+| Scan chains | 16, lengths within 2% | 16 chains of 338 or 339 flops (0.30%); all shift on the final netlist | r08 |
+| Routing | no overflow, no DRC | global route 0 overflow; 0 router violations after the ECO, but 78 nets that the ECO created are open | r08 |
+| Kit DRC on the filled GDS | no marker | r07: every rule passes on the r05 layout with the corrected fill; r08: see `signoff/pending` | r07 (f4ea33f), r08 |
+| LVS | every pin and port on its net | r08: 78 opens, the nets that the ECO created; every other item passes (r05, r06: pass) | r08 |
+| Power on the workload; static IR drop per rail | drop at most 1.6% | 122.5 mW; 0.97% on VDD, 0.77% on VSS | r08 |
+| Hold buffers | under 10% of cell area | 3.08% | r08 |
+| Firing-pad window | 1.0 ns at each corner | slow 1.195 ns early-to-late (late edges alone 0.247 ns), fast 0.470 ns | r08, project check |
+| SRAM clock lead (review R6) | 0.7 to 0.8 ns at the slow corner | 10 of 12 inside; law memory 0.227 ns, FIFO 0.690 ns | r08, project check |
 
 ## Using the repository
 
@@ -138,7 +138,7 @@ above Metal5 (`signoff/pending`, row `armyworm:routing`).
 
 These were found by probes or by reasoning and are not covered by a failing check:
 
-- Mutant 99 of the mutation check (control draw) survives: lane 0's channel compare in the read-port
+- One control mutant survives the mutation check (no. 98 in run r08's sign-off, no. 99 in r05's): lane 0's channel compare in the read-port
   selection of delay memory 6 stuck at 1. Lanes 1 and 2 override lane 0 whenever they address that
   memory, and the three lanes never share one, so the mutant only adds port-B reads of memory 6 in
   issue cycles whose data no valid lane takes (a lane takes the word read at the end of its own
