@@ -44,7 +44,7 @@ tree, repair and hold buffers), and the die that the pad ring gives, 2904 x 2904
 | Memory BIST of all 12 macros | under 15,000 core cycles | 5,124 (RTL and final netlist) | bench `bist`, `make bist-netlist`, r08 |
 | Bench, coverage, mutants | every run passes; 90% lines and branches | pass on the RTL and on the final netlist (gate simulation, all runs); coverage and mutants pass, one control survivor (see Known weaknesses) | r08 sign-off run |
 | Cells | about 30,000 (ceiling 60,000) | 31,716 logic cells at `TAPS` = 3 | r01 |
-| Utilization of the square core | 52% | 51.39% placed | r05 |
+| Utilization of the square core | 52% | 51.64% placed, 56.60% final | r08 |
 | Scan chains | 16, lengths within 2% | 16 chains of 338 or 339 flops (0.30%); all shift on the final netlist | r08 |
 | Routing | no overflow, no DRC | global route 0 overflow; 0 router violations after the ECO, but 78 nets that the ECO created are open | r08 |
 | Kit DRC on the filled GDS | no marker | r07: every rule passes on the r05 layout with the corrected fill; r08: see `signoff/pending` | r07 (f4ea33f), r08 |
@@ -93,8 +93,9 @@ project check on a doctored input), `handoff`, `bscan-netlist`, `bist-netlist`, 
 | full March C- BIST through the TAP (MBIST, MBIST_STATUS), with the cycle count, and once with a stuck SRAM cell | the bench's run `bist` under sign-off's gate simulation; `tests/bist_tap/run.py` (`make bist-netlist`, `final-netlist-fail-demo`) | sign-off: Verilator, cells from Liberty; project: Icarus, as above |
 | IDCODE after Test-Logic-Reset, BYPASS, SAMPLE/PRELOAD, EXTEST on every pad in the BSDL file's cell order | the bench's run `tap` under sign-off's gate simulation; `tests/bscan/run.py` (`make bscan-netlist`), which fails on a BSDL with two cells swapped | as above |
 
-On the r05 database the project's two TAP tests passed (boundary scan 11 of 11 checks; BIST 12 of
-12 macros in 5,124 core cycles), and each failed on its doctored input.
+On the r08 database the project's two TAP tests passed (boundary scan 11 of 11 checks; BIST 12 of
+12 macros in 5,124 core cycles), as they had on r05's, where each was also seen to fail on its
+doctored input. Sign-off's gate simulation passed every bench run on r08's final netlist.
 
 ### Hand-off views
 
@@ -116,15 +117,15 @@ On the r05 database the project's two TAP tests passed (boundary scan 11 of 11 c
 What `signoff` does not measure is checked by the project's own scripts, each run by `make
 signoff`, each seen to fail on a doctored input (`make checks-fail-demo`):
 
-| Check | Script | Run r05 |
+| Check | Script | Run r08 |
 |---|---|---|
 | scan shift through every chain on the final netlist | `tests/scan_shift/run.py` | pass, 16 of 16 |
 | no control output unknown after reset (four-state, RTL and final netlist) | `tests/reset_x/run.py` | pass |
 | core utilization, keep-out free of cells and signal wires, signals on Metal1 to Metal5, pins on their sides, macro orientation | `scripts/checks/final_floorplan.tcl` | pass |
 | chain lengths within 2% | `scripts/scan_chains_check.tcl` | pass, 0.30% |
-| hold-buffer area under 10% | `scripts/checks/hold_buffers.tcl` | pass, 2.25% |
-| fire pads' switching window, 1.0 ns at each corner | `scripts/checks/fire_window.tcl` | miss at slow (1.789 ns), pass at fast |
-| clock skew and insertion per domain, SRAM clock leads | `scripts/checks/clock_tree.tcl` | miss at slow (10 SRAM leads), pass at fast |
+| hold-buffer area under 10% | `scripts/checks/hold_buffers.tcl` | pass, 3.08% |
+| fire pads' switching window, 1.0 ns at each corner | `scripts/checks/fire_window.tcl` | miss at slow (1.195 ns), pass at fast (0.470 ns) |
+| clock skew and insertion per domain, SRAM clock leads | `scripts/checks/clock_tree.tcl` | miss at slow (2 SRAM leads), pass at fast |
 | TopMetal2 spacing beside wide lines | `scripts/checks/tm2_spacing.py` | pass, 0 markers |
 | clock-path slew | `scripts/checks/clock_slew.tcl` | not applicable: the SDC sets no clock-path limit |
 
