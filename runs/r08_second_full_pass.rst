@@ -187,3 +187,8 @@ The scan shift test passed on all 16 chains, the boundary-scan test 11 of 11 che
 test 12 of 12 macros in 5,124 core cycles, all on the final netlist. The reset test, the floorplan
 check and the TopMetal2 spacing check passed. The chain definitions built from this database equal
 the committed ``views/armyworm_chains.txt``.
+
+``make handoff`` on this database wrote the GDS, the LEF abstract, both netlists, the SDC of every
+mode, the SPEF of every corner and the chain file, and stopped at the Liberty models: its check
+found the 78 open nets in the SPEF (``leaves 78 drivers without parasitics, such as
+fanout14201/X``), so no timing model of this layout was written.
