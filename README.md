@@ -7,18 +7,19 @@ interpolation lanes, summation with depth gain, and a DDR output link. The host 
 a 4-bit link. The chip has about 30,000 cells, 12 SRAM macros and 90 pads, with full scan, clock
 gating, March C- memory BIST and an IEEE 1149.1 port.
 
-The design is **not signed off**, and release 1.0 has not been made. The first full pass (run
-r05, RTL of commit 43dfcc7) gave SIGNOFF FAIL, its largest miss setup at the slow corner
-(-3.15 ns). Run r08 takes the pipelined RTL (commit bcc099a) and a new south band through the
-whole flow to a filled GDS: 0 router violations and 0 antenna violations after the ECO, setup
--2.345 ns and hold +0.030 ns in the flow's timing on the extracted wires. Its worst paths start at
-a gate that drives 0.66 pF with a 4.3 ns slew, which the ECO's slew repair leaves (it judges
-its changes on wire-load models there). The release run r09, from a clean clone, stopped in its ECO, where the
-detailed router did not converge in time (`runs/r09_release_run.rst`). Run r10 moved the south
-band's upper macro row, which removed 99 of 105 nets that global route had sent round the outside
-of the core, and met setup and hold at global route; the flow now has that floorplan, which has
-not yet been through detailed route. Every miss stands in `signoff/pending` with its figure and
-run.
+The design is **not signed off**, and release 1.0 has not been made. The latest whole sign-off
+run is on run r08's layout: the pipelined RTL (commit bcc099a), a new south band and the ECO of
+commit 1a7f3c2, taken to a filled GDS. It gave SIGNOFF FAIL: setup -3.156 ns at the slow corner
+on 63 endpoints (r05: -3.149 ns on 270), no hold miss in any mode or corner, and 78 open nets,
+every net that the ECO's repairs created, since its incremental route started after them. The ECO
+has been corrected and now stops on an unrouted net, but has not run since
+(`runs/r08_second_full_pass.rst`). The worst paths start at one gate that drives 740 fF, which the
+ECO's slew repair leaves because it judges its changes on wire-load models. The release run r09,
+from a clean clone, stopped in its ECO, where the detailed router did not converge in time
+(`runs/r09_release_run.rst`). Run r10 moved the south band's upper macro row, which removed 99 of
+105 nets that global route had sent round the outside of the core, and met setup and hold at
+global route; the flow now has that floorplan, which no measured layout has yet. Every miss stands
+in `signoff/pending` with its figure and run.
 
 ![Final layout with seal ring and fill, run r08](runs/layout.png)
 
