@@ -121,3 +121,13 @@ did not produce that figure.
      - -
      - 822,152 (f2, global route)
      - ``r10_south_band_trials.rst``
+   * - r11
+     - 9053a8b (to route), 8061710 (ECO on)
+     - new south band, whole flow to a filled GDS (4 threads to route, 8 after)
+     - +0.022 at global route; -0.800 routed, before the ECO; -0.913 after the ECO (flow timing)
+     - -2.620 after the ECO
+     - +0.046 at global route; +0.037 after the ECO
+     - 0 at global route
+     - 0 router violations at iteration 17; 0 after the ECO
+     - 822,645 (final)
+     - ``r11_new_south_band.rst``
