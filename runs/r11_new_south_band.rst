@@ -44,3 +44,50 @@ unrouted net. Synthesis, placement and the tree ran at 4 threads, so this layout
      - 0.67 ns, 0.596 to 0.795 ns, 0.073 ns
 
 The finishing stage warns that 4 SRAMs miss the lead window on the extracted layout (FLW-0231).
+
+Sign-off and project checks
+---------------------------
+
+``signoff run`` on this database, all items but DRC (8 jobs), in the clone of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r08
+     - r11
+   * - setup, slow corner
+     - -3.156 ns, 63 endpoints
+     - -1.654 ns, 51 of 12,424 endpoints (``u_lane[0]`` interpolator, ``slot_read`` to
+       ``tap_code``), 17.8 ns in all
+   * - hold, recovery, output hold
+     - no miss
+     - no miss
+   * - open nets, parasitics
+     - 78 (ECO)
+     - 0; every loaded net has parasitics
+   * - slew, capacitance (slow)
+     - 16, 13 pins
+     - 10 pins (worst 2.93 ns against 2.507), 4 pins (``tdo`` pad 10.25 pF against 10 pF, a law
+       memory output 69.4 fF against 64 fF)
+   * - ``clk_adc`` port skew, slow
+     - 0.711 ns, 3 of 66
+     - 0.641 ns, 2 of 66 (limit 0.6)
+   * - crossings, antenna, gate simulation, bench, coverage, mutants, power, IR drop
+     - see r08
+     - pass
+   * - firing window, slow (project check)
+     - 1.195 ns
+     - 1.017 ns against 1.0 ns (late edges alone 0.059 ns); fast 0.421 ns
+   * - SRAM clock lead (project check)
+     - 2 of 12 outside
+     - 3 of 12 outside (``u_delay[0]`` 0.605, ``u_delay[6]`` 0.810, law memory 0.617 ns)
+   * - hold buffers (project check)
+     - 3.08%
+     - 2.35%
+
+The scan shift test passed on all 16 chains, the boundary-scan test 11 of 11 and the BIST test
+12 of 12 macros in 5,124 core cycles on the final netlist; the reset test, the floorplan check and
+the TopMetal2 spacing check passed. ``rebuilt`` fails as it must: the committed chain file is run
+r08's, and this layout's chains differ. The row ``armyworm:parasitics`` had nothing failing under
+it here. LVS and DRC of this layout were still running when this record was written.
