@@ -18,7 +18,10 @@ ECO's slew repair leaves because it judges its changes on wire-load models. The 
 from a clean clone, stopped in its ECO, where the detailed router did not converge in time
 (`runs/r09_release_run.rst`). Run r10 moved the south band's upper macro row, which removed 99 of
 105 nets that global route had sent round the outside of the core, and met setup and hold at
-global route; the flow now has that floorplan, which no measured layout has yet. Every miss stands
+global route. Run r11 took that floorplan, now the flow's, with the corrected ECO through the
+whole flow: 0 router violations at iteration 17, no open net, and in sign-off (DRC and LVS not yet
+finished when recorded) setup -1.654 ns on 51 endpoints, no hold miss, and a firing window of
+1.017 ns (`runs/r11_new_south_band.rst`). Every miss of the last whole sign-off run (r08) stands
 in `signoff/pending` with its figure and run.
 
 ![Final layout with seal ring and fill, run r08](runs/layout.png)
