@@ -90,4 +90,13 @@ The scan shift test passed on all 16 chains, the boundary-scan test 11 of 11 and
 12 of 12 macros in 5,124 core cycles on the final netlist; the reset test, the floorplan check and
 the TopMetal2 spacing check passed. ``rebuilt`` fails as it must: the committed chain file is run
 r08's, and this layout's chains differ. The row ``armyworm:parasitics`` had nothing failing under
-it here. LVS and DRC of this layout were still running when this record was written.
+it here. LVS passed every item (its row, left from r08's open nets, had nothing failing under it). The run
+gave::
+
+    SIGNOFF FAIL armyworm (not signed off): 22 passed; failed: lvs, parasitics, rebuilt, record;
+    open: routing, slack, clocks, electrical; not run: drc
+
+``lvs`` and ``parasitics`` fail only on their stale rows, and ``record`` on figures that moved from
+those recorded for r08 (setup -1.654 against -3.156 ns, power 115.1 against 122.5 mW, wire
+3,501,700 against 4,010,100 um, cell area 848,320 against 876,880 um2). ``signoff/pending`` now
+holds this run's misses. DRC of this layout was still running when this record was written.
