@@ -21,8 +21,8 @@ from a clean clone, stopped in its ECO, where the detailed router did not conver
 global route. Run r11 took that floorplan, now the flow's, with the corrected ECO through the
 whole flow: 0 router violations at iteration 17, no open net, and in sign-off (DRC and LVS not yet
 finished when recorded) setup -1.654 ns on 51 endpoints, no hold miss, and a firing window of
-1.017 ns (`runs/r11_new_south_band.rst`). Every miss of the last whole sign-off run (r08) stands
-in `signoff/pending` with its figure and run.
+1.017 ns (`runs/r11_new_south_band.rst`). Every miss of run r11 stands in `signoff/pending` with
+its figure and run.
 
 ![Final layout with seal ring and fill, run r08](runs/layout.png)
 
@@ -41,22 +41,22 @@ tree, repair and hold buffers), and the die that the pad ring gives, 2904 x 2904
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner | 8.474 ns | setup -3.156 ns (63 of 12,426 endpoints), sign-off timing on the extracted layout; typical +1.606 ns, fast +3.000 ns (r05: -3.149 ns, 270 endpoints) | r08: RTL bcc099a, flow fa8f207, ECO 1a7f3c2 |
-| Hold, every mode and corner | no miss | no hold, recovery or output-hold miss; hold WNS +0.084 ns slow, +0.066 ns typical, +0.044 ns fast (r05: `out_valid` -0.162 ns, recovery -0.019 ns) | r08 |
-| Throughput | at most 5.34 core cycles per sum | 5.334 | bench `capacity`, r08 sign-off run |
-| Trigger to first fire edge | at most 7 core cycles beyond the programmed delay | 4.99 | bench `trigger`, r08 |
-| Memory BIST of all 12 macros | under 15,000 core cycles | 5,124 (RTL and final netlist) | bench `bist`, `make bist-netlist`, r08 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches | pass on the RTL and on the final netlist (gate simulation, all runs); coverage and mutants pass, one control survivor (see Known weaknesses) | r08 sign-off run |
+| Core clock, slow corner | 8.474 ns | setup -1.654 ns (51 of 12,424 endpoints), sign-off timing on the extracted layout; typical +1.985 ns, fast +2.748 ns (r08: -3.156 ns; r05: -3.149 ns) | r11: floorplan 9053a8b, ECO 8061710 |
+| Hold, every mode and corner | no miss | no hold, recovery or output-hold miss; hold WNS +0.148 ns slow, +0.080 ns typical, +0.047 ns fast | r11 |
+| Throughput | at most 5.34 core cycles per sum | 5.334 | bench `capacity`, r11 sign-off run |
+| Trigger to first fire edge | at most 7 core cycles beyond the programmed delay | 4.99 | bench `trigger`, r11 |
+| Memory BIST of all 12 macros | under 15,000 core cycles | 5,124 (RTL and final netlist) | bench `bist`, `make bist-netlist`, r11 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches | pass on the RTL and on the final netlist (gate simulation, all runs); coverage and mutants pass, one control survivor (see Known weaknesses) | r11 sign-off run |
 | Cells | about 30,000 (ceiling 60,000) | 31,716 logic cells at `TAPS` = 3 | r01 |
-| Utilization of the square core | 52% | 51.64% placed, 56.60% final | r08 |
-| Scan chains | 16, lengths within 2% | 16 chains of 338 or 339 flops (0.30%); all shift on the final netlist | r08 |
-| Routing | no overflow, no DRC | global route 0 overflow; 0 router violations after the ECO, but 78 nets that the ECO created are open | r08 |
-| Kit DRC on the filled GDS | no marker | r07: every rule passes on the r05 layout with the corrected fill; r08: see `signoff/pending` | r07 (f4ea33f), r08 |
-| LVS | every pin and port on its net | r08: 78 opens, the nets that the ECO created; every other item passes (r05, r06: pass) | r08 |
-| Power on the workload; static IR drop per rail | drop at most 1.6% | 122.5 mW; 0.97% on VDD, 0.77% on VSS | r08 |
-| Hold buffers | under 10% of cell area | 3.08% | r08 |
-| Firing-pad window | 1.0 ns at each corner | slow 1.195 ns early-to-late (late edges alone 0.247 ns), fast 0.470 ns | r08, project check |
-| SRAM clock lead (review R6) | 0.7 to 0.8 ns at the slow corner | 10 of 12 inside; law memory 0.227 ns, FIFO 0.690 ns | r08, project check |
+| Utilization of the square core | 52% | 51.64% placed, 56.00% final | r11 |
+| Scan chains | 16, lengths within 2% | 16 chains of 338 or 339 flops (0.30%); all shift on the final netlist | r08, r11 |
+| Routing | no overflow, no DRC | global route 0 overflow; 0 router violations at iteration 17, 0 after the ECO, no open net | r11 |
+| Kit DRC on the filled GDS | no marker | r07: every rule passes on the r05 layout with the corrected fill; r08 and r11: running when recorded | r07 (f4ea33f) |
+| LVS | every pin and port on its net | pass | r11 (r08: 78 opens from the ECO) |
+| Power on the workload; static IR drop per rail | drop at most 1.6% | 115.1 mW; 0.91% on VDD, 0.70% on VSS | r11 |
+| Hold buffers | under 10% of cell area | 2.35% | r11 |
+| Firing-pad window | 1.0 ns at each corner | slow 1.017 ns early-to-late (late edges alone 0.059 ns), fast 0.421 ns | r11, project check |
+| SRAM clock lead (review R6) | 0.7 to 0.8 ns at the slow corner | 9 of 12 inside; `u_delay[0]` 0.605, `u_delay[6]` 0.810, law memory 0.617 ns | r11, project check |
 
 ## Using the repository
 
@@ -97,9 +97,9 @@ project check on a doctored input), `handoff`, `bscan-netlist`, `bist-netlist`, 
 | full March C- BIST through the TAP (MBIST, MBIST_STATUS), with the cycle count, and once with a stuck SRAM cell | the bench's run `bist` under sign-off's gate simulation; `tests/bist_tap/run.py` (`make bist-netlist`, `final-netlist-fail-demo`) | sign-off: Verilator, cells from Liberty; project: Icarus, as above |
 | IDCODE after Test-Logic-Reset, BYPASS, SAMPLE/PRELOAD, EXTEST on every pad in the BSDL file's cell order | the bench's run `tap` under sign-off's gate simulation; `tests/bscan/run.py` (`make bscan-netlist`), which fails on a BSDL with two cells swapped | as above |
 
-On the r08 database the project's two TAP tests passed (boundary scan 11 of 11 checks; BIST 12 of
+On the r08 and r11 databases the project's two TAP tests passed (boundary scan 11 of 11 checks; BIST 12 of
 12 macros in 5,124 core cycles), as they had on r05's, where each was also seen to fail on its
-doctored input. Sign-off's gate simulation passed every bench run on r08's final netlist.
+doctored input. Sign-off's gate simulation passed every bench run on the final netlists of r08 and r11.
 
 ### Hand-off views
 
@@ -121,15 +121,15 @@ doctored input. Sign-off's gate simulation passed every bench run on r08's final
 What `signoff` does not measure is checked by the project's own scripts, each run by `make
 signoff`, each seen to fail on a doctored input (`make checks-fail-demo`):
 
-| Check | Script | Run r08 |
+| Check | Script | Run r11 |
 |---|---|---|
 | scan shift through every chain on the final netlist | `tests/scan_shift/run.py` | pass, 16 of 16 |
 | no control output unknown after reset (four-state, RTL and final netlist) | `tests/reset_x/run.py` | pass |
 | core utilization, keep-out free of cells and signal wires, signals on Metal1 to Metal5, pins on their sides, macro orientation | `scripts/checks/final_floorplan.tcl` | pass |
 | chain lengths within 2% | `scripts/scan_chains_check.tcl` | pass, 0.30% |
-| hold-buffer area under 10% | `scripts/checks/hold_buffers.tcl` | pass, 3.08% |
-| fire pads' switching window, 1.0 ns at each corner | `scripts/checks/fire_window.tcl` | miss at slow (1.195 ns), pass at fast (0.470 ns) |
-| clock skew and insertion per domain, SRAM clock leads | `scripts/checks/clock_tree.tcl` | miss at slow (2 SRAM leads), pass at fast |
+| hold-buffer area under 10% | `scripts/checks/hold_buffers.tcl` | pass, 2.35% |
+| fire pads' switching window, 1.0 ns at each corner | `scripts/checks/fire_window.tcl` | miss at slow (1.017 ns), pass at fast (0.421 ns) |
+| clock skew and insertion per domain, SRAM clock leads | `scripts/checks/clock_tree.tcl` | miss at slow (3 SRAM leads), pass at fast |
 | TopMetal2 spacing beside wide lines | `scripts/checks/tm2_spacing.py` | pass, 0 markers |
 | clock-path slew | `scripts/checks/clock_slew.tcl` | not applicable: the SDC sets no clock-path limit |
 
