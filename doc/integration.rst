@@ -521,7 +521,7 @@ Time the receiver from ``out_clk`` and not from ``clk``.
 
 ``out_valid`` tells samples (high at both edges) from tagged words (high at the rising edge only).
 In an idle word ``out_valid`` and ``out_d`` are 0. The layout of run r05 missed the hold of
-``out_valid`` by 0.162 ns at the slow corner; that of run r08 has no output-hold miss.
+``out_valid`` by 0.162 ns at the slow corner; those of runs r08 and r11 have no output-hold miss.
 
 Port timing
 -----------
@@ -785,7 +785,7 @@ toggle with the chain data, which can be any pattern of pulses. Keep the pulsers
 shifting.
 
 In the layout of run r05, which has no such gate, the ``fire`` pads carry the chains for as long as
-SCAN is loaded. The layout of run r08 has the gate, and its reset run passes on the final netlist.
+SCAN is loaded. The layouts of runs r08 and r11 have the gate, and their reset runs pass on the final netlist.
 
 Chains
 ~~~~~~
@@ -999,9 +999,9 @@ revision. The TopMetal1 and TopMetal2 power grid crosses it, and no signal pad f
 Known limits
 ------------
 
-The design is not signed off. The latest whole sign-off run is that of run r08, on a layout of
-the present RTL (commit bcc099a) with the ECO of commit 1a7f3c2. Each miss stands as an open item
-with its figure.
+The design is not signed off. The latest sign-off run is that of run r11, on a layout of the
+present RTL (commit bcc099a) with the present floorplan and ECO; its DRC had not finished when this
+guide was updated. Each miss stands as an open item with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -1011,48 +1011,41 @@ with its figure.
      - Figure
      - Run
      - What it means for you
-   * - ``armyworm:routing``
-     - 78 signal nets open, every net that the ECO's repairs created; the sign-off tool also counts
-       the bond pads and pad pins of the I/O cells, TopMetal2 shapes of the pad ring, as 74 signal
-       nets above Metal5
-     - r08
-     - That layout cannot be fabricated. The ECO has been corrected and stops on an open net; no
-       layout from it has been measured. The pad-ring count stands for a limit that misstates the
-       requirement, which the project's floorplan check holds (no routed signal above Metal5).
-   * - ``armyworm:parasitics``
-     - 78 loaded nets without parasitics, the open nets above
-     - r08
-     - Timing figures of paths through those hold buffers are less certain.
    * - ``armyworm:slack``
-     - slow corner setup -3.156 ns at 63 of 12,426 endpoints (``u_cfg_decode.address[1]`` to
-       ``law_wdata[3]``), no hold, recovery or output-hold miss in any mode or corner
-     - r08
-     - This layout does not reach 118 MHz at the slow corner. The misses are in the packet
-       decoder's law-word path, through one gate that drives 740 fF.
+     - slow corner setup -1.654 ns at 51 of 12,424 endpoints (``u_lane[0]`` interpolator,
+       ``slot_read`` to ``tap_code``), no hold, recovery or output-hold miss in any mode or corner
+     - r11
+     - This layout does not reach 118 MHz at the slow corner. The typical and fast corners pass.
    * - ``armyworm:electrical``
-     - slow corner 16 pins over slew (worst 4.98 ns), 13 over capacitance (worst 740 fF on one NOR2,
-       and ``tdo`` at 10.25 pF against the pad's 10 pF)
-     - r08
+     - slow corner 10 pins over slew (worst 2.93 ns against 2.507 ns), 4 over capacitance, among
+       them ``tdo`` at 10.25 pF against the pad's 10 pF
+     - r11
      - Those pins switch slower than the kit allows. Keep the board load on ``tdo`` under 10 pF
        less the bond wire.
    * - ``armyworm:clocks``
-     - ``clk_adc`` port registers 0.711 ns from the mean arrival at the slow corner (limit 0.6,
-       3 of 66), and clock slew of 175.6 ps on one boundary-scan register at the typical corner
-     - r08
-     - Three ADC capture registers (worst in ``u_adc[6]``) sit up to 0.11 ns further from the
-       mean clock arrival than the ADC port budget allows for.
+     - ``clk_adc`` port registers 0.641 ns from the mean arrival at the slow corner (limit 0.6,
+       2 of 66)
+     - r11
+     - Two ADC capture registers (worst in ``u_adc[3]``) sit up to 0.04 ns further from the mean
+       clock arrival than the ADC port budget allows for.
    * - ``firing_window``
-     - slow corner 1.195 ns from the earliest to the latest ``fire`` edge after 0.319 ns of
-       common-path credit, against the specification of 1.0 ns (late edges alone spread
-       0.247 ns), and 0.470 ns at the fast corner
-     - r08
-     - The ``fire`` edges can spread beyond 1.0 ns at the slow corner.
+     - slow corner 1.017 ns from the earliest to the latest ``fire`` edge after the common-path
+       credit, against the specification of 1.0 ns (late edges alone spread 0.059 ns), and
+       0.421 ns at the fast corner
+     - r11
+     - The ``fire`` edges can spread 17 ps beyond 1.0 ns at the slow corner.
    * - ``sram_clock_lead``
-     - 2 of 12 SRAMs outside the clock advance of 0.7 to 0.8 ns at the slow corner: the law memory
-       (0.227 ns) and the output FIFO (0.690 ns)
-     - r08
+     - 3 of 12 SRAMs outside the clock advance of 0.7 to 0.8 ns at the slow corner: ``u_delay[0]``
+       0.605 ns, ``u_delay[6]`` 0.810 ns, the law memory 0.617 ns
+     - r11
      - Inside the chip only. The SRAM read and hold budgets assume that advance.
+   * - ``armyworm:routing``
+     - the sign-off tool counts the bond pads and pad pins of the I/O cells, TopMetal2 shapes of
+       the pad ring, as 74 signal nets above Metal5
+     - r11
+     - None. The limit misstates the requirement for a chip with its own pad ring, and the
+       project's floorplan check finds no routed signal wire above Metal5.
 
-The sign-off run of r08 also found one crossing without an entry (the host link's write pointer,
-whose top Gray bit synthesis merged with the binary count's); the entry has been added since. The
-records of runs r05, r06 and r08 give the output of their sign-off runs.
+The layout of run r08 also had 78 open nets, which the ECO's repairs had created; the corrected ECO
+left none in run r11. The records of runs r05, r06, r08 and r11 give the output of their sign-off
+runs.
