@@ -24,7 +24,7 @@ finished when recorded) setup -1.654 ns on 51 endpoints, no hold miss, and a fir
 1.017 ns (`runs/r11_new_south_band.rst`). Every miss of run r11 stands in `signoff/pending` with
 its figure and run.
 
-![Final layout with seal ring and fill, run r08](runs/layout.png)
+![Final layout with seal ring and fill, run r11](runs/layout.png)
 
 ## RTL freeze and outline
 
