@@ -192,3 +192,7 @@ the committed ``views/armyworm_chains.txt``.
 mode, the SPEF of every corner and the chain file, and stopped at the Liberty models: its check
 found the 78 open nets in the SPEF (``leaves 78 drivers without parasitics, such as
 fanout14201/X``), so no timing model of this layout was written.
+
+The DRC item, run on its own (``signoff run ... --only drc``, 88 minutes), passed every rule of the
+kit's decks on this layout's filled GDS; it leaves out 1,001 markers inside black boxes where a bond
+pad meets its I/O cell, as the tool notes.
