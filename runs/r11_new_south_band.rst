@@ -99,4 +99,9 @@ gave::
 ``lvs`` and ``parasitics`` fail only on their stale rows, and ``record`` on figures that moved from
 those recorded for r08 (setup -1.654 against -3.156 ns, power 115.1 against 122.5 mW, wire
 3,501,700 against 4,010,100 um, cell area 848,320 against 876,880 um2). ``signoff/pending`` now
-holds this run's misses. DRC of this layout was still running when this record was written.
+holds this run's misses. The DRC item, run on its own, failed one rule, Metal3 density in one 800 um window::
+
+    fail rule/M3Fil.h: 1 of 'Min. Metal3 and Metal3:filler coverage ratio for any 800.0 x 800.0
+    um2 chip area [%]: 25.00' at (2000.00, 1200.00)
+
+Every other rule passed. The fill script's per-window table is the place to start.

@@ -51,7 +51,7 @@ tree, repair and hold buffers), and the die that the pad ring gives, 2904 x 2904
 | Utilization of the square core | 52% | 51.64% placed, 56.00% final | r11 |
 | Scan chains | 16, lengths within 2% | 16 chains of 338 or 339 flops (0.30%); all shift on the final netlist | r08, r11 |
 | Routing | no overflow, no DRC | global route 0 overflow; 0 router violations at iteration 17, 0 after the ECO, no open net | r11 |
-| Kit DRC on the filled GDS | no marker | every rule passes on r08's filled GDS (sign-off's DRC item); r11's was still running when recorded | r08 |
+| Kit DRC on the filled GDS | no marker | r11: one Metal3 density window under 25% (M3Fil.h), every other rule passes; r08: every rule passes | r11, r08 |
 | LVS | every pin and port on its net | pass | r11 (r08: 78 opens from the ECO) |
 | Power on the workload; static IR drop per rail | drop at most 1.6% | 115.1 mW; 0.91% on VDD, 0.70% on VSS | r11 |
 | Hold buffers | under 10% of cell area | 2.35% | r11 |
