@@ -1000,8 +1000,8 @@ Known limits
 ------------
 
 The design is not signed off. The latest sign-off run is that of run r11, on a layout of the
-present RTL (commit bcc099a) with the present floorplan and ECO; its DRC had not finished when this
-guide was updated. Each miss stands as an open item with its figure.
+present RTL (commit bcc099a) with the present floorplan and ECO. Its DRC found one Metal3 density
+window under 25%, and every other rule passed. Each miss stands as an open item with its figure.
 
 .. list-table::
    :header-rows: 1
