@@ -135,9 +135,11 @@ def squares(target, allowed, size, space, name):
 # came to 23.6% and 24.9% there. So the small squares of Metal2 sit at the
 # rule's 0.42 um, and Metal5, which the SRAMs do not use, is filled over
 # them too; with 0.42 um squares as well, Metal5 reached 59.5% over the die
-# against the rule's 60%.
-metals = [("Metal1", 8, 1.0, 1.0, False), ("Metal2", 10, 1.0, 0.42, False), ("Metal3", 30, 2.0, 2.0, False),
-          ("Metal4", 50, 2.0, 2.0, False), ("Metal5", 67, 1.0, 1.0, True)]
+# against the rule's 60%. Metal3 and Metal4 at 2 um spacing came to 24.7% and
+# 26.3% in the window at (1600, 800) um, beside the south band's macros (run
+# r11), against the rule's 25%: they are filled at 1 um spacing too.
+metals = [("Metal1", 8, 1.0, 1.0, False), ("Metal2", 10, 1.0, 0.42, False), ("Metal3", 30, 1.0, 1.0, False),
+          ("Metal4", 50, 1.0, 1.0, False), ("Metal5", 67, 1.0, 1.0, True)]
 for name, number, space, small_space, over_macros in metals:
     drawn = region(number, 0) + region(number, 2) + region(number, 22) + region(number, 24)
     blocked = drawn.sized(um(0.42)) + region(number, 23) + trans.sized(um(1.0)) + no_metal_fill
