@@ -6,6 +6,9 @@
 BACKEND_BUILD = $(CURDIR)/build/backend
 BACKEND_STAGE = python3 $(CURDIR)/flow/backend_stage.py --orfs '$(FLOW_ORFS)' --work $(FLOW_WORK) \
   --stamps $(FLOW_BUILD)/stamps
+# The tree and the route run at ROUTE_CORES threads (see flow.mk)
+BACKEND_STAGE_EARLY = python3 $(CURDIR)/flow/backend_stage.py --orfs '$(FLOW_ORFS_EARLY)' --work $(FLOW_WORK) \
+  --stamps $(FLOW_BUILD)/stamps
 BACKEND_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/armyworm/base
 BACKEND_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/armyworm/base
 BACKEND_CONSTRAINTS = $(foreach f,$(wildcard $(CURDIR)/constraints/*.tcl),--input $(f))
@@ -19,7 +22,7 @@ FLOW_GDS = $(FLOW_RESULTS)/6_final.gds
 
 # Clock trees, SRAM branches, fire leaves, ADC delays and the repair
 cts: place
-	$(BACKEND_STAGE) cts --input $(CURDIR)/flow/clock_tools.tcl $(BACKEND_CONSTRAINTS) \
+	$(BACKEND_STAGE_EARLY) cts --input $(CURDIR)/flow/clock_tools.tcl $(BACKEND_CONSTRAINTS) \
 	  --input $(CURDIR)/flow/out_link_check.tcl --input $(CURDIR)/flow/backend_summary.py \
 	  --check 'rm -f $(BACKEND_REPORTS)/armyworm_out_link.rpt' \
 	  --check 'LINK_CORNER=slow LINK_ODB=$(FLOW_RESULTS)/4_cts.odb $(BACKEND_LINK)' \
@@ -28,7 +31,7 @@ cts: place
 
 # Global route with repairs and antennas, detailed route and fill cells
 route: cts
-	$(BACKEND_STAGE) route --input $(CURDIR)/flow/clock_tools.tcl $(BACKEND_CONSTRAINTS) \
+	$(BACKEND_STAGE_EARLY) route --input $(CURDIR)/flow/clock_tools.tcl $(BACKEND_CONSTRAINTS) \
 	  --input $(CURDIR)/flow/macro_antenna.tcl \
 	  --input $(CURDIR)/flow/check_route.tcl \
 	  --check 'cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_base.odb' \

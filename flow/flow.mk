@@ -1,13 +1,20 @@
 # Armyworm physical-design flow through global placement
 
 NUM_CORES ?= 8
+# A stage's result depends on the number of threads it runs on, so the
+# counts are pinned by stage: ROUTE_CORES for every stage from synthesis to
+# detailed routing, NUM_CORES for the ECO and the stages after it. Run r11
+# ran at 4 and 8, the counts set here, so a whole run at them repeats r11.
+ROUTE_CORES ?= 4
 FLOW_BUILD = $(CURDIR)/build/flow
 FLOW_WORK = $(FLOW_BUILD)/orfs
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/armyworm/base
 PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
-FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
-FLOW_STAGE = python3 $(CURDIR)/flow/stage.py --orfs '$(FLOW_ORFS)' --work $(FLOW_WORK) \
+FLOW_ORFS_AT = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(1)
+FLOW_ORFS = $(call FLOW_ORFS_AT,$(NUM_CORES))
+FLOW_ORFS_EARLY = $(call FLOW_ORFS_AT,$(ROUTE_CORES))
+FLOW_STAGE = python3 $(CURDIR)/flow/stage.py --orfs '$(FLOW_ORFS_EARLY)' --work $(FLOW_WORK) \
   --stamps $(FLOW_BUILD)/stamps
 FLOW_OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 

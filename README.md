@@ -81,8 +81,10 @@ It runs synthesis, floorplan, placement with scan stitching, the clock trees, gl
 route, the hold ECO, the final report, the GDS with seal ring and fill, then `signoff run
 signoff/armyworm.toml` whole, the scan shift test on the final netlist and the project checks
 below, the final-netlist TAP tests and the hand-off views. Each flow stage saves its database and
-runs again only when the content of its inputs changes. `NUM_CORES` is pinned at 8, since routing
-repeats exactly only at a fixed thread count.
+runs again only when the content of its inputs changes. A stage repeats exactly only at a fixed
+thread count, so the counts are pinned by stage (`flow/flow.mk`): 4 threads from synthesis to
+detailed routing (`ROUTE_CORES`) and 8 for the ECO and after it (`NUM_CORES`), the counts of run
+r11, so that a whole run repeats r11's layout.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds`,
 `picture`, `checks` (the project checks on the existing databases), `checks-fail-demo` (each
