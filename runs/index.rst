@@ -131,3 +131,14 @@ did not produce that figure.
      - 0 router violations at iteration 17; 0 after the ECO
      - 822,645 (final)
      - ``r11_new_south_band.rst``
+   * - r12
+     - 16a1b6f
+     - release run of release 1.0: one ``make signoff`` from a clean clone (4 threads to route, 8
+       after); the same databases as r11, new fill; SIGNOFF OPEN
+     - -1.654 (sign-off)
+     - -17.8 (sign-off)
+     - +0.047 (sign-off, fast)
+     - 0 at global route
+     - 0 router violations; kit DRC passes every rule
+     - 848,321 (sign-off, final)
+     - ``r12_release_run.rst``
