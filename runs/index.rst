@@ -142,3 +142,14 @@ did not produce that figure.
      - 0 router violations; kit DRC passes every rule
      - 848,321 (sign-off, final)
      - ``r12_release_run.rst``
+   * - r13
+     - 16a1b6f and trial ECO scripts
+     - ECO trials on r12's routed database: a setup repair, b with corner-scaled extraction, c
+       with long-wire buffering (stopped); d a whole run with corner-scaled estimates
+     - -0.880 (a), -0.190 (b), sign-off
+     - -8.29 (a), -0.304 (b)
+     - +0.048 (a), +0.049 (b)
+     - -
+     - 0 router violations (a, b); c stopped at 3,027
+     - 848,531 (b)
+     - ``r13_eco_trials.rst``
