@@ -10,7 +10,7 @@ rather than inside another die.
 Pad ring
 --------
 
-The die is 2904 x 2904 um (run r05). Each side carries one row of 3.3 V I/O cells from the kit,
+The die is 2904 x 2904 um (run r05; the pad ring is unchanged in release 1.0). Each side carries one row of 3.3 V I/O cells from the kit,
 80 um wide and 180 um deep, with a 70 x 70 um bond pad outside each cell, 70 um from the die edge.
 A ``sg13g2_Corner`` cell fills each corner, and an I/O filler sits between any two pads. The pads
 are spread evenly along each side. The closest bond pads are 87 um apart, on the north side.
@@ -447,16 +447,16 @@ timing corners cover ``VDD`` from 1.08 to 1.32 V and ``IOVDD`` from 3.0 to 3.6 V
 
    * - Figure
      - Specification
-     - Run r05
+     - Release 1.0 (run r12)
    * - power on the workload
      -
-     - 119.83 mW
+     - 115.1 mW
    * - static IR drop on ``VDD``
      - at most 1.6% (19.2 mV)
-     - 0.97%
+     - 0.91% (10.9 mV)
    * - static IR drop on ``VSS``
      - at most 1.6% (19.2 mV)
-     - 0.76%
+     - 0.70% (8.4 mV)
 
 The ``fire`` pads draw their pulse current from ``IOVDD``. One pulse into the 10 pF board load takes
 90 pJ at the slow corner and 130 pJ at the fast corner, and the pad itself takes another 11.6 to
@@ -521,7 +521,7 @@ Time the receiver from ``out_clk`` and not from ``clk``.
 
 ``out_valid`` tells samples (high at both edges) from tagged words (high at the rising edge only).
 In an idle word ``out_valid`` and ``out_d`` are 0. The layout of run r05 missed the hold of
-``out_valid`` by 0.162 ns at the slow corner; those of runs r08 and r11 have no output-hold miss.
+``out_valid`` by 0.162 ns at the slow corner; those of runs r08, r11 and r12 have no output-hold miss.
 
 Port timing
 -----------
@@ -785,7 +785,7 @@ toggle with the chain data, which can be any pattern of pulses. Keep the pulsers
 shifting.
 
 In the layout of run r05, which has no such gate, the ``fire`` pads carry the chains for as long as
-SCAN is loaded. The layouts of runs r08 and r11 have the gate, and their reset runs pass on the final netlist.
+SCAN is loaded. The layouts of runs r08, r11 and r12 have the gate, and their reset runs pass on the final netlist.
 
 Chains
 ~~~~~~
@@ -793,9 +793,11 @@ Chains
 The chain file ``views/armyworm_chains.txt`` lists the chains cell by cell, with the clock pad and
 edge of each cell and the lockup latches. Its header gives the clocking of shift and capture.
 The stitching follows the placement, and the chains change with each layout. Use the file that
-comes with the GDS you have. The present file was generated from the layout of run r08.
+comes with the GDS you have. The present file was generated from the layout of run r11, which the
+release run r12 repeats exactly; sign-off found it equal to the one that run built.
 
-In run r08 the 16 chains held 338 or 339 cells each (a spread of 0.30%) and 13 lockup latches.
+In release 1.0 (run r12) the 16 chains hold 338 or 339 cells each (a spread of 0.30%) and 14
+lockup latches.
 Falling-edge cells come first in their chains. A chain that starts with falling-edge cells takes the
 scan-in pad at the falling edge of the same cycle. Its latency is then one less than its length,
 as long as the scan-in pad changes 5 to 10 ns after the rising edge. If the scan-in pad changes
@@ -999,9 +1001,9 @@ revision. The TopMetal1 and TopMetal2 power grid crosses it, and no signal pad f
 Known limits
 ------------
 
-The design is not signed off. The latest sign-off run is that of run r11, on a layout of the
-present RTL (commit bcc099a) with the present floorplan and ECO. Its DRC found one Metal3 density
-window under 25%, and every other rule passed. Each miss stands as an open item with its figure.
+The design is not signed off. Release 1.0 (commit 16a1b6f, release run r12) gave SIGNOFF OPEN:
+every check that failed is an open item, and DRC, LVS, antenna, hold in every mode and corner and
+the final-netlist tests pass. Each open item stands here with its figure (``doc/release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1014,38 +1016,39 @@ window under 25%, and every other rule passed. Each miss stands as an open item 
    * - ``armyworm:slack``
      - slow corner setup -1.654 ns at 51 of 12,424 endpoints (``u_lane[0]`` interpolator,
        ``slot_read`` to ``tap_code``), no hold, recovery or output-hold miss in any mode or corner
-     - r11
+     - r12
      - This layout does not reach 118 MHz at the slow corner. The typical and fast corners pass.
    * - ``armyworm:electrical``
      - slow corner 10 pins over slew (worst 2.93 ns against 2.507 ns), 4 over capacitance, among
        them ``tdo`` at 10.25 pF against the pad's 10 pF
-     - r11
+     - r12
      - Those pins switch slower than the kit allows. Keep the board load on ``tdo`` under 10 pF
        less the bond wire.
    * - ``armyworm:clocks``
      - ``clk_adc`` port registers 0.641 ns from the mean arrival at the slow corner (limit 0.6,
        2 of 66)
-     - r11
+     - r12
      - Two ADC capture registers (worst in ``u_adc[3]``) sit up to 0.04 ns further from the mean
        clock arrival than the ADC port budget allows for.
    * - ``firing_window``
      - slow corner 1.017 ns from the earliest to the latest ``fire`` edge after the common-path
        credit, against the specification of 1.0 ns (late edges alone spread 0.059 ns), and
        0.421 ns at the fast corner
-     - r11
+     - r12
      - The ``fire`` edges can spread 17 ps beyond 1.0 ns at the slow corner.
    * - ``sram_clock_lead``
      - 3 of 12 SRAMs outside the clock advance of 0.7 to 0.8 ns at the slow corner: ``u_delay[0]``
        0.605 ns, ``u_delay[6]`` 0.810 ns, the law memory 0.617 ns
-     - r11
+     - r12
      - Inside the chip only. The SRAM read and hold budgets assume that advance.
    * - ``armyworm:routing``
      - the sign-off tool counts the bond pads and pad pins of the I/O cells, TopMetal2 shapes of
        the pad ring, as 74 signal nets above Metal5
-     - r11
+     - r12
      - None. The limit misstates the requirement for a chip with its own pad ring, and the
        project's floorplan check finds no routed signal wire above Metal5.
 
 The layout of run r08 also had 78 open nets, which the ECO's repairs had created; the corrected ECO
-left none in run r11. The records of runs r05, r06, r08 and r11 give the output of their sign-off
-runs.
+left none in runs r11 and r12. The records of runs r05, r06, r08, r11 and r12 give the output of
+their sign-off runs. ECO trials on release 1.0's routed database (run r13) took the slow setup
+miss to -0.190 ns; a later release may carry that ECO, with its own chain file and figures.

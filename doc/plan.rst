@@ -531,7 +531,7 @@ between the zone memories, along the core's south edge outside the core, and up 
 Three quarters of the 427 nets that cross the row have their pins nearest the east gap. With the
 row moved to the core's west edge and 60 um between FIFO and law memory, 6 such nets were left at
 global route, the wire was 8% shorter and setup and hold were met there (run r10, global route
-only). The layouts measured so far (runs r05 to r09) have the earlier row.
+only). Runs r05 to r09 have the earlier row; runs r11 and r12 (release 1.0) have this one.
 
 Signals use Metal1 to Metal5. The power grid has a core ring and straps on TopMetal1 (vertical) and
 TopMetal2 (horizontal), Metal1 followpins, Metal5 stripes across each SRAM's Metal4 supply pins, and
@@ -564,3 +564,58 @@ Test
      - under 10% of cell area
 
 The TCK domain is in no scan chain.
+
+Release 1.0
+-----------
+
+The figures of the release run r12 (commit 16a1b6f), at the slow corner unless a corner is named,
+from its sign-off run and project checks. The margin is the specification's bar less the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Size
+     - Figure
+     - Margin
+   * - core
+     - 2177.28 x 2177.28 um, 4.74 mm2; die 2904 x 2904 um
+     - 848,321 um2 of cells and 1.81 mm2 of macros in 53,243 placed cells, 56.00% utilization
+       (51.64% placed)
+     - 4 points over the 52% placed target at the end, from tree, repair and hold buffers
+   * - signal routing
+     - Metal2 to Metal5 (Metal1 for pins)
+     - 3,501,708 um of wire (Metal2 1,117,549, Metal3 1,546,943, Metal4 436,545, Metal5
+       400,671 um), 336,701 vias, 0 router violations
+     - -
+   * - ``clk_core`` tree
+     - 4,806 rising-edge registers
+     - insertion 2.778 ns mean (2.472 to 3.179), skew 0.708 ns; fast 1.077 ns, skew 0.338 ns
+     - setup -1.654 ns at slow (a miss), +1.142 ns typical, +0.980 ns fast; hold +0.047 ns at fast
+   * - ``clk_adc`` tree
+     - 371 rising, 33 falling-edge registers
+     - insertion 1.971 ns mean, skew 0.670 ns; port registers up to 0.641 ns from the mean
+     - -0.041 ns against the 0.6 ns port budget (a miss)
+   * - ``clk_host`` and ``clk_tck`` trees
+     - 206 and 159 registers
+     - skew 0.859 and 0.596 ns
+     - no timing miss in their domains
+   * - SRAM clock branches
+     - 12, each with a trimmed lead
+     - leads 0.605 to 0.810 ns, 9 of 12 inside 0.70 to 0.80 ns
+     - three outside (a miss of the project check)
+   * - fire leaves
+     - 16 registers under ``clkbuf_fire_driver``, 10 common levels
+     - window 1.017 ns after a credit of 0.312 ns; fast 0.421 ns
+     - -0.017 ns at slow (a miss), +0.579 ns at fast
+   * - power grid
+     - TopMetal1 and TopMetal2 straps, Metal5 over the SRAMs, four ``VDD`` and four ``VSS`` pads
+     - 115.1 mW on the workload (clock 35.6, macros 27.1, pads 18.6 mW); IR drop 0.91% on
+       ``VDD``, 0.70% on ``VSS``
+     - 0.69 and 0.90 points under the 1.6% bar
+   * - hold repair
+     - 1,223 delay cells
+     - 2.35% of cell area
+     - 7.65 points under the 10% bar
+
+The run's records: ``runs/r12_release_run.rst``; the release: ``doc/release.rst``.
