@@ -23,12 +23,22 @@ if { [info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract" } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   puts "eco: wrote [file tail $spef]"
+  # The kit's extraction rules are nominal. Sign-off extracts the slow
+  # corner with 12% more capacitance and the fast corner with 12% less (its
+  # corners item), so each corner gets a copy scaled alike: read as one for
+  # both corners, the extraction showed run r11's slow setup as -0.800 ns
+  # where sign-off found -1.654 ns; scaled, -1.532 ns (run r13, trial b)
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef [file rootname $spef]_slow.spef
+  adjust_rc -cc_factor [expr { 0.88 / 1.12 }] -gndc_factor [expr { 0.88 / 1.12 }]
+  write_spef [file rootname $spef]_fast.spef
+  puts "eco: wrote the slow and fast corners' copies"
   exit
 }
 
 proc ::armyworm::extract { spef } {
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [file rootname $spef]_${corner}.spef
   }
 }
 
@@ -70,14 +80,19 @@ foreach inst [$block getInsts] {
 # final clock arrivals
 source [file join [file dirname [info script]] sram_lead_eco.tcl]
 
-# Repair slew and capacitance on the extracted wires, then hold
+# Repair slew and capacitance on the extracted wires, then setup, then hold
 # The reroute after the timing repair at global route can leave a long net
 # behind a weak gate: in run r07 (trial e) one O21AI drove a rerouted net
-# into a tracker with 7.66 ns of delay, -4.695 ns of setup. Setup itself is
-# not repaired here: a run that also repaired setup (123 buffers, 42
-# resized cells) gained 0.28 ns, and the router then left 38 violations
-# that it could not clear in 64 iterations.
+# into a tracker with 7.66 ns of delay, -4.695 ns of setup. In run r05 a
+# setup repair here (123 buffers, 42 resized cells) gained 0.28 ns and left
+# 38 router violations; on run r11's routed database, with the corners'
+# scaled extractions, it changed 48 cells, rerouted 193 nets to 0
+# violations and took sign-off's slow setup from -1.654 to -0.190 ns (run
+# r13, trial b). repair_design sizes its fixes with wire-load models here
+# (EST-0027), so it leaves some long wires behind weak gates.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing_helper -setup
+::armyworm::timing_figures "after the setup repair"
 repair_timing_helper -hold
 
 # The route stage stops its router at a fixed iteration (config.mk), and a

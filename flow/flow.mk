@@ -1,10 +1,12 @@
 # Armyworm physical-design flow through global placement
 
-NUM_CORES ?= 8
+NUM_CORES ?= 4
 # A stage's result depends on the number of threads it runs on, so the
 # counts are pinned by stage: ROUTE_CORES for every stage from synthesis to
 # detailed routing, NUM_CORES for the ECO and the stages after it. Run r11
-# ran at 4 and 8, the counts set here, so a whole run at them repeats r11.
+# (and the release run r12) ran at 4 and 8; run r13's trial b ran the ECO
+# and the later stages at 4 on r11's routed database, so a whole run at 4
+# and 4 repeats r11's route and trial b's ECO.
 ROUTE_CORES ?= 4
 FLOW_BUILD = $(CURDIR)/build/flow
 FLOW_WORK = $(FLOW_BUILD)/orfs

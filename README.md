@@ -26,7 +26,10 @@ Run r12 repeats run r11's layout byte for byte (the thread counts are pinned to 
 denser Metal3 and Metal4 fill that clears r11's one density window. After the release, trials on
 the same routed database (run r13, `runs/r13_eco_trials.rst`) found an ECO that takes slow setup
 from -1.654 to -0.190 ns: setup repair on an extraction scaled to each corner's capacitance. It is
-not in release 1.0.
+not in release 1.0. The commits after the release carry that ECO as the candidate for the next
+release, with trial b's thread counts (4 for every stage); `make signoff` has not yet run whole on
+them, `runs/signoff.csv` still holds run r11's figures, and every figure in the table below is
+release 1.0's.
 
 ![Final layout with seal ring and fill, run r12 (release 1.0; the picture is run r11's, the same layout)](runs/layout.png)
 
@@ -91,9 +94,9 @@ route, the hold ECO, the final report, the GDS with seal ring and fill, then `si
 signoff/armyworm.toml` whole, the scan shift test on the final netlist and the project checks
 below, the final-netlist TAP tests and the hand-off views. Each flow stage saves its database and
 runs again only when the content of its inputs changes. A stage repeats exactly only at a fixed
-thread count, so the counts are pinned by stage (`flow/flow.mk`): 4 threads from synthesis to
-detailed routing (`ROUTE_CORES`) and 8 for the ECO and after it (`NUM_CORES`), the counts of run
-r11, so that a whole run repeats r11's layout.
+thread count, so the counts are pinned by stage (`flow/flow.mk`): `ROUTE_CORES` from synthesis to
+detailed routing and `NUM_CORES` for the ECO and after it. Release 1.0 pinned 4 and 8, the counts
+of run r11; the present commit pins 4 and 4, the counts of run r13's trial b.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds`,
 `picture`, `checks` (the project checks on the existing databases), `checks-fail-demo` (each
