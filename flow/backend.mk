@@ -42,6 +42,7 @@ route: cts
 # 5_route_base.odb, and each run of this stage starts from it
 eco: route
 	$(BACKEND_STAGE) eco --input $(CURDIR)/flow/eco.tcl --input $(CURDIR)/flow/sram_lead_eco.tcl \
+	  --input $(CURDIR)/flow/fire_select_buffers.tcl \
 	  --input $(CURDIR)/flow/clock_tools.tcl \
 	  $(BACKEND_CONSTRAINTS) --input $(CURDIR)/flow/check_route.tcl \
 	  --check 'ECO_STEP=extract $(FLOW_OPENROAD) $(CURDIR)/flow/eco.tcl' \

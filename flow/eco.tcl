@@ -80,6 +80,9 @@ foreach inst [$block getInsts] {
 # final clock arrivals
 source [file join [file dirname [info script]] sram_lead_eco.tcl]
 
+# Give the fire pads' output gates short edges on their constant selects
+source [file join [file dirname [info script]] fire_select_buffers.tcl]
+
 # Repair slew and capacitance on the extracted wires, then setup, then hold
 # The reroute after the timing repair at global route can leave a long net
 # behind a weak gate: in run r07 (trial e) one O21AI drove a rerouted net
