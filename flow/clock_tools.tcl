@@ -219,7 +219,7 @@ proc ::armyworm::nearest_tap { tappable wanted } {
   set best ""
   set best_error 1e9
   foreach step $tappable {
-    if { [regexp {^clkbuf_(gate|sram|fire|link)_} [[[lindex $step 1] getInst] getName]] } { continue }
+    if { [regexp {^clkbuf_(gate|sram|fire|link|adcfall)_} [[[lindex $step 1] getInst] getName]] } { continue }
     if { ![tap_room $step] } { continue }
     set arrival [driver_arrival $step]
     if { ![string is double -strict $arrival] || abs($arrival) > 1e3 } { continue }
@@ -551,7 +551,7 @@ proc ::armyworm::free_tap { tappable index direction } {
 proc ::armyworm::tree_steps { tappable } {
   set kept {}
   foreach step $tappable {
-    if { ![regexp {^clkbuf_(gate|sram|fire|link)_} [[[lindex $step 1] getInst] getName]] } {
+    if { ![regexp {^clkbuf_(gate|sram|fire|link|adcfall)_} [[[lindex $step 1] getInst] getName]] } {
       lappend kept $step
     }
   }
@@ -806,7 +806,7 @@ proc ::armyworm::split_clock_fanout { prefix } {
     set taps {}
     set movable {}
     foreach iterm $loads {
-      if { [regexp {^clkbuf_(gate|sram|fire|link)_} [[$iterm getInst] getName]] } {
+      if { [regexp {^clkbuf_(gate|sram|fire|link|adcfall)_} [[$iterm getInst] getName]] } {
         lappend taps $iterm
       } else {
         lappend movable $iterm

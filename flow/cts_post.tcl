@@ -311,6 +311,128 @@ estimate_parasitics -placement
 forget_walks
 set link [settle_branch $link [::armyworm::link_late $link]]
 
+# Bring the ADC's falling-edge capture registers level with its rising-edge ones
+# The ADC clock pad passes a falling edge later than a rising one (at the
+# slow corner 1.220 against 0.558 ns at its output in run r14's tree), and
+# the tree delays both alike, so the capture registers that take the falling
+# edge, each behind an inverter of its own, trailed the rising-edge ones by
+# about 0.7 ns, and the ends of the 66 port registers stood 0.64 ns from
+# their mean on the extracted layouts of runs r11 and r12 (budget 0.6 ns).
+# Their inverters are hung on a branch of their own, a leaf for each group
+# of them, tapped higher up the ADC tree, and the branch is trimmed like the
+# link's until both halves meet.
+proc ::armyworm::adc_latency { iterm } {
+  lassign [clock_walk $iterm] steps tappable inversions
+  set latency [slow_arrival [pin_of $iterm]]
+  if { $inversions % 2 } {
+    set latency [expr { $latency - [get_property [get_clocks clk_adc] period] / 2.0 }]
+  }
+  return $latency
+}
+proc ::armyworm::adc_late { branch } {
+  return [expr { [mean [lmap iterm [dict get $branch falling] { adc_latency $iterm }]] \
+    - [mean [lmap iterm [dict get $branch reference] { adc_latency $iterm }]] }]
+}
+# Split points into groups round the nearest of a few centres (k-means,
+# seeded along the longer spread)
+proc ::armyworm::point_clusters { iterms count } {
+  set centres [lmap group [spatial_groups $iterms $count] { list \
+    [mean [lmap iterm $group { lindex [center $iterm] 0 }]] [mean [lmap iterm $group { lindex [center $iterm] 1 }]] }]
+  for { set round 0 } { $round < 20 } { incr round } {
+    set members [lrepeat [llength $centres] {}]
+    foreach iterm $iterms {
+      set point [center $iterm]
+      set best 0
+      for { set index 1 } { $index < [llength $centres] } { incr index } {
+        if { [distance $point [lindex $centres $index]] < [distance $point [lindex $centres $best]] } { set best $index }
+      }
+      lset members $best [concat [lindex $members $best] [list $iterm]]
+    }
+    set members [lmap group $members { if { $group == {} } { continue } ; set group }]
+    set moved [lmap group $members { list \
+      [mean [lmap iterm $group { lindex [center $iterm] 0 }]] [mean [lmap iterm $group { lindex [center $iterm] 1 }]] }]
+    if { $moved == $centres } { break }
+    set centres $moved
+  }
+  return $members
+}
+set adc_falling {}
+set adc_rising {}
+set adc_inverters {}
+foreach cell [get_cells {u_core.u_adc*.u_capture.rise_pair* u_core.u_adc*.u_capture.fall_pair* \
+                         u_core.u_adc_frame.frame_rise$* u_core.u_adc_frame.frame_fall$*}] {
+  set clock [[sta::sta_to_db_inst $cell] findITerm CLK]
+  lassign [clock_walk $clock] steps tappable inversions root
+  if { $root != "u_pad_adc_clk" } {
+    utl::error FLW 228 "[get_full_name $cell] is not clocked from the ADC clock pad"
+  }
+  if { $inversions % 2 } {
+    set inverter [[[$clock getNet] getFirstOutput] getInst]
+    if { ![string match sg13g2_inv_* [[$inverter getMaster] getName]] } {
+      utl::error FLW 229 "[get_full_name $cell] takes the falling edge but not through an inverter of its own"
+    }
+    lappend adc_falling $clock
+    lappend adc_inverters [$inverter findITerm A]
+  } else {
+    lappend adc_rising $clock
+  }
+}
+set adc_inverters [lsort -unique $adc_inverters]
+if { [llength $adc_falling] == 0 || [llength $adc_rising] == 0 } {
+  utl::error FLW 230 "found [llength $adc_falling] falling-edge and [llength $adc_rising] rising-edge ADC port registers"
+}
+set adc_branch [dict create falling $adc_falling reference $adc_rising]
+set late [::armyworm::adc_late $adc_branch]
+set input_arrival [mean [lmap iterm $adc_inverters { slow_arrival [pin_of $iterm] }]]
+note [format "adc: %d falling-edge port registers %.3f ns behind the other %d" \
+  [llength $adc_falling] $late [llength $adc_rising]]
+set adc_groups [::armyworm::point_clusters $adc_inverters 6]
+set adc_leaf_points [lmap group $adc_groups { list \
+  [expr { round([mean [lmap iterm $group { lindex [center $iterm] 0 }]]) }] \
+  [expr { round([mean [lmap iterm $group { lindex [center $iterm] 1 }]]) }] }]
+set adc_point [list [expr { round([mean [lmap point $adc_leaf_points { lindex $point 0 }]]) }] \
+  [expr { round([mean [lmap point $adc_leaf_points { lindex $point 1 }]]) }]]
+set adc_driver [clock_buffer clkbuf_adcfall_driver sg13g2_buf_8 $adc_point]
+set index 0
+foreach group $adc_groups {
+  buffer_loads [[$adc_driver findITerm X] getNet] $group clkbuf_adcfall_leaf_$index sg13g2_buf_8
+  incr index
+}
+note "adc: [remove_idle_clock_buffers] tree buffers left idle by the branch removed"
+set adc_tappable [tree_steps [lindex [clock_walk [nearest_ungated $adc_rising $adc_point]] 1]]
+set adc_tap [nearest_tap $adc_tappable [expr { $input_arrival - $late - 0.5 }]]
+set adc_tap_buffer [clock_buffer clkbuf_adcfall_tap sg13g2_buf_4 [tap_point $adc_tap $adc_point]]
+[$adc_driver findITerm A] connect [[$adc_tap_buffer findITerm X] getNet]
+[$adc_tap_buffer findITerm A] connect [lindex $adc_tap 0]
+forget_walks
+dict set adc_branch buffers [list $adc_tap_buffer $adc_driver]
+dict set adc_branch tappable $adc_tappable
+dict set adc_branch tap_index [lsearch -exact $adc_tappable $adc_tap]
+dict set adc_branch ladder $ladder
+dict set adc_branch rung 7
+dict set adc_branch point $adc_point
+note [format "adc: %d leaves at %s um, driver at (%.1f, %.1f) um, tap %d of %d" [llength $adc_groups] \
+  [join [lmap point $adc_leaf_points { format "(%.1f, %.1f)" {*}[lmap value $point { expr { double($value) / $dbu } }] }] " "] \
+  {*}[lmap value $adc_point { expr { double($value) / $dbu } }] [dict get $adc_branch tap_index] [llength $adc_tappable]]
+for { set round 1 } { $round <= 12 } { incr round } {
+  detailed_placement
+  estimate_parasitics -placement
+  forget_walks
+  set late [::armyworm::adc_late $adc_branch]
+  note [format "adc round %d: falling-edge registers %+.3f ns from the rising-edge ones, tap %d of %d" \
+    $round $late [dict get $adc_branch tap_index] [llength $adc_tappable]]
+  if { abs($late) <= 0.04 } { break }
+  set adc_branch [trim_branch $adc_branch $late]
+}
+detailed_placement
+estimate_parasitics -placement
+forget_walks
+set adc_branch [settle_branch $adc_branch [::armyworm::adc_late $adc_branch]]
+set adc_all [lmap iterm [concat $adc_falling $adc_rising] { ::armyworm::adc_latency $iterm }]
+set adc_mean [mean $adc_all]
+note [format "adc: port registers' slow latency %.3f to %.3f ns about a mean of %.3f ns" \
+  [tcl::mathfunc::min {*}$adc_all] [tcl::mathfunc::max {*}$adc_all] $adc_mean]
+
 # Delay the ADC data so that data delay minus clock insertion is near +3 ns
 # The margin is measured at the slow corner from each pad to its capture
 # registers, averaged over both data edges and both capture edges. Cells go
