@@ -87,5 +87,5 @@ capacitance of the slow and fast corners scaled by 1.12 and 0.88 (``set_layer_rc
 ``set_wire_rc -corner``, from the platform's nominal values) in the hooks before the placement
 repair, the tree and global route. After the tree and its repair the flow's timing read setup
 -0.162 ns and hold -0.074 ns at 833 hold buffers (r11: +0.009 and +0.047 ns at 908), since the
-slow corner's wires are now 12% heavier. Its later stages were still running when this record was
-written.
+slow corner's wires are now 12% heavier. Its later stages were lost with the build machine before
+they ended; trial d was run again, whole, as run r15.
