@@ -905,13 +905,57 @@ proc ::armyworm::bridge_clock_loads { prefix reach_um } {
 
 # Latency of a register's active clock edge at the slow corner
 # A register behind an inverter takes the falling edge, half a period later.
-proc ::armyworm::slow_latency { iterm } {
+proc ::armyworm::slow_latency { iterm { clock clk_core } } {
   lassign [clock_walk $iterm] steps tappable inversions
   set latency [slow_arrival [pin_of $iterm]]
   if { $inversions % 2 } {
-    set latency [expr { $latency - [get_property [get_clocks clk_core] period] / 2.0 }]
+    set latency [expr { $latency - [get_property [get_clocks $clock] period] / 2.0 }]
   }
   return $latency
+}
+
+# Tap a branch's driver into the tree: a buffer at the load of the tap net
+# nearest the branch drives it, the tap chosen by its arrival. Returns the
+# branch with its buffers, tap and ladder, at the ladder's middle rung.
+proc ::armyworm::tap_branch { branch name driver tappable wanted ladder point } {
+  set tap [nearest_tap $tappable $wanted]
+  set tap_buffer [clock_buffer ${name}_tap sg13g2_buf_4 [tap_point $tap $point]]
+  [$driver findITerm A] connect [[$tap_buffer findITerm X] getNet]
+  [$tap_buffer findITerm A] connect [lindex $tap 0]
+  forget_walks
+  dict set branch buffers [list $tap_buffer $driver]
+  dict set branch tappable $tappable
+  dict set branch tap_index [lsearch -exact $tappable $tap]
+  dict set branch ladder $ladder
+  dict set branch rung 7
+  dict set branch point $point
+  return $branch
+}
+
+# How late a branch's falling-edge registers are against its reference ones
+proc ::armyworm::branch_late { branch } {
+  set clock [dict get $branch clock]
+  return [expr { [mean [lmap iterm [dict get $branch falling] { slow_latency $iterm $clock }]] \
+    - [mean [lmap iterm [dict get $branch reference] { slow_latency $iterm $clock }]] }]
+}
+
+# Step a branch of falling-edge registers along its ladder until they meet
+# the reference ones, and leave it on the best setting seen
+proc ::armyworm::level_branch { branch label } {
+  for { set round 1 } { $round <= 12 } { incr round } {
+    detailed_placement
+    estimate_parasitics -placement
+    forget_walks
+    set late [branch_late $branch]
+    note [format "%s round %d: falling-edge registers %+.3f ns from the others, tap %d of %d" $label \
+      $round $late [dict get $branch tap_index] [llength [dict get $branch tappable]]]
+    if { abs($late) <= 0.04 } { break }
+    set branch [trim_branch $branch $late]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  forget_walks
+  return [settle_branch $branch [branch_late $branch]]
 }
 
 # Core clock pins of the registers that launch the fire and output link pins

@@ -264,12 +264,8 @@ foreach iterm [port_registers] {
     lappend link_reference $iterm
   }
 }
-proc ::armyworm::link_late { branch } {
-  return [expr { [mean [lmap iterm [dict get $branch falling] { slow_latency $iterm }]] \
-    - [mean [lmap iterm [dict get $branch reference] { slow_latency $iterm }]] }]
-}
-set link [dict create falling $link_falling reference $link_reference]
-set late [::armyworm::link_late $link]
+set link [dict create falling $link_falling reference $link_reference clock clk_core]
+set late [branch_late $link]
 set input_arrival [mean [lmap iterm $link_inverters { slow_arrival [pin_of $iterm] }]]
 note [format "out link: %d falling-edge registers %.3f ns behind the other %d port registers" \
   [llength $link_falling] $late [llength $link_reference]]
@@ -283,33 +279,11 @@ foreach side [spatial_groups $link_inverters 2] {
   buffer_loads [[$link_driver findITerm X] getNet] $side clkbuf_link_leaf_$index sg13g2_buf_8
   incr index
 }
-set link_tap [nearest_tap $link_tappable [expr { $input_arrival - $late - 0.5 }]]
-set link_tap_buffer [clock_buffer clkbuf_link_tap sg13g2_buf_4 [tap_point $link_tap $link_point]]
-[$link_driver findITerm A] connect [[$link_tap_buffer findITerm X] getNet]
-[$link_tap_buffer findITerm A] connect [lindex $link_tap 0]
-forget_walks
-dict set link buffers [list $link_tap_buffer $link_driver]
-dict set link tappable $link_tappable
-dict set link tap_index [lsearch -exact $link_tappable $link_tap]
-dict set link ladder $ladder
-dict set link rung 7
-dict set link point $link_point
+set link [tap_branch $link clkbuf_link $link_driver $link_tappable [expr { $input_arrival - $late - 0.5 }] \
+  $ladder $link_point]
 
 # Step the link branch along its ladder until it meets the others
-for { set round 1 } { $round <= 12 } { incr round } {
-  detailed_placement
-  estimate_parasitics -placement
-  forget_walks
-  set late [::armyworm::link_late $link]
-  note [format "link round %d: falling-edge registers %+.3f ns from the other port registers, tap %d of %d" \
-    $round $late [dict get $link tap_index] [llength $link_tappable]]
-  if { abs($late) <= 0.04 } { break }
-  set link [trim_branch $link $late]
-}
-detailed_placement
-estimate_parasitics -placement
-forget_walks
-set link [settle_branch $link [::armyworm::link_late $link]]
+set link [level_branch $link link]
 
 # Bring the ADC's falling-edge capture registers level with its rising-edge ones
 # The ADC clock pad passes a falling edge later than a rising one (at the
@@ -321,18 +295,6 @@ set link [settle_branch $link [::armyworm::link_late $link]]
 # Their inverters are hung on a branch of their own, a leaf for each group
 # of them, tapped higher up the ADC tree, and the branch is trimmed like the
 # link's until both halves meet.
-proc ::armyworm::adc_latency { iterm } {
-  lassign [clock_walk $iterm] steps tappable inversions
-  set latency [slow_arrival [pin_of $iterm]]
-  if { $inversions % 2 } {
-    set latency [expr { $latency - [get_property [get_clocks clk_adc] period] / 2.0 }]
-  }
-  return $latency
-}
-proc ::armyworm::adc_late { branch } {
-  return [expr { [mean [lmap iterm [dict get $branch falling] { adc_latency $iterm }]] \
-    - [mean [lmap iterm [dict get $branch reference] { adc_latency $iterm }]] }]
-}
 # Split points into groups round the nearest of a few centres (k-means,
 # seeded along the longer spread)
 proc ::armyworm::point_clusters { iterms count } {
@@ -381,8 +343,8 @@ set adc_inverters [lsort -unique $adc_inverters]
 if { [llength $adc_falling] == 0 || [llength $adc_rising] == 0 } {
   utl::error FLW 230 "found [llength $adc_falling] falling-edge and [llength $adc_rising] rising-edge ADC port registers"
 }
-set adc_branch [dict create falling $adc_falling reference $adc_rising]
-set late [::armyworm::adc_late $adc_branch]
+set adc_branch [dict create falling $adc_falling reference $adc_rising clock clk_adc]
+set late [branch_late $adc_branch]
 set input_arrival [mean [lmap iterm $adc_inverters { slow_arrival [pin_of $iterm] }]]
 note [format "adc: %d falling-edge port registers %.3f ns behind the other %d" \
   [llength $adc_falling] $late [llength $adc_rising]]
@@ -400,35 +362,13 @@ foreach group $adc_groups {
 }
 note "adc: [remove_idle_clock_buffers] tree buffers left idle by the branch removed"
 set adc_tappable [tree_steps [lindex [clock_walk [nearest_ungated $adc_rising $adc_point]] 1]]
-set adc_tap [nearest_tap $adc_tappable [expr { $input_arrival - $late - 0.5 }]]
-set adc_tap_buffer [clock_buffer clkbuf_adcfall_tap sg13g2_buf_4 [tap_point $adc_tap $adc_point]]
-[$adc_driver findITerm A] connect [[$adc_tap_buffer findITerm X] getNet]
-[$adc_tap_buffer findITerm A] connect [lindex $adc_tap 0]
-forget_walks
-dict set adc_branch buffers [list $adc_tap_buffer $adc_driver]
-dict set adc_branch tappable $adc_tappable
-dict set adc_branch tap_index [lsearch -exact $adc_tappable $adc_tap]
-dict set adc_branch ladder $ladder
-dict set adc_branch rung 7
-dict set adc_branch point $adc_point
+set adc_branch [tap_branch $adc_branch clkbuf_adcfall $adc_driver $adc_tappable \
+  [expr { $input_arrival - $late - 0.5 }] $ladder $adc_point]
 note [format "adc: %d leaves at %s um, driver at (%.1f, %.1f) um, tap %d of %d" [llength $adc_groups] \
   [join [lmap point $adc_leaf_points { format "(%.1f, %.1f)" {*}[lmap value $point { expr { double($value) / $dbu } }] }] " "] \
   {*}[lmap value $adc_point { expr { double($value) / $dbu } }] [dict get $adc_branch tap_index] [llength $adc_tappable]]
-for { set round 1 } { $round <= 12 } { incr round } {
-  detailed_placement
-  estimate_parasitics -placement
-  forget_walks
-  set late [::armyworm::adc_late $adc_branch]
-  note [format "adc round %d: falling-edge registers %+.3f ns from the rising-edge ones, tap %d of %d" \
-    $round $late [dict get $adc_branch tap_index] [llength $adc_tappable]]
-  if { abs($late) <= 0.04 } { break }
-  set adc_branch [trim_branch $adc_branch $late]
-}
-detailed_placement
-estimate_parasitics -placement
-forget_walks
-set adc_branch [settle_branch $adc_branch [::armyworm::adc_late $adc_branch]]
-set adc_all [lmap iterm [concat $adc_falling $adc_rising] { ::armyworm::adc_latency $iterm }]
+set adc_branch [level_branch $adc_branch adc]
+set adc_all [lmap iterm [concat $adc_falling $adc_rising] { slow_latency $iterm clk_adc }]
 set adc_mean [mean $adc_all]
 note [format "adc: port registers' slow latency %.3f to %.3f ns about a mean of %.3f ns" \
   [tcl::mathfunc::min {*}$adc_all] [tcl::mathfunc::max {*}$adc_all] $adc_mean]
