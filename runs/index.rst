@@ -153,3 +153,24 @@ did not produce that figure.
      - 0 router violations (a, b); c stopped at 3,027
      - 848,531 (b)
      - ``r13_eco_trials.rst``
+   * - r14
+     - 18b5e1e with fbe9689's fire buffers (a); 6abb568's tree (b)
+     - two whole runs of the release candidate (4 threads), lost in detailed routing with the
+       build machine
+     - +0.022 (a), +0.035 (b) at global route
+     - -
+     - +0.046 (a), +0.050 (b) at global route
+     - 0 at global route
+     - -
+     - 790,547 (b, tree stage)
+     - ``r14_candidate_runs_lost.rst``
+   * - r15
+     - 18b5e1e with trial d's corner-scaled estimates
+     - trial d of r13 whole (4 threads); stopped in global route by the router's GRT-0183
+     - -0.162 after the tree
+     - -
+     - -0.074 after the tree
+     - -
+     - -
+     - -
+     - ``r15_corner_estimates.rst``
