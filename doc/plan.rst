@@ -477,6 +477,33 @@ limit in the routing ECO. That removes the late 2.35 ns but not the early 0.40 n
 paths must also be timed without the slew of constant inputs, with a corrected timer or with those
 inputs disabled in mode ``func``.
 
+The repair at global route buffers ``extest`` (runs r08 to r12), which took the window at slow from
+1.789 ns (run r05) to 1.195 ns (run r08) and 1.017 ns (runs r11 and r12). What was left came from
+the other constant selects, which still reach the gates over long nets from the TAP with slews of
+0.2 to 0.8 ns, and from the wire between each boundary-scan gate and its pad, which a single-
+strength gate drives. The routing ECO now does two things more (``flow/fire_select_buffers.tcl``).
+It buffers each constant net of the fire path gates that has several loads and over 0.2 ns of slew
+at slow, one ``sg13g2_buf_4`` for at most four loads placed among them, and the same for the
+constant inputs one gate further back. And it puts an ``sg13g2_buf_8`` in front of each fire pad's
+``c2p`` at the core's edge, so that every pad sees the same short input edge. The window's
+definition and the check stay as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fire window (ns)
+     - Slow
+     - Fast
+     - Run
+   * - release 1.0, ``extest`` buffered
+     - 1.017
+     - 0.421
+     - r12
+   * - with the select and pad buffers
+     - 0.733 (late edges alone 0.101)
+     - 0.309 (0.035)
+     - r17
+
 Floorplan
 ---------
 

@@ -174,3 +174,36 @@ did not produce that figure.
      - -
      - -
      - ``r15_corner_estimates.rst``
+   * - r16
+     - fc41003
+     - one ``make signoff`` from a clean clone (4 threads; ``--record``); SIGNOFF FAIL only on the
+       open row ``armyworm:clocks``, under which nothing failed
+     - -0.228 (sign-off)
+     - -0.228 (sign-off)
+     - +0.036 (sign-off, fast)
+     - 0 at global route
+     - 0 router violations; kit DRC passes
+     - 848,566 (sign-off, final)
+     - ``r16_candidate_runs.rst``
+   * - r17
+     - 29db0bc
+     - as r16, with the ECO's setup repair to a 0.2 ns margin; SIGNOFF FAIL only on the open row
+       ``armyworm:clocks``
+     - -0.154 (sign-off)
+     - -0.154 (sign-off)
+     - +0.039 (sign-off, fast)
+     - 0 at global route
+     - 0 router violations; kit DRC passes
+     - 848,606 (sign-off, final)
+     - ``r16_candidate_runs.rst``
+   * - r18
+     - fc41003 with corner-scaled estimates and the tree's rules off at global route
+     - trial d of r13 routed (4 threads); sign-off stopped by the machine's memory after gate
+       simulation
+     - -0.608 at global route; -0.936 (sign-off)
+     - -1.357 (sign-off)
+     - +0.024 at global route
+     - 0 at global route
+     - 0 router violations
+     - 825,351 (flow, final)
+     - ``r18_corner_estimates_routed.rst``

@@ -29,4 +29,8 @@ and aborted rather than keep that net's route. It is a known fault of the instal
 (26Q2); the router was changed after that version to restore the affected edges and go on. The
 run stopped there, so corner-scaled estimates before routing have no routed result. The repairs
 before routing stay on nominal estimates; the ECO, which times on corner-scaled extractions, is
-where the corners' capacitance now enters (runs r13 and r16).
+where the corners' capacitance now enters (runs r13, r16 and r17).
+
+Run r18 ran the trial again on commit fc41003 with the tree's non-default rules taken off the clock
+nets before that repair; the global router then went on without the fault
+(``r18_corner_estimates_routed.rst``).
