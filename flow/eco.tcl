@@ -93,8 +93,12 @@ source [file join [file dirname [info script]] fire_select_buffers.tcl]
 # violations and took sign-off's slow setup from -1.654 to -0.190 ns (run
 # r13, trial b). repair_design sizes its fixes with wire-load models here
 # (EST-0027), so it leaves some long wires behind weak gates.
+# The setup repair cannot see the wires of the nets that it changes until
+# they are routed again: in trial b it left the flow's timing at +0.011 ns
+# and sign-off found -0.190 ns on the rerouted layout, on the same paths.
+# So it repairs to a margin of that size.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing_helper -setup
+repair_timing_helper -setup -setup_margin 0.2
 ::armyworm::timing_figures "after the setup repair"
 repair_timing_helper -hold
 
