@@ -72,37 +72,90 @@ if { [dict size $lead_branches] != 12 } {
 # Rungs are not evenly spaced, so a branch that steps past the window goes
 # back to the best rung seen. Branches that share a tap net shift each
 # other's registers by some 10 ps, so the rounds repeat until none moves.
-for { set round 1 } { $round <= 3 } { incr round } {
-  set moved 0
-  dict for {name branch} $lead_branches {
-    dict with branch {
-      set lead [::armyworm::branch_lead $pins $registers]
-      set first_rung $rung
-      set best [list [expr { abs($lead - $::armyworm::lead_goal) }] $rung]
-      set direction [expr { $lead < $::armyworm::lead_goal ? -1 : 1 }]
-      while { $lead < $lead_floor || $lead > $lead_ceiling } {
-        if { ($lead < $::armyworm::lead_goal ? -1 : 1) != $direction } { break }
-        set next [expr { $rung + $direction }]
-        if { $next < 0 || $next >= [llength $sram_ladder] } { break }
-        set rung $next
-        ::armyworm::set_rung $buffers $sram_ladder $rung
-        set lead [::armyworm::branch_lead $pins $registers]
-        puts [format "sram lead: round %d %s rung %d (%s) lead %.3f ns" $round $name $rung \
-          [join [lindex $sram_ladder $rung]] $lead]
-        if { abs($lead - $::armyworm::lead_goal) < [lindex $best 0] } {
-          set best [list [expr { abs($lead - $::armyworm::lead_goal) }] $rung]
+proc ::armyworm::trim_leads { lead_branches ladder floor ceiling } {
+  variable lead_goal
+  for { set round 1 } { $round <= 3 } { incr round } {
+    set moved 0
+    dict for {name branch} $lead_branches {
+      dict with branch {
+        set lead [branch_lead $pins $registers]
+        set first_rung $rung
+        set best [list [expr { abs($lead - $lead_goal) }] $rung]
+        set direction [expr { $lead < $lead_goal ? -1 : 1 }]
+        while { $lead < $floor || $lead > $ceiling } {
+          if { ($lead < $lead_goal ? -1 : 1) != $direction } { break }
+          set next [expr { $rung + $direction }]
+          if { $next < 0 || $next >= [llength $ladder] } { break }
+          set rung $next
+          set_rung $buffers $ladder $rung
+          set lead [branch_lead $pins $registers]
+          puts [format "sram lead: round %d %s rung %d (%s) lead %.3f ns" $round $name $rung \
+            [join [lindex $ladder $rung]] $lead]
+          if { abs($lead - $lead_goal) < [lindex $best 0] } {
+            set best [list [expr { abs($lead - $lead_goal) }] $rung]
+          }
         }
+        if { [lindex $best 1] != $rung } {
+          set rung [lindex $best 1]
+          set_rung $buffers $ladder $rung
+        }
+        if { $rung != $first_rung } { incr moved }
       }
-      if { [lindex $best 1] != $rung } {
-        set rung [lindex $best 1]
-        ::armyworm::set_rung $buffers $sram_ladder $rung
-      }
-      if { $rung != $first_rung } { incr moved }
+      dict set lead_branches $name $branch
     }
-    dict set lead_branches $name $branch
+    puts "sram lead: round $round, $moved branches resized"
+    if { $moved == 0 } { break }
   }
-  puts "sram lead: round $round, $moved branches resized"
-  if { $moved == 0 } { break }
+  return $lead_branches
+}
+set lead_branches [::armyworm::trim_leads $lead_branches $sram_ladder $lead_floor $lead_ceiling]
+
+# Start a branch that lags at the fastest rung one level higher up the tree
+# On the extracted wires some branches lag the registers around their SRAM
+# even at the fastest rung (run r16: four of twelve, 0.62 to 0.70 ns), as
+# the tree stage judged them on placement estimates. The tree stage moves a
+# branch at the end of its ladder to the next level of the tree, and so
+# does this: the tap buffer stays where it is, and its input leaves the tap
+# net for the net that drives the tap net's driver, if that net has room
+# under the fanout limit. The one new wire runs from that net to the tap
+# buffer, which the loaded extraction does not hold yet, so the branch is
+# trimmed again from the middle rung and the lead that it reports counts
+# that wire as the timer estimates it.
+proc ::armyworm::retap_up { tap_name } {
+  set tap [[ord::get_db_block] findInst $tap_name]
+  forget_walks
+  lassign [clock_walk [$tap findITerm A]] steps tappable
+  set tappable [tree_steps $tappable]
+  if { [llength $tappable] < 2 || [lindex $tappable 0 0] ne [[$tap findITerm A] getNet] } {
+    return ""
+  }
+  set next [free_tap $tappable 0 1]
+  if { $next < 0 } { return "" }
+  set step [lindex $tappable $next]
+  retap $tap $step
+  return [[lindex $step 0] getName]
+}
+set retapped 0
+dict for {name branch} $lead_branches {
+  dict with branch {
+    set lead [::armyworm::branch_lead $pins $registers]
+    if { $lead >= $lead_floor || $rung != 0 } { continue }
+    set net [::armyworm::retap_up [lindex $buffers 0]]
+    if { $net eq "" } {
+      puts [format "sram lead: %s lags at %.3f ns at the fastest rung, and no level above has room" $name $lead]
+      continue
+    }
+    set rung [expr { [llength $sram_ladder] / 2 }]
+    ::armyworm::set_rung $buffers $sram_ladder $rung
+    puts [format "sram lead: %s lagged at %.3f ns at the fastest rung; tap moved up to %s, lead %.3f ns at rung %d" \
+      $name $lead $net [::armyworm::branch_lead $pins $registers] $rung]
+    incr retapped
+  }
+  dict set lead_branches $name $branch
+}
+puts "sram lead: $retapped branches tapped one level higher"
+if { $retapped > 0 } {
+  set lead_branches [::armyworm::trim_leads $lead_branches $sram_ladder $lead_floor $lead_ceiling]
 }
 
 # Report every lead once all branches are set
