@@ -110,9 +110,9 @@ proc ::armyworm::trim_leads { lead_branches ladder floor ceiling } {
 }
 set lead_branches [::armyworm::trim_leads $lead_branches $sram_ladder $lead_floor $lead_ceiling]
 
-# Start a branch that lags at the fastest rung one level higher up the tree
+# Start a branch that still lags one level higher up the tree
 # On the extracted wires some branches lag the registers around their SRAM
-# even at the fastest rung (run r16: four of twelve, 0.62 to 0.70 ns), as
+# even on their fastest rungs (run r16: four of twelve, 0.62 to 0.70 ns), as
 # the tree stage judged them on placement estimates. The tree stage moves a
 # branch at the end of its ladder to the next level of the tree, and so
 # does this: the tap buffer stays where it is, and its input leaves the tap
@@ -139,15 +139,15 @@ set retapped 0
 dict for {name branch} $lead_branches {
   dict with branch {
     set lead [::armyworm::branch_lead $pins $registers]
-    if { $lead >= $lead_floor || $rung != 0 } { continue }
+    if { $lead >= $lead_floor } { continue }
     set net [::armyworm::retap_up [lindex $buffers 0]]
     if { $net eq "" } {
-      puts [format "sram lead: %s lags at %.3f ns at the fastest rung, and no level above has room" $name $lead]
+      puts [format "sram lead: %s lags at %.3f ns on its best rung, and no level above has room" $name $lead]
       continue
     }
     set rung [expr { [llength $sram_ladder] / 2 }]
     ::armyworm::set_rung $buffers $sram_ladder $rung
-    puts [format "sram lead: %s lagged at %.3f ns at the fastest rung; tap moved up to %s, lead %.3f ns at rung %d" \
+    puts [format "sram lead: %s lagged at %.3f ns on its best rung; tap moved up to %s, lead %.3f ns at rung %d" \
       $name $lead $net [::armyworm::branch_lead $pins $registers] $rung]
     incr retapped
   }
