@@ -135,27 +135,47 @@ proc ::armyworm::retap_up { tap_name } {
   retap $tap $step
   return [[lindex $step 0] getName]
 }
-set retapped 0
+# Only a branch outside the window moves, and it goes back to its old tap
+# and rung if the higher tap leaves it further from the goal: the tap net
+# that it joins also drives registers, which its load makes later.
+set retapped [dict create]
 dict for {name branch} $lead_branches {
   dict with branch {
     set lead [::armyworm::branch_lead $pins $registers]
-    if { $lead >= $lead_floor } { continue }
+    if { $lead >= $::armyworm::lead_low } { continue }
+    set old_net [[[[ord::get_db_block] findInst [lindex $buffers 0]] findITerm A] getNet]
     set net [::armyworm::retap_up [lindex $buffers 0]]
     if { $net eq "" } {
       puts [format "sram lead: %s lags at %.3f ns on its best rung, and no level above has room" $name $lead]
       continue
     }
+    dict set retapped $name [list $old_net $rung $lead]
     set rung [expr { [llength $sram_ladder] / 2 }]
     ::armyworm::set_rung $buffers $sram_ladder $rung
     puts [format "sram lead: %s lagged at %.3f ns on its best rung; tap moved up to %s, lead %.3f ns at rung %d" \
       $name $lead $net [::armyworm::branch_lead $pins $registers] $rung]
-    incr retapped
   }
   dict set lead_branches $name $branch
 }
-puts "sram lead: $retapped branches tapped one level higher"
-if { $retapped > 0 } {
+puts "sram lead: [dict size $retapped] branches tapped one level higher"
+if { [dict size $retapped] > 0 } {
   set lead_branches [::armyworm::trim_leads $lead_branches $sram_ladder $lead_floor $lead_ceiling]
+}
+dict for {name old} $retapped {
+  lassign $old old_net old_rung old_lead
+  set branch [dict get $lead_branches $name]
+  dict with branch {
+    set lead [::armyworm::branch_lead $pins $registers]
+    set inside [expr { $lead >= $::armyworm::lead_low && $lead <= $::armyworm::lead_high }]
+    if { !$inside && abs($lead - $::armyworm::lead_goal) > abs($old_lead - $::armyworm::lead_goal) } {
+      ::armyworm::retap [[ord::get_db_block] findInst [lindex $buffers 0]] [list $old_net]
+      set rung $old_rung
+      ::armyworm::set_rung $buffers $sram_ladder $rung
+      puts [format "sram lead: %s back on its old tap, lead %.3f ns (%.3f ns on the higher tap)" $name \
+        [::armyworm::branch_lead $pins $registers] $lead]
+    }
+  }
+  dict set lead_branches $name $branch
 }
 
 # Report every lead once all branches are set
