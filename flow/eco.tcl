@@ -3,9 +3,20 @@
 # The route stage's database (5_route_base.odb) comes in and 5_route.odb goes
 # out. If the router leaves more violations than the route stage did, the
 # route stage's database goes on unchanged.
+#
+# The stage runs the ECO twice. The first round's changes are judged on the
+# wires of the layout before them: in run r17 the setup repair left the flow
+# at +0.173 ns, and sign-off found -0.154 ns on the rerouted layout, on a
+# path whose last gate drives a net that the round had rerouted. The second
+# round (ECO_ROUND=2) starts from the first one's database (ECO_BASE) and
+# its own extraction, so its repairs see the rerouted wires.
+set eco_round [expr { [info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1 }]
+set eco_base [expr { [info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "5_route_base" }]
+set eco_base_drc [expr { $eco_round == 1 ? "5_route_drc.rpt" : "5_eco1_drc.rpt" }]
+puts "eco: round $eco_round from $eco_base.odb"
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_base.odb 5_route.sdc
+load_design $eco_base.odb 5_route.sdc
 source [file join [file dirname [info script]] clock_tools.tcl]
 source $::env(FASTROUTE_TCL)
 # The adjustments that global route used (grt_pre.tcl)
@@ -17,7 +28,7 @@ set block [ord::get_db_block]
 # The extraction runs in a session of its own (ECO_STEP=extract), since the
 # detailed router stopped on wires of untouched nets (DRT-1010) after it
 # had run in the same session
-set spef $::env(RESULTS_DIR)/5_route_base.spef
+set spef $::env(RESULTS_DIR)/$eco_base.spef
 if { [info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract" } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -81,7 +92,10 @@ foreach inst [$block getInsts] {
 source [file join [file dirname [info script]] sram_lead_eco.tcl]
 
 # Give the fire pads' output gates short edges on their constant selects
-source [file join [file dirname [info script]] fire_select_buffers.tcl]
+# (the first round adds the buffers; the second finds them in place)
+if { $eco_round == 1 } {
+  source [file join [file dirname [info script]] fire_select_buffers.tcl]
+}
 
 # Repair slew and capacitance on the extracted wires, then setup, then hold
 # The reroute after the timing repair at global route can leave a long net
@@ -155,7 +169,7 @@ proc ::armyworm::under_markers { block markers } {
   return [list $cells $nets]
 }
 
-set markers [::armyworm::router_markers $::env(REPORTS_DIR)/5_route_drc.rpt]
+set markers [::armyworm::router_markers $::env(REPORTS_DIR)/$eco_base_drc]
 lassign [::armyworm::under_markers $block $markers] nudged marker_nets
 foreach name [dict keys $nudged] {
   dpl::set_padding_inst [$block findInst $name] 2 2
@@ -279,7 +293,7 @@ proc ::armyworm::violations { path } {
   close $channel
   return $count
 }
-set base_violations [::armyworm::violations $::env(REPORTS_DIR)/5_route_drc.rpt]
+set base_violations [::armyworm::violations $::env(REPORTS_DIR)/$eco_base_drc]
 set eco_violations [::armyworm::violations $::env(REPORTS_DIR)/5_eco_drc.rpt]
 puts "eco: router violations $base_violations after the route stage, $eco_violations after the ECO"
 
@@ -288,9 +302,9 @@ puts "eco: router violations $base_violations after the route stage, $eco_violat
 if { $eco_violations > $base_violations } {
   puts "eco: NOT APPLIED: the ECO left $eco_violations router violations, against $base_violations before it;\
  5_route.odb is the route stage's database"
-  file copy -force $::env(RESULTS_DIR)/5_route_base.odb $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/$eco_base.odb $::env(RESULTS_DIR)/5_route.odb
   file copy -force $::env(REPORTS_DIR)/5_eco_drc.rpt $::env(REPORTS_DIR)/5_eco_rejected_drc.rpt
-  file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/5_eco_drc.rpt
+  file copy -force $::env(REPORTS_DIR)/$eco_base_drc $::env(REPORTS_DIR)/5_eco_drc.rpt
   exit
 }
 
