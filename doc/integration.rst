@@ -448,14 +448,18 @@ timing corners cover ``VDD`` from 1.08 to 1.32 V and ``IOVDD`` from 3.0 to 3.6 V
    * - Figure
      - Specification
      - Release 1.0 (run r12)
+     - Present commit (run r20)
    * - power on the workload
      -
      - 115.1 mW
+     - 115.0 mW
    * - static IR drop on ``VDD``
      - at most 1.6% (19.2 mV)
      - 0.91% (10.9 mV)
+     - 0.90% (10.8 mV)
    * - static IR drop on ``VSS``
      - at most 1.6% (19.2 mV)
+     - 0.70% (8.4 mV)
      - 0.70% (8.4 mV)
 
 The ``fire`` pads draw their pulse current from ``IOVDD``. One pulse into the 10 pF board load takes
@@ -793,8 +797,9 @@ Chains
 The chain file ``views/armyworm_chains.txt`` lists the chains cell by cell, with the clock pad and
 edge of each cell and the lockup latches. Its header gives the clocking of shift and capture.
 The stitching follows the placement, and the chains change with each layout. Use the file that
-comes with the GDS you have. The present file was generated from the layout of run r11, which the
-release run r12 repeats exactly; sign-off found it equal to the one that run built.
+comes with the GDS you have. The present file was generated from the layout of run r11, and the
+chains are stitched at placement, which runs r12 and r16 to r20 repeat: sign-off found it equal to
+the one that each of those runs built.
 
 In release 1.0 (run r12) the 16 chains hold 338 or 339 cells each (a spread of 0.30%) and 14
 lockup latches.
@@ -1001,9 +1006,11 @@ revision. The TopMetal1 and TopMetal2 power grid crosses it, and no signal pad f
 Known limits
 ------------
 
-The design is not signed off. Release 1.0 (commit 16a1b6f, release run r12) gave SIGNOFF OPEN:
-every check that failed is an open item, and DRC, LVS, antenna, hold in every mode and corner and
-the final-netlist tests pass. Each open item stands here with its figure (``doc/release.rst``).
+The design is not signed off. Release 1.0 (commit 16a1b6f, release run r12) gave SIGNOFF OPEN, with
+its open items in ``doc/release.rst``. The present commit's layout (run r20) gave SIGNOFF OPEN
+(open: routing, slack, electrical): every check that failed is an open item, and DRC, LVS, antenna,
+hold in every mode and corner and the final-netlist tests pass. The views that ``make handoff``
+builds from the present commit are of that layout. Each open item stands here with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -1014,41 +1021,32 @@ the final-netlist tests pass. Each open item stands here with its figure (``doc/
      - Run
      - What it means for you
    * - ``armyworm:slack``
-     - slow corner setup -1.654 ns at 51 of 12,424 endpoints (``u_lane[0]`` interpolator,
-       ``slot_read`` to ``tap_code``), no hold, recovery or output-hold miss in any mode or corner
-     - r12
-     - This layout does not reach 118 MHz at the slow corner. The typical and fast corners pass.
+     - slow corner setup -0.063 ns at 1 of 12,424 endpoints (``u_out_fifo.lost_pending`` to
+       ``u_sched.advance_mask[0]``), no hold, recovery or output-hold miss in any mode or corner
+     - r20
+     - This layout does not quite reach 118 MHz at the slow corner. The typical and fast corners
+       pass.
    * - ``armyworm:electrical``
-     - slow corner 10 pins over slew (worst 2.93 ns against 2.507 ns), 4 over capacitance, among
-       them ``tdo`` at 10.25 pF against the pad's 10 pF
-     - r12
+     - slow corner 4 pins over slew (worst a delay memory's ``B_ADDR[6]`` at 0.699 ns against
+       0.595 ns), 4 over capacitance, among them ``tdo`` at 10.25 pF against the pad's 10 pF
+     - r20
      - Those pins switch slower than the kit allows. Keep the board load on ``tdo`` under 10 pF
        less the bond wire.
-   * - ``armyworm:clocks``
-     - ``clk_adc`` port registers 0.641 ns from the mean arrival at the slow corner (limit 0.6,
-       2 of 66)
-     - r12
-     - Two ADC capture registers (worst in ``u_adc[3]``) sit up to 0.04 ns further from the mean
-       clock arrival than the ADC port budget allows for.
-   * - ``firing_window``
-     - slow corner 1.017 ns from the earliest to the latest ``fire`` edge after the common-path
-       credit, against the specification of 1.0 ns (late edges alone spread 0.059 ns), and
-       0.421 ns at the fast corner
-     - r12
-     - The ``fire`` edges can spread 17 ps beyond 1.0 ns at the slow corner.
    * - ``sram_clock_lead``
-     - 3 of 12 SRAMs outside the clock advance of 0.7 to 0.8 ns at the slow corner: ``u_delay[0]``
-       0.605 ns, ``u_delay[6]`` 0.810 ns, the law memory 0.617 ns
-     - r12
-     - Inside the chip only. The SRAM read and hold budgets assume that advance.
+     - 3 of 12 SRAMs outside the clock advance of 0.7 to 0.8 ns at the slow corner:
+       ``u_delay[0]`` 0.696 ns, ``u_delay[2]`` 0.621 ns, ``u_delay[3]`` 0.688 ns
+     - r20
+     - Inside the chip only. The SRAM read and hold budgets assume that advance; sign-off times
+       the SRAM paths with the clocks as built.
    * - ``armyworm:routing``
      - the sign-off tool counts the bond pads and pad pins of the I/O cells, TopMetal2 shapes of
        the pad ring, as 74 signal nets above Metal5
-     - r12
+     - r20
      - None. The limit misstates the requirement for a chip with its own pad ring, and the
        project's floorplan check finds no routed signal wire above Metal5.
 
+Since release 1.0 the ``clk_adc`` port budget and the fire window are met: the fire window is
+0.730 and 0.308 ns at the slow and fast corners (run r20), against 1.0 ns.
+
 The layout of run r08 also had 78 open nets, which the ECO's repairs had created; the corrected ECO
-left none in runs r11 and r12. The records of runs r05, r06, r08, r11 and r12 give the output of
-their sign-off runs. ECO trials on release 1.0's routed database (run r13) took the slow setup
-miss to -0.190 ns; a later release may carry that ECO, with its own chain file and figures.
+left none in runs r11 to r20. The records in ``runs/`` give the output of each sign-off run.

@@ -207,3 +207,24 @@ did not produce that figure.
      - 0 router violations
      - 825,351 (flow, final)
      - ``r18_corner_estimates_routed.rst``
+   * - r19
+     - 31171e7 (r17's route-stage database)
+     - ECO with SRAM branches tapped higher, finishing, GDS and sign-off (4 threads); SIGNOFF OPEN
+     - -0.153 (sign-off)
+     - -0.153 (sign-off)
+     - -0.0007 (sign-off, fast; a miss)
+     - 0 at global route
+     - 0 router violations; kit DRC passes
+     - 848,325 (sign-off, final)
+     - ``r19_r20_eco_rounds.rst``
+   * - r20
+     - be847bb (r17's route-stage database)
+     - as r19, with a second ECO round on the first round's extraction; SIGNOFF OPEN (routing,
+       slack, electrical); the present commit's layout and ``runs/signoff.csv``
+     - -0.063 (sign-off)
+     - -0.063 (sign-off)
+     - +0.033 (sign-off, fast)
+     - 0 at global route
+     - 0 router violations; kit DRC passes
+     - 848,542 (sign-off, final)
+     - ``r19_r20_eco_rounds.rst``

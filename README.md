@@ -13,25 +13,35 @@ One `make signoff` from a clean checkout of it (run r12, `runs/r12_release_run.r
     SIGNOFF OPEN armyworm (not signed off): 27 passed; open: routing, slack, clocks, electrical;
     not applicable: frozen, levels, faults
 
+Release 1.0 and its figures: `doc/release.rst`.
+
+**The present commit is a candidate for the next release, not a release, and it is not signed
+off either.** Its layout comes from run r20 (`runs/r19_r20_eco_rounds.rst`): the route stage's
+database of a clean `make signoff` of commit 29db0bc (run r17; every stage before the ECO reads
+the same inputs at the present commit), then the present commit's ECO, finishing stage, GDS,
+sign-off and project checks. Its sign-off run gave:
+
+    SIGNOFF OPEN armyworm (not signed off): 27 passed; open: routing, slack, electrical;
+    not applicable: frozen, levels, faults, record
+
 Everything that failed is on the open list (`signoff/pending`), so the verdict is OPEN, not PASS:
-setup misses by 1.654 ns at the slow corner on 51 endpoints, 10 pins break the slew limit and 4
-the capacitance limit at slow, two `clk_adc` port registers sit 0.641 ns from the mean clock
-arrival (limit 0.6), and the locked routing limit counts the pad ring's TopMetal2. Two project
-checks miss too: the fire window at slow (1.017 ns against 1.0) and three SRAM clock leads. DRC,
-LVS, antenna, hold in every mode and corner, the bench and gate simulations, and the final-netlist
-scan, boundary-scan and BIST tests pass. `signoff run --release` was not run, since its bars
-allow nothing open. The release and its figures: `doc/release.rst`.
+setup misses by 0.063 ns at the slow corner on one endpoint of 12,424, 4 pins break the slew limit
+and 4 the capacitance limit at slow (the `tdo` pad among them), and the locked routing limit counts
+the pad ring's TopMetal2. One project check misses: three SRAM clock leads at the slow corner.
+DRC, LVS, antenna, hold in every mode and corner, the port budgets, the bench and gate simulations,
+the fire window and the final-netlist scan, boundary-scan and BIST tests pass. `record` is not
+applicable because the run wrote its figures (`--record`); `runs/signoff.csv` holds them.
 
-Run r12 repeats run r11's layout byte for byte (the thread counts are pinned to r11's), with a
-denser Metal3 and Metal4 fill that clears r11's one density window. After the release, trials on
-the same routed database (run r13, `runs/r13_eco_trials.rst`) found an ECO that takes slow setup
-from -1.654 to -0.190 ns: setup repair on an extraction scaled to each corner's capacitance. It is
-not in release 1.0. The commits after the release carry that ECO as the candidate for the next
-release, with trial b's thread counts (4 for every stage); `make signoff` has not yet run whole on
-them, `runs/signoff.csv` still holds run r11's figures, and every figure in the table below is
-release 1.0's.
+Since release 1.0 the `clk_adc` port skew and the fire window have closed: the ADC's falling-edge
+capture registers hang on a clock branch of their own, and the ECO buffers the constant selects of
+the fire pads' output gates and drives each fire pad from a buffer at the core's edge. The ECO
+repairs setup on an extraction scaled to each corner's capacitance, to a margin of 0.2 ns, taps
+SRAM clock branches that its trim leaves below the lead window one level higher up the tree, and
+runs twice, the second round on the extraction of the first round's rerouted layout. `make
+signoff` has not run whole from a clean checkout of the present commit; the runs that stand for it
+are named in each figure below.
 
-![Final layout with seal ring and fill, run r12 (release 1.0; the picture is run r11's, the same layout)](runs/layout.png)
+![Final layout with seal ring and fill, run r20](runs/layout.png)
 
 ## RTL freeze and outline
 
@@ -46,29 +56,31 @@ tree, repair and hold buffers), and the die that the pad ring gives, 2904 x 2904
 
 ## Targets and results
 
-Every figure is from the release run r12 at commit 16a1b6f (`runs/r12_release_run.rst`) unless
-the row says otherwise; r12's layout is run r11's.
+Each figure names its run. r20 is the present commit's layout (commit be847bb, whose flow the
+present commit carries unchanged; `runs/r19_r20_eco_rounds.rst`), r12 is release 1.0 (commit
+16a1b6f).
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | r20, present commit | r12, release 1.0 |
 |---|---|---|---|
-| Core clock, slow corner | 8.474 ns | **miss**: setup -1.654 ns (51 of 12,424 endpoints), sign-off timing on the extracted layout; typical +1.142 ns, fast +0.980 ns (r08: -3.156 ns; r05: -3.149 ns; ECO trial r13 b on r12's routed database: -0.190 ns) | r12, 16a1b6f |
-| Hold, every mode and corner | no miss | no hold, recovery or output-hold miss; hold WNS +0.145 ns slow, +0.080 ns typical, +0.047 ns fast | r12, 16a1b6f |
-| Throughput | at most 5.34 core cycles per sum | 5.334 | bench `capacity`, r12 |
-| Trigger to first fire edge | at most 7 core cycles beyond the programmed delay | 4.99 | bench `trigger`, r12 |
-| Memory BIST of all 12 macros | under 15,000 core cycles | 5,124 (RTL and final netlist) | bench `bist`, `make bist-netlist`, r12 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches | pass on the RTL and on the final netlist (gate simulation, 16 of 16); coverage and mutants pass, one control survivor (see Known weaknesses) | r12 |
-| Cells | about 30,000 (ceiling 60,000) | 32,228 logic cells, 40,553 after synthesis, at `TAPS` = 3 | r12 |
-| Utilization of the square core | 52% | 56.00% final (51.64% placed) | r12 |
-| Scan chains | 16, lengths within 2% | 16 chains of 338 or 339 flops (0.30%); all shift on the final netlist | r12 |
-| Routing | no overflow, no DRC | global route 0 overflow; 0 router violations at iteration 17, 0 after the ECO, no open net | r12 |
-| Kit DRC on the filled GDS | no marker | pass, every rule (r11's fill left one Metal3 density window under 25%) | r12, 16a1b6f |
-| LVS | every pin and port on its net | pass | r12 |
-| Power on the workload; static IR drop per rail | drop at most 1.6% | 115.1 mW; 0.91% on VDD, 0.70% on VSS | r12 |
-| Electrical limits | no pin over its slew or capacitance limit | **miss**: 10 slew pins at slow (worst 2.931 ns against 2.507), 4 capacitance pins (`tdo` pad 10.25 pF against 10 pF) | r12 |
-| Port budgets | registers of a port within its budget of the mean clock arrival | **miss**: `clk_adc` 0.641 ns against 0.6 (2 of 66) | r12 |
-| Hold buffers | under 10% of cell area | 2.35% | r12 |
-| Firing-pad window | 1.0 ns at each corner | **miss**: slow 1.017 ns early-to-late (late edges alone 0.059 ns); fast 0.421 ns | r12, project check |
-| SRAM clock lead (review R6) | 0.7 to 0.8 ns at the slow corner | **miss**: 9 of 12 inside; `u_delay[0]` 0.605, `u_delay[6]` 0.810, law memory 0.617 ns | r12, project check |
+| Core clock, slow corner | 8.474 ns | **miss**: setup -0.063 ns (1 of 12,424 endpoints), sign-off timing on the extracted layout | **miss**: -1.654 ns, 51 of 12,424 endpoints |
+| Setup, typical and fast corners | no miss | +1.170 ns, +1.026 ns | +1.142 ns, +0.980 ns |
+| Hold, every mode and corner | no miss | no hold, recovery or output-hold miss; hold WNS +0.099 ns slow, +0.054 ns typical, +0.033 ns fast | no miss; +0.145, +0.080, +0.047 ns |
+| Throughput | at most 5.34 core cycles per sum | 5.334 (bench `capacity`) | 5.334 |
+| Trigger to first fire edge | at most 7 core cycles beyond the programmed delay | 4.99 (bench `trigger`) | 4.99 |
+| Memory BIST of all 12 macros | under 15,000 core cycles | 5,124 (RTL bench and final netlist) | 5,124 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches | pass on the RTL and on the final netlist (gate simulation, 16 of 16); coverage and mutants pass, one control survivor (see Known weaknesses) | pass; one control survivor |
+| Cells | about 30,000 (ceiling 60,000) | 32,228 logic cells, 40,553 after synthesis, at `TAPS` = 3 (the RTL of release 1.0) | the same |
+| Utilization of the square core | 52% | 56.00% final (51.64% placed) | 56.00% final (51.64% placed) |
+| Scan chains | 16, lengths within 2% | 16 chains of 338 or 339 flops (0.30%); all 16 shift on the final netlist | 16 chains of 338 or 339 flops; all shift |
+| Routing | no overflow, no DRC | global route 0 overflow; 0 router violations after the route stage and after each ECO round | the same |
+| Kit DRC on the filled GDS | no marker | pass, every rule | pass |
+| LVS | every pin and port on its net | pass | pass |
+| Power on the workload; static IR drop per rail | drop at most 1.6% | 115.0 mW; 0.90% on VDD, 0.70% on VSS | 115.1 mW; 0.91% and 0.70% |
+| Electrical limits | no pin over its slew or capacitance limit | **miss**: 4 slew pins at slow (worst a delay memory's `B_ADDR[6]`, 0.699 ns against 0.595), 4 capacitance pins (`tdo` pad 10.25 pF against 10 pF; three SRAM data outputs at 65 to 73 fF against 64) | **miss**: 10 slew, 4 capacitance pins |
+| Port budgets | registers of a port within its budget of the mean clock arrival | no miss | **miss**: `clk_adc` 0.641 ns against 0.6 |
+| Hold buffers | under 10% of cell area | 2.28% | 2.35% |
+| Firing-pad window | 1.0 ns at each corner | slow 0.730 ns (late edges alone 0.099 ns), fast 0.308 ns | **miss**: slow 1.017 ns; fast 0.421 ns |
+| SRAM clock lead (review R6) | 0.7 to 0.8 ns at the slow corner | **miss**: 9 of 12 inside; `u_delay[0]` 0.696, `u_delay[2]` 0.621, `u_delay[3]` 0.688 ns | **miss**: 9 of 12 inside |
 
 ## Using the repository
 
@@ -90,13 +102,13 @@ The whole build and sign-off, from a clean checkout (2 h 51 min in the release r
     make signoff
 
 It runs synthesis, floorplan, placement with scan stitching, the clock trees, global and detailed
-route, the hold ECO, the final report, the GDS with seal ring and fill, then `signoff run
+route, the ECO (two rounds, the second on the extraction of the first one's layout), the final report, the GDS with seal ring and fill, then `signoff run
 signoff/armyworm.toml` whole, the scan shift test on the final netlist and the project checks
 below, the final-netlist TAP tests and the hand-off views. Each flow stage saves its database and
 runs again only when the content of its inputs changes. A stage repeats exactly only at a fixed
 thread count, so the counts are pinned by stage (`flow/flow.mk`): `ROUTE_CORES` from synthesis to
 detailed routing and `NUM_CORES` for the ECO and after it. Release 1.0 pinned 4 and 8, the counts
-of run r11; the present commit pins 4 and 4, the counts of run r13's trial b.
+of run r11; the present commit pins 4 and 4, the counts of runs r16 to r20.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds`,
 `picture`, `checks` (the project checks on the existing databases), `checks-fail-demo` (each
@@ -111,11 +123,13 @@ project check on a doctored input), `handoff`, `bscan-netlist`, `bist-netlist`, 
 | full March C- BIST through the TAP (MBIST, MBIST_STATUS), with the cycle count, and once with a stuck SRAM cell | the bench's run `bist` under sign-off's gate simulation; `tests/bist_tap/run.py` (`make bist-netlist`, `final-netlist-fail-demo`) | sign-off: Verilator, cells from Liberty; project: Icarus, as above |
 | IDCODE after Test-Logic-Reset, BYPASS, SAMPLE/PRELOAD, EXTEST on every pad in the BSDL file's cell order | the bench's run `tap` under sign-off's gate simulation; `tests/bscan/run.py` (`make bscan-netlist`), which fails on a BSDL with two cells swapped | as above |
 
-In the release run r12 the scan shift passed on all 16 chains and the project's two TAP tests
-passed on the final netlist (boundary scan 11 of 11 checks; BIST 12 of 12 macros in 5,124 core
-cycles), as they had on the r05, r08 and r11 databases; on r05's each was also seen to fail on its
-doctored input. Sign-off's gate simulation passed every bench run (16 of 16) on r12's final
-netlist.
+In run r20 the scan shift passed on all 16 chains, and the project's two TAP tests passed on the final
+netlist (boundary scan 11 of 11 checks; BIST 12 of 12 macros in 5,124 core cycles); sign-off's
+gate simulation passed every bench run (16 of 16). In the release run r12 the scan shift passed on all 16 chains and the
+project's two TAP tests passed on the final netlist (boundary scan 11 of 11 checks; BIST 12 of 12
+macros in 5,124 core cycles), as they had on the r05, r08 and r11 databases; on r05's each was
+also seen to fail on its doctored input. Sign-off's gate simulation passed every bench run (16 of
+16) on r12's final netlist.
 
 ### Hand-off views
 
@@ -137,14 +151,14 @@ netlist.
 What `signoff` does not measure is checked by the project's own scripts, each run by `make
 signoff`, each seen to fail on a doctored input (`make checks-fail-demo`):
 
-| Check | Script | Run r12 |
+| Check | Script | Run r20 |
 |---|---|---|
 | scan shift through every chain on the final netlist | `tests/scan_shift/run.py` | pass, 16 of 16 |
 | no control output unknown after reset (four-state, RTL and final netlist) | `tests/reset_x/run.py` | pass |
 | core utilization, keep-out free of cells and signal wires, signals on Metal1 to Metal5, pins on their sides, macro orientation | `scripts/checks/final_floorplan.tcl` | pass |
 | chain lengths within 2% | `scripts/scan_chains_check.tcl` | pass, 0.30% |
-| hold-buffer area under 10% | `scripts/checks/hold_buffers.tcl` | pass, 2.35% |
-| fire pads' switching window, 1.0 ns at each corner | `scripts/checks/fire_window.tcl` | miss at slow (1.017 ns), pass at fast (0.421 ns) |
+| hold-buffer area under 10% | `scripts/checks/hold_buffers.tcl` | pass, 2.28% |
+| fire pads' switching window, 1.0 ns at each corner | `scripts/checks/fire_window.tcl` | pass: 0.730 ns at slow, 0.308 ns at fast |
 | clock skew and insertion per domain, SRAM clock leads | `scripts/checks/clock_tree.tcl` | miss at slow (3 SRAM leads), pass at fast |
 | TopMetal2 spacing beside wide lines | `scripts/checks/tm2_spacing.py` | pass, 0 markers |
 | clock-path slew | `scripts/checks/clock_slew.tcl` | not applicable: the SDC sets no clock-path limit |
@@ -157,22 +171,35 @@ above Metal5 (`signoff/pending`, row `armyworm:routing`).
 
 ## Open items, their causes and the attempts on them
 
-Each row of `signoff/pending` with its best figure, the cause found and the runs that attacked
-it. Figures are at the slow corner; r05 was the first whole pass, r08 the pipelined RTL with a new
-south band, r11 and r12 the present floorplan and ECO, r13 ECO trials after the release.
+Each row of `signoff/pending` with its best figure, the cause found and the attempts on it, each
+attempt a run with its record in `runs/`. Figures are at the slow corner.
 
-| Open item | r05 | r08 | r11 = r12 (release) | Best since | Cause |
-|---|---|---|---|---|---|
-| setup (`armyworm:slack`) | -3.149 ns | -3.156 ns | -1.654 ns | -0.190 ns, 4 endpoints (r13 b, not released) | single-strength gates driving 500 to 600 um wires in the lane 0 interpolator; the release's ECO repairs no setup and times on nominal wire capacitance, 12% under sign-off's slow corner |
-| slew and capacitance (`armyworm:electrical`) | 491 and 124 pins | 16 and 13 | 10 and 4 | 8 and 4 (r13 b) | the ECO's slew repair sizes its fixes with wire-load models (EST-0027), so it leaves long wires; `tdo`: the constraints' 10 pF board load plus the bond wire exceeds the pad's 10 pF limit |
-| `clk_adc` port skew (`armyworm:clocks`) | - | 0.711 ns | 0.641 ns | 0.631 ns (r13 b) | two falling-edge capture registers of `u_adc[3]` at the far end of the ADC tree, against a 0.6 ns budget |
-| fire window (`firing_window`) | 1.789 ns | 1.195 ns | 1.017 ns | - | the pad stage at 10 pF under the 5% derate takes most of the window (design plan, section Firing window) |
-| SRAM clock lead (`sram_clock_lead`) | 10 of 12 outside | 2 of 12 | 3 of 12 | - | the lead trim ends at its strongest rung for `u_delay[0]` and the law memory, whose branches cannot advance further on the extracted wires |
-| routing limit (`armyworm:routing`) | - | open | open | - | the locked `top_layer` limit counts the pad ring's TopMetal2 (see above) |
+| Open item | Best figure | Cause | Attempts (run: change, result) |
+|---|---|---|---|
+| setup (`armyworm:slack`) | -0.063 ns, 1 endpoint (r20) | up to r17 the worst paths ended in single-strength gates driving long wires, and the ECO judged the nets that it rerouted on their old wires; the second round repairs those on their new wires, and r20's one path left runs 13 gates and 14 buffers deep (7.37 ns from the clock pin) from the output FIFO's lost flag to the scheduler's advance mask | r05 to r08: pipelined scheduler and trackers, new south band (-3.149 to -3.156 ns); r10, r11: south band against the core's west edge (-1.654 ns); r13 b, r16: ECO setup repair on corner-scaled extraction (-0.190, -0.228 ns); r17: to a 0.2 ns margin (-0.154 ns); r18: corner-scaled estimates before routing (-0.936 ns); r20: a second ECO round on the first round's extraction (-0.063 ns) |
+| slew and capacitance (`armyworm:electrical`) | 4 slew and 4 capacitance pins (r19, r20) | the ECO's slew repair sizes its fixes with wire-load models (EST-0027), so single-strength gates, two delay-memory address pins and three SRAM data outputs keep long wires; `tdo`: the constraints' 10 pF board load plus the bond wire exceeds 10 pF, where every three-state pad of the kit has tables only to 10 pF | r05 to r08: repair after placement and at global route with a wire-length bound (491 and 124 pins to 16 and 13); r11: repair on the extracted wires in the ECO (10 and 4); r13 b, r17: on corner-scaled extraction (8 and 4; 7 and 4); r20: a second round on the rerouted layout's extraction (4 and 4) |
+| SRAM clock lead (`sram_clock_lead`, project check) | 3 of 12 outside (r11, r12, r17, r20); r20: `u_delay[0]` 0.696, `u_delay[2]` 0.621, `u_delay[3]` 0.688 ns | on the extracted wires some branches lag their registers on the strongest rung; tapped one level higher in the ECO, they take a new wire from the higher tap net that the ECO's timer cannot see until it is routed, and came out 0.62 to 0.65 ns where the ECO estimated 0.75 to 0.79 ns (run r19) | r05: branches trimmed on placement estimates (10 of 12 outside); r08, r11: trim again on extracted wires in the ECO (2 and 3 of 12); r19: branches tapped higher in the ECO (5 of 12); r20: and trimmed again on the second round's extraction (3 of 12, other memories) |
+| routing limit (`armyworm:routing`) | 74 pad nets on TopMetal2 | the locked `top_layer` limit counts the pad ring's TopMetal2 (see above) | none can meet it: every port of the chip is a pad on TopMetal2 |
+
+Closed since release 1.0, each at its cause:
+
+| Item | Release 1.0 (r12) | Now | Change |
+|---|---|---|---|
+| `clk_adc` port skew (`armyworm:clocks`) | 0.641 ns against 0.6 | no miss (r16, r17, r19, r20) | the ADC pad passes a falling edge 0.66 ns after a rising one, so the falling-edge capture registers hang on a branch of their own, tapped high on the ADC tree (commit 6abb568) |
+| fire window (`firing_window`) | 1.017 ns at slow | 0.730 ns (r20) | buffers on the constant selects of the fire pads' output gates and a buffer in front of each fire pad (commit fbe9689; design plan, section Firing window) |
 
 ## Known weaknesses
 
 These were found by probes or by reasoning and are not covered by a failing check:
+
+- `make signoff` has not run whole from a clean checkout of the present commit. Its layout (run
+  r20) was built from run r17's route-stage database, which a clean build of the present commit
+  rebuilds only if the stages before the ECO repeat exactly, as they did in runs r14, r16 and r17
+  at 4 threads.
+- In trial r18, which is not committed, the chain-definitions writer and the scan-shift test's
+  chain check stopped on the final database after chain 13 (`chain_defs.tcl`, a missing net
+  handle). The trial was rejected on setup and the fault was not traced; no committed run has
+  shown it.
 
 - The ECO's antenna loop ends after five rounds whether or not violations remain, and does not
   stop on one left: in ECO trial r13 a one net stayed at a ratio of 402 against 200, which
