@@ -114,3 +114,66 @@ What they decided
 - **Candidate.** Run r20's layout is the best of these runs and the one that the present commit
   builds: every figure that r17 met is met, setup is 0.091 ns closer, and the electrical pins go
   from 7 and 4 to 4 and 4.
+
+Run r20's worst setup path
+--------------------------
+
+From sign-off's ``timing/func/slow_1p08V_125C/setup.rpt``, the clock tree's buffers left out of
+both clock paths (launch clock at the register 3.144 ns, capture 10.905 ns less uncertainty,
+pessimism credit and setup time):
+
+.. code-block:: text
+
+    Startpoint: u_core.u_out_fifo.lost_pending$_DFFE_PN0P_
+                (rising edge-triggered flip-flop clocked by clk_core)
+    Endpoint: u_core.u_engine.u_sched.advance_mask[0]$_DFFE_PN0P_
+              (rising edge-triggered flip-flop clocked by clk_core)
+    Path Group: clk_core
+    Path Type: max
+    Fanout       Cap      Slew     Delay      Time   Description
+    -------------------------------------------------------------------------------------
+                                  0.0000    0.0000   clock clk_core (rise edge)
+                                  0.0000    0.0000   clock source latency
+                        0.0403    0.0051    3.1442 ^ u_core.u_out_fifo.lost_pending$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+         2   15.9802    0.1087    0.3854    3.5295 v u_core.u_out_fifo.lost_pending$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+         3   15.1637    0.0698    0.0936    3.6232 ^ _34250_/Y (sg13g2_inv_2)
+         1   17.2676    0.1207    0.0895    3.7127 v _34251_/Y (sg13g2_nor2_2)
+         5  180.5792    0.0679    0.1817    3.8944 v fanout8135/X (sg13g2_buf_16)
+         2   12.7194    0.1995    0.3008    4.1951 ^ _44917_/Y (sg13g2_nor2_1)
+         8   35.3532    0.2320    0.3218    4.5169 ^ fanout6726/X (sg13g2_buf_1)
+         1    6.9736    0.0833    0.1355    4.6524 v _52791_/Y (sg13g2_nor2_1)
+         5   33.3628    0.1798    0.2490    4.9014 v fanout6327/X (sg13g2_buf_1)
+         8   55.1865    0.2897    0.3779    5.2793 v fanout6326/X (sg13g2_buf_1)
+         5  139.3170    0.2665    0.3290    5.6083 ^ _52793_/Y (sg13g2_inv_4)
+         1  149.0365    0.1351    0.2800    5.8882 ^ wire11753/X (sg13g2_buf_8)
+         2   12.1094    0.1147    0.4619    6.3501 ^ _52801_/X (sg13g2_and4_1)
+         1   19.0086    0.1223    0.1516    6.5017 v _52803_/Y (sg13g2_nand2_2)
+         2   58.9741    0.0438    0.1696    6.6713 v rebuffer10882/X (sg13g2_buf_16)
+         2   95.1591    0.2540    0.3016    6.9729 v rebuffer10880/X (sg13g2_buf_2)
+         4  148.7502    0.1277    0.2720    7.2449 v wire11691/X (sg13g2_buf_8)
+         8   86.0255    0.4469    0.5584    7.8033 v fanout13374/X (sg13g2_buf_1)
+         4   28.7719    0.1605    0.3648    8.1680 v fanout6188/X (sg13g2_buf_1)
+         4   42.5836    0.2265    0.3206    8.4887 v fanout6187/X (sg13g2_buf_1)
+         8   59.9868    0.1659    0.3247    8.8134 v fanout6185/X (sg13g2_buf_2)
+         2    8.5700    0.3173    0.3207    9.1341 ^ _58371_/Y (sg13g2_nor4_1)
+         1    8.9121    0.1535    0.2318    9.3659 v _58372_/Y (sg13g2_a22oi_1)
+         2   88.7652    0.0826    0.2121    9.5780 v rebuffer10879/X (sg13g2_buf_8)
+         8   98.7304    0.2641    0.3423    9.9203 v fanout6132/X (sg13g2_buf_2)
+         2   10.1311    0.1328    0.2746   10.1949 v _58434_/Y (sg13g2_nand2b_1)
+         1    3.4812    0.0711    0.0874   10.2823 ^ _58462_/Y (sg13g2_nand2_1)
+         1    5.0507    0.1374    0.1364   10.4187 v _58465_/Y (sg13g2_nand3_1)
+         1    3.7837    0.1398    0.0998   10.5185 ^ _58466_/Y (sg13g2_o21ai_1)
+                        0.1398    0.0001   10.5187 ^ u_core.u_engine.u_sched.advance_mask[0]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)
+                                           10.5187   data arrival time
+                                  8.4740    8.4740   clock clk_core (rise edge)
+                                  0.0000    8.4740   clock source latency
+                        0.0361    0.0015   10.9052 ^ u_core.u_engine.u_sched.advance_mask[0]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+                                 -0.2500   10.6552   clock uncertainty
+                                  0.1564   10.8116   clock reconvergence pessimism
+                                 -0.3562   10.4555   library setup time
+                                           10.4555   data required time
+    -------------------------------------------------------------------------------------
+                                           10.4555   data required time
+                                          -10.5187   data arrival time
+    -------------------------------------------------------------------------------------
+                                           -0.0632   slack (VIOLATED)
