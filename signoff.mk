@@ -1,6 +1,8 @@
 # Armyworm-BF sign-off and project checks
 
 SIGNOFF_OUT = build/signoff/armyworm
+# --record writes the run's figures to runs/signoff.csv in place of comparing them
+SIGNOFF_ARGS ?=
 FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
 FINAL_GDS ?= $(FLOW_RESULTS)/6_final.gds
 CHECKS_BUILD = $(CURDIR)/build/checks
@@ -23,7 +25,7 @@ signoff: gds
 	  bist-netlist handoff
 
 signoff-run:
-	signoff run signoff/armyworm.toml -j 8 --out $(SIGNOFF_OUT)
+	signoff run signoff/armyworm.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
 signoff-scan:
 	python3 tests/scan_shift/run.py --odb $(FINAL_ODB) --chains $(FLOW_RESULTS)/armyworm.chains \

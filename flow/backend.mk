@@ -53,6 +53,11 @@ eco: route
 	  --check 'ECO_STEP=extract ECO_BASE=5_route_eco1 $(FLOW_OPENROAD) $(CURDIR)/flow/eco.tcl' \
 	  --check 'ECO_ROUND=2 ECO_BASE=5_route_eco1 $(FLOW_OPENROAD) $(CURDIR)/flow/eco.tcl' \
 	  --check 'CHECK_DRC=$(BACKEND_REPORTS)/5_eco_drc.rpt $(FLOW_OPENROAD) $(CURDIR)/flow/check_route.tcl' \
+	  --check 'cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_eco2.odb' \
+	  --check 'cp $(BACKEND_REPORTS)/5_eco_drc.rpt $(BACKEND_REPORTS)/5_eco2_drc.rpt' \
+	  --check 'ECO_STEP=extract ECO_BASE=5_route_eco2 $(FLOW_OPENROAD) $(CURDIR)/flow/eco.tcl' \
+	  --check 'ECO_ROUND=3 ECO_LAST=1 ECO_BASE=5_route_eco2 $(FLOW_OPENROAD) $(CURDIR)/flow/eco.tcl' \
+	  --check 'CHECK_DRC=$(BACKEND_REPORTS)/5_eco_drc.rpt $(FLOW_OPENROAD) $(CURDIR)/flow/check_route.tcl' \
 	  --check 'rm -f $(BACKEND_REPORTS)/armyworm_out_link.rpt' \
 	  --check 'LINK_CORNER=slow LINK_ODB=$(FLOW_RESULTS)/5_route.odb $(BACKEND_LINK)' \
 	  --check 'LINK_CORNER=fast LINK_ODB=$(FLOW_RESULTS)/5_route.odb $(BACKEND_LINK)'

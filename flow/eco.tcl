@@ -4,16 +4,23 @@
 # out. If the router leaves more violations than the route stage did, the
 # route stage's database goes on unchanged.
 #
-# The stage runs the ECO twice. The first round's changes are judged on the
-# wires of the layout before them: in run r17 the setup repair left the flow
+# The stage runs the ECO three times. The first round's changes are judged
+# on the wires of the layout before them: in run r17 the setup repair left the flow
 # at +0.173 ns, and sign-off found -0.154 ns on the rerouted layout, on a
 # path whose last gate drives a net that the round had rerouted. The second
 # round (ECO_ROUND=2) starts from the first one's database (ECO_BASE) and
 # its own extraction, so its repairs see the rerouted wires.
+# In run r20 (two rounds) the second round left its timer at +0.204 ns and
+# sign-off found -0.063 ns, after that round had rerouted 66 nets and moved
+# one SRAM branch's tap onto a wire that its timer did not hold yet, which
+# took u_delay[2] from 0.695 to 0.621 ns. So a third round (ECO_ROUND=3)
+# repairs and trims on the second round's extraction, and as the last round
+# (ECO_LAST=1) it moves no tap, since no later round would see the wire.
 set eco_round [expr { [info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1 }]
+set eco_last [expr { [info exists ::env(ECO_LAST)] && $::env(ECO_LAST) == 1 }]
 set eco_base [expr { [info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "5_route_base" }]
-set eco_base_drc [expr { $eco_round == 1 ? "5_route_drc.rpt" : "5_eco1_drc.rpt" }]
-puts "eco: round $eco_round from $eco_base.odb"
+set eco_base_drc [expr { $eco_round == 1 ? "5_route_drc.rpt" : "5_eco[expr { $eco_round - 1 }]_drc.rpt" }]
+puts "eco: round $eco_round from $eco_base.odb[expr { $eco_last ? {, the last round} : {} }]"
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $eco_base.odb 5_route.sdc

@@ -138,11 +138,16 @@ proc ::armyworm::retap_up { tap_name } {
 # Only a branch outside the window moves, and it goes back to its old tap
 # and rung if the higher tap leaves it further from the goal: the tap net
 # that it joins also drives registers, which its load makes later.
+# The last round moves no tap: no later round would see the new wire.
 set retapped [dict create]
 dict for {name branch} $lead_branches {
   dict with branch {
     set lead [::armyworm::branch_lead $pins $registers]
     if { $lead >= $::armyworm::lead_low } { continue }
+    if { $::eco_last } {
+      puts [format "sram lead: %s lags at %.3f ns after the trim; the last round moves no tap" $name $lead]
+      continue
+    }
     set old_net [[[[ord::get_db_block] findInst [lindex $buffers 0]] findITerm A] getNet]
     set net [::armyworm::retap_up [lindex $buffers 0]]
     if { $net eq "" } {
