@@ -52,6 +52,26 @@ proc ::armyworm::pin_of { iterm } {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+# Unique pins or cells in the order of their names. A plain lsort orders
+# the handles, whose text holds the object's memory address, so the order
+# changed from one run to the next: the ADC falling-edge leaves of run r22
+# joined their registers in another order than run r21's, from the same
+# placed database, and global route and every later stage came out
+# different (setup before the ECO -1.747 ns against -2.291 ns).
+proc ::armyworm::iterms_by_name { iterms } {
+  set named [dict create]
+  foreach iterm $iterms {
+    dict set named "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm
+  }
+  return [lmap name [lsort [dict keys $named]] { dict get $named $name }]
+}
+
+proc ::armyworm::cells_by_name { cells } {
+  set named [dict create]
+  foreach cell $cells { dict set named [get_full_name $cell] $cell }
+  return [lmap name [lsort [dict keys $named]] { dict get $named $name }]
+}
+
 proc ::armyworm::center { iterm } {
   set box [$iterm getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
@@ -264,7 +284,7 @@ proc ::armyworm::core_registers { pins } {
       lappend found $clock
     }
   }
-  return [lsort -unique $found]
+  return [iterms_by_name $found]
 }
 
 # Clock pins within a distance of a point, or the 32 nearest if fewer than 8

@@ -254,7 +254,7 @@ foreach cell [get_cells {u_core.u_out_link.fall_bits* u_core.u_out_link.clock_fa
   }
   lappend link_inverters [$inverter findITerm A]
 }
-set link_inverters [lsort -unique $link_inverters]
+set link_inverters [::armyworm::iterms_by_name $link_inverters]
 set link_falling {}
 set link_reference {}
 foreach iterm [port_registers] {
@@ -339,7 +339,7 @@ foreach cell [get_cells {u_core.u_adc*.u_capture.rise_pair* u_core.u_adc*.u_capt
     lappend adc_rising $clock
   }
 }
-set adc_inverters [lsort -unique $adc_inverters]
+set adc_inverters [::armyworm::iterms_by_name $adc_inverters]
 if { [llength $adc_falling] == 0 || [llength $adc_rising] == 0 } {
   utl::error FLW 230 "found [llength $adc_falling] falling-edge and [llength $adc_rising] rising-edge ADC port registers"
 }

@@ -82,7 +82,7 @@ foreach cell $fire_registers {
     set inst [sta::Pin_instance $pin]
     if { [string match sg13g2_buf_* [get_property $inst ref_name]] } { lappend stale $inst }
   }
-  set stale [lsort -unique $stale]
+  set stale [::armyworm::cells_by_name $stale]
   if { [llength $stale] > 0 } {
     remove_buffers {*}$stale
   }
