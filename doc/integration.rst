@@ -448,7 +448,7 @@ timing corners cover ``VDD`` from 1.08 to 1.32 V and ``IOVDD`` from 3.0 to 3.6 V
    * - Figure
      - Specification
      - Release 1.0 (run r12)
-     - Present commit (run r20)
+     - Present commit (run r23)
    * - power on the workload
      -
      - 115.1 mW
@@ -798,7 +798,7 @@ The chain file ``views/armyworm_chains.txt`` lists the chains cell by cell, with
 edge of each cell and the lockup latches. Its header gives the clocking of shift and capture.
 The stitching follows the placement, and the chains change with each layout. Use the file that
 comes with the GDS you have. The present file was generated from the layout of run r11, and the
-chains are stitched at placement, which runs r12 and r16 to r20 repeat: sign-off found it equal to
+chains are stitched at placement, which runs r12 and r16 to r23 repeat: sign-off found it equal to
 the one that each of those runs built.
 
 In release 1.0 (run r12) the 16 chains hold 338 or 339 cells each (a spread of 0.30%) and 14
@@ -1007,10 +1007,11 @@ Known limits
 ------------
 
 The design is not signed off. Release 1.0 (commit 16a1b6f, release run r12) gave SIGNOFF OPEN, with
-its open items in ``doc/release.rst``. The present commit's layout (run r20) gave SIGNOFF OPEN
-(open: routing, slack, electrical): every check that failed is an open item, and DRC, LVS, antenna,
-hold in every mode and corner and the final-netlist tests pass. The views that ``make handoff``
-builds from the present commit are of that layout. Each open item stands here with its figure.
+its open items in ``doc/release.rst``. The present commit's layout (run r23) gave SIGNOFF OPEN
+(open: routing, electrical): every check that failed is an open item, and setup and hold in every
+mode and corner, DRC, LVS, antenna, the port budgets, the fire window, the SRAM clock leads and the
+final-netlist tests pass. The views that ``make handoff`` builds from the present commit are of
+that layout. Each open item stands here with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -1020,33 +1021,23 @@ builds from the present commit are of that layout. Each open item stands here wi
      - Figure
      - Run
      - What it means for you
-   * - ``armyworm:slack``
-     - slow corner setup -0.063 ns at 1 of 12,424 endpoints (``u_out_fifo.lost_pending`` to
-       ``u_sched.advance_mask[0]``), no hold, recovery or output-hold miss in any mode or corner
-     - r20
-     - This layout does not quite reach 118 MHz at the slow corner. The typical and fast corners
-       pass.
    * - ``armyworm:electrical``
-     - slow corner 4 pins over slew (worst a delay memory's ``B_ADDR[6]`` at 0.699 ns against
-       0.595 ns), 4 over capacitance, among them ``tdo`` at 10.25 pF against the pad's 10 pF
-     - r20
-     - Those pins switch slower than the kit allows. Keep the board load on ``tdo`` under 10 pF
-       less the bond wire.
-   * - ``sram_clock_lead``
-     - 3 of 12 SRAMs outside the clock advance of 0.7 to 0.8 ns at the slow corner:
-       ``u_delay[0]`` 0.696 ns, ``u_delay[2]`` 0.621 ns, ``u_delay[3]`` 0.688 ns
-     - r20
-     - Inside the chip only. The SRAM read and hold budgets assume that advance; sign-off times
-       the SRAM paths with the clocks as built.
+     - slow corner 4 pins over slew (worst a delay memory's ``B_ADDR[6]`` at 0.712 ns against
+       0.595 ns), 3 over capacitance, among them ``tdo`` at 10.25 pF against the pad's 10 pF
+     - r23
+     - Those pins switch slower than the kit allows; sign-off times their paths with the slews
+       as they are, and setup and hold are met. Keep the board load on ``tdo`` under 10 pF less
+       the bond wire.
    * - ``armyworm:routing``
      - the sign-off tool counts the bond pads and pad pins of the I/O cells, TopMetal2 shapes of
        the pad ring, as 74 signal nets above Metal5
-     - r20
+     - r23
      - None. The limit misstates the requirement for a chip with its own pad ring, and the
        project's floorplan check finds no routed signal wire above Metal5.
 
-Since release 1.0 the ``clk_adc`` port budget and the fire window are met: the fire window is
-0.730 and 0.308 ns at the slow and fast corners (run r20), against 1.0 ns.
+Since release 1.0 the ``clk_adc`` port budget, the fire window, setup at the slow corner and the
+SRAM clock leads are met: setup +0.144 ns at the slow corner, the fire window 0.725 and 0.306 ns
+at the slow and fast corners against 1.0 ns, every SRAM lead 0.721 to 0.783 ns (run r23).
 
 The layout of run r08 also had 78 open nets, which the ECO's repairs had created; the corrected ECO
-left none in runs r11 to r20. The records in ``runs/`` give the output of each sign-off run.
+left none in runs r11 to r23. The records in ``runs/`` give the output of each sign-off run.

@@ -148,8 +148,8 @@ What is not in this release
 - Sign-off: the verdict is OPEN, not PASS.
 - The ECO of run r13 (trial b), which takes slow setup to -0.190 ns on the same routed database,
   is not in this release; it was tried after the release commit.
-- Nor are the changes that came after it and are carried by later commits (runs r14 to r20): the
-  ADC's falling-edge capture branch, the fire pads' select and pad buffers, and the ECO's setup
-  margin, higher SRAM taps and second round. The README gives their figures; no release run has
+- Nor are the changes that came after it and are carried by later commits (runs r14 to r23): the
+  ADC's falling-edge capture branch, the fire pads' select and pad buffers, the ECO's setup
+  margin, higher SRAM taps, second and third rounds, and the clock-tree lists in name order. The README gives their figures; no release run has
   been made of them.
 - The Liberty models are of the functional mode only.

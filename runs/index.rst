@@ -228,3 +228,38 @@ did not produce that figure.
      - 0 router violations; kit DRC passes
      - 848,542 (sign-off, final)
      - ``r19_r20_eco_rounds.rst``
+   * - r21
+     - 46d5810
+     - clean ``make signoff`` (4 threads); SIGNOFF OPEN (routing, slack, electrical); every figure
+       equal to r20's, ``record`` passes
+     - -0.063 (sign-off)
+     - -0.063 (sign-off)
+     - +0.033 (sign-off, fast)
+     - 0 at global route
+     - 0 router violations; kit DRC passes
+     - 848,542 (sign-off, final)
+     - ``r21_r23_clean_runs.rst``
+   * - r22
+     - 1748c52
+     - clean ``make signoff`` with ``--record`` (4 threads), three ECO rounds; SIGNOFF FAIL only on
+       the ``armyworm:slack`` row, which had nothing under it; routed differently from r21 (an
+       order that followed memory addresses)
+     - +0.081 (sign-off)
+     - 0 (sign-off)
+     - +0.047 (sign-off, fast)
+     - 0 at global route
+     - 0 router violations; kit DRC passes
+     - 848,978 (sign-off, final)
+     - ``r21_r23_clean_runs.rst``
+   * - r23
+     - 04a5503 (``make gds``), then c4ac98c (open items only)
+     - clean clone, ``make gds``; then ``make signoff`` with ``--record`` on the same build (4
+       threads); SIGNOFF OPEN (routing, electrical); every project check passes; the present
+       commit's layout and ``runs/signoff.csv``
+     - +0.144 (sign-off)
+     - 0 (sign-off)
+     - +0.049 (sign-off, fast)
+     - 0 at global route
+     - 0 router violations; kit DRC passes
+     - 848,994 (sign-off, final)
+     - ``r21_r23_clean_runs.rst``

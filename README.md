@@ -16,32 +16,32 @@ One `make signoff` from a clean checkout of it (run r12, `runs/r12_release_run.r
 Release 1.0 and its figures: `doc/release.rst`.
 
 **The present commit is a candidate for the next release, not a release, and it is not signed
-off either.** Its layout comes from run r20 (`runs/r19_r20_eco_rounds.rst`): the route stage's
-database of a clean `make signoff` of commit 29db0bc (run r17; every stage before the ECO reads
-the same inputs at the present commit), then the present commit's ECO, finishing stage, GDS,
-sign-off and project checks. Its sign-off run gave:
+off either.** Its layout is run r23's (`runs/r21_r23_clean_runs.rst`): `make gds` in a clean
+clone of commit 04a5503, then `make signoff` on that build once the open-item list of commit
+c4ac98c, which differs in `signoff/pending` alone and which no flow stage reads, was pulled in.
+Later commits change records and documents only. Its sign-off run gave:
 
-    SIGNOFF OPEN armyworm (not signed off): 27 passed; open: routing, slack, electrical;
+    SIGNOFF OPEN armyworm (not signed off): 28 passed; open: routing, electrical;
     not applicable: frozen, levels, faults, record
 
 Everything that failed is on the open list (`signoff/pending`), so the verdict is OPEN, not PASS:
-setup misses by 0.063 ns at the slow corner on one endpoint of 12,424, 4 pins break the slew limit
-and 4 the capacitance limit at slow (the `tdo` pad among them), and the locked routing limit counts
-the pad ring's TopMetal2. One project check misses: three SRAM clock leads at the slow corner.
-DRC, LVS, antenna, hold in every mode and corner, the port budgets, the bench and gate simulations,
-the fire window and the final-netlist scan, boundary-scan and BIST tests pass. `record` is not
-applicable because the run wrote its figures (`--record`); `runs/signoff.csv` holds them.
+4 pins break the slew limit and 3 the capacitance limit at the slow corner (the `tdo` pad among
+them), and the locked routing limit counts the pad ring's TopMetal2. Setup and hold are met in
+every mode and corner (setup +0.144 ns at slow), and every project check passes, the SRAM clock
+leads included. DRC, LVS, antenna, the port budgets, the bench and gate simulations, the fire
+window and the final-netlist scan, boundary-scan and BIST tests pass. `record` is not applicable
+because the run wrote its figures (`--record`); `runs/signoff.csv` holds them. The run before it,
+r21, rebuilt the previous layout (r20) from a clean checkout to the digit, and its `record` passed.
 
-Since release 1.0 the `clk_adc` port skew and the fire window have closed: the ADC's falling-edge
-capture registers hang on a clock branch of their own, and the ECO buffers the constant selects of
-the fire pads' output gates and drives each fire pad from a buffer at the core's edge. The ECO
-repairs setup on an extraction scaled to each corner's capacitance, to a margin of 0.2 ns, taps
-SRAM clock branches that its trim leaves below the lead window one level higher up the tree, and
-runs twice, the second round on the extraction of the first round's rerouted layout. `make
-signoff` has not run whole from a clean checkout of the present commit; the runs that stand for it
-are named in each figure below.
+Since release 1.0 the `clk_adc` port skew, the fire window, setup and the SRAM clock leads have
+closed: the ADC's falling-edge capture registers hang on a clock branch of their own; the ECO
+buffers the constant selects of the fire pads' output gates and drives each fire pad from a
+buffer at the core's edge; and the ECO repairs setup on an extraction scaled to each corner's
+capacitance, to a margin of 0.2 ns, taps SRAM clock branches that its trim leaves below the lead
+window one level higher up the tree, and runs three times, each round on the extraction of the
+layout that the round before it left, the last moving no tap.
 
-![Final layout with seal ring and fill, run r20](runs/layout.png)
+![Final layout with seal ring and fill, run r23](runs/layout.png)
 
 ## RTL freeze and outline
 
@@ -56,31 +56,30 @@ tree, repair and hold buffers), and the die that the pad ring gives, 2904 x 2904
 
 ## Targets and results
 
-Each figure names its run. r20 is the present commit's layout (commit be847bb, whose flow the
-present commit carries unchanged; `runs/r19_r20_eco_rounds.rst`), r12 is release 1.0 (commit
-16a1b6f).
+Each figure names its run. r23 is the present commit's layout (`runs/r21_r23_clean_runs.rst`),
+r12 is release 1.0 (commit 16a1b6f).
 
-| Target | Specification | r20, present commit | r12, release 1.0 |
+| Target | Specification | r23, present commit | r12, release 1.0 |
 |---|---|---|---|
-| Core clock, slow corner | 8.474 ns | **miss**: setup -0.063 ns (1 of 12,424 endpoints), sign-off timing on the extracted layout | **miss**: -1.654 ns, 51 of 12,424 endpoints |
-| Setup, typical and fast corners | no miss | +1.170 ns, +1.026 ns | +1.142 ns, +0.980 ns |
-| Hold, every mode and corner | no miss | no hold, recovery or output-hold miss; hold WNS +0.099 ns slow, +0.054 ns typical, +0.033 ns fast | no miss; +0.145, +0.080, +0.047 ns |
+| Core clock, slow corner | 8.474 ns | met: setup +0.144 ns, sign-off timing on the extracted layout | **miss**: -1.654 ns, 51 of 12,424 endpoints |
+| Setup, typical and fast corners | no miss | +1.187 ns, +1.019 ns | +1.142 ns, +0.980 ns |
+| Hold, every mode and corner | no miss | no hold, recovery or output-hold miss; hold WNS +0.109 ns slow, +0.086 ns typical, +0.049 ns fast | no miss; +0.145, +0.080, +0.047 ns |
 | Throughput | at most 5.34 core cycles per sum | 5.334 (bench `capacity`) | 5.334 |
 | Trigger to first fire edge | at most 7 core cycles beyond the programmed delay | 4.99 (bench `trigger`) | 4.99 |
 | Memory BIST of all 12 macros | under 15,000 core cycles | 5,124 (RTL bench and final netlist) | 5,124 |
 | Bench, coverage, mutants | every run passes; 90% lines and branches | pass on the RTL and on the final netlist (gate simulation, 16 of 16); coverage and mutants pass, one control survivor (see Known weaknesses) | pass; one control survivor |
 | Cells | about 30,000 (ceiling 60,000) | 32,228 logic cells, 40,553 after synthesis, at `TAPS` = 3 (the RTL of release 1.0) | the same |
-| Utilization of the square core | 52% | 56.00% final (51.64% placed) | 56.00% final (51.64% placed) |
+| Utilization of the square core | 52% | 56.01% final (51.64% placed) | 56.00% final (51.64% placed) |
 | Scan chains | 16, lengths within 2% | 16 chains of 338 or 339 flops (0.30%); all 16 shift on the final netlist | 16 chains of 338 or 339 flops; all shift |
 | Routing | no overflow, no DRC | global route 0 overflow; 0 router violations after the route stage and after each ECO round | the same |
 | Kit DRC on the filled GDS | no marker | pass, every rule | pass |
 | LVS | every pin and port on its net | pass | pass |
 | Power on the workload; static IR drop per rail | drop at most 1.6% | 115.0 mW; 0.90% on VDD, 0.70% on VSS | 115.1 mW; 0.91% and 0.70% |
-| Electrical limits | no pin over its slew or capacitance limit | **miss**: 4 slew pins at slow (worst a delay memory's `B_ADDR[6]`, 0.699 ns against 0.595), 4 capacitance pins (`tdo` pad 10.25 pF against 10 pF; three SRAM data outputs at 65 to 73 fF against 64) | **miss**: 10 slew, 4 capacitance pins |
+| Electrical limits | no pin over its slew or capacitance limit | **miss**: 4 slew pins at slow (worst a delay memory's `B_ADDR[6]`, 0.712 ns against 0.595), 3 capacitance pins (`tdo` pad 10.25 pF against 10 pF; two law-memory data outputs at 66.7 and 71.4 fF against 64) | **miss**: 10 slew, 4 capacitance pins |
 | Port budgets | registers of a port within its budget of the mean clock arrival | no miss | **miss**: `clk_adc` 0.641 ns against 0.6 |
-| Hold buffers | under 10% of cell area | 2.28% | 2.35% |
-| Firing-pad window | 1.0 ns at each corner | slow 0.730 ns (late edges alone 0.099 ns), fast 0.308 ns | **miss**: slow 1.017 ns; fast 0.421 ns |
-| SRAM clock lead (review R6) | 0.7 to 0.8 ns at the slow corner | **miss**: 9 of 12 inside; `u_delay[0]` 0.696, `u_delay[2]` 0.621, `u_delay[3]` 0.688 ns | **miss**: 9 of 12 inside |
+| Hold buffers | under 10% of cell area | 2.33% | 2.35% |
+| Firing-pad window | 1.0 ns at each corner | slow 0.725 ns (late edges alone 0.094 ns), fast 0.306 ns | **miss**: slow 1.017 ns; fast 0.421 ns |
+| SRAM clock lead (review R6) | 0.7 to 0.8 ns at the slow corner | all 12 inside, 0.721 to 0.783 ns | **miss**: 9 of 12 inside |
 
 ## Using the repository
 
@@ -102,13 +101,14 @@ The whole build and sign-off, from a clean checkout (2 h 51 min in the release r
     make signoff
 
 It runs synthesis, floorplan, placement with scan stitching, the clock trees, global and detailed
-route, the ECO (two rounds, the second on the extraction of the first one's layout), the final report, the GDS with seal ring and fill, then `signoff run
+route, the ECO (three rounds, each on the extraction of the layout that the round before it left), the final report, the GDS with seal ring and fill, then `signoff run
 signoff/armyworm.toml` whole, the scan shift test on the final netlist and the project checks
 below, the final-netlist TAP tests and the hand-off views. Each flow stage saves its database and
 runs again only when the content of its inputs changes. A stage repeats exactly only at a fixed
-thread count, so the counts are pinned by stage (`flow/flow.mk`): `ROUTE_CORES` from synthesis to
+thread count and with its inputs in a fixed order (run r22 found one order that followed memory
+addresses, fixed since), so the counts are pinned by stage (`flow/flow.mk`): `ROUTE_CORES` from synthesis to
 detailed routing and `NUM_CORES` for the ECO and after it. Release 1.0 pinned 4 and 8, the counts
-of run r11; the present commit pins 4 and 4, the counts of runs r16 to r20.
+of run r11; the present commit pins 4 and 4, the counts of runs r16 to r23.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds`,
 `picture`, `checks` (the project checks on the existing databases), `checks-fail-demo` (each
@@ -123,7 +123,7 @@ project check on a doctored input), `handoff`, `bscan-netlist`, `bist-netlist`, 
 | full March C- BIST through the TAP (MBIST, MBIST_STATUS), with the cycle count, and once with a stuck SRAM cell | the bench's run `bist` under sign-off's gate simulation; `tests/bist_tap/run.py` (`make bist-netlist`, `final-netlist-fail-demo`) | sign-off: Verilator, cells from Liberty; project: Icarus, as above |
 | IDCODE after Test-Logic-Reset, BYPASS, SAMPLE/PRELOAD, EXTEST on every pad in the BSDL file's cell order | the bench's run `tap` under sign-off's gate simulation; `tests/bscan/run.py` (`make bscan-netlist`), which fails on a BSDL with two cells swapped | as above |
 
-In run r20 the scan shift passed on all 16 chains, and the project's two TAP tests passed on the final
+In run r23 the scan shift passed on all 16 chains, and the project's two TAP tests passed on the final
 netlist (boundary scan 11 of 11 checks; BIST 12 of 12 macros in 5,124 core cycles); sign-off's
 gate simulation passed every bench run (16 of 16). In the release run r12 the scan shift passed on all 16 chains and the
 project's two TAP tests passed on the final netlist (boundary scan 11 of 11 checks; BIST 12 of 12
@@ -133,7 +133,7 @@ also seen to fail on its doctored input. Sign-off's gate simulation passed every
 
 ### Hand-off views
 
-`make handoff` builds them from the final database into `build/handoff/`; none is committed. The release run r12 built every one.
+`make handoff` builds them from the final database into `build/handoff/`; none is committed. The release run r12 and run r23 built every one.
 
 | View | File | Target |
 |---|---|---|
@@ -151,15 +151,15 @@ also seen to fail on its doctored input. Sign-off's gate simulation passed every
 What `signoff` does not measure is checked by the project's own scripts, each run by `make
 signoff`, each seen to fail on a doctored input (`make checks-fail-demo`):
 
-| Check | Script | Run r20 |
+| Check | Script | Run r23 |
 |---|---|---|
 | scan shift through every chain on the final netlist | `tests/scan_shift/run.py` | pass, 16 of 16 |
 | no control output unknown after reset (four-state, RTL and final netlist) | `tests/reset_x/run.py` | pass |
 | core utilization, keep-out free of cells and signal wires, signals on Metal1 to Metal5, pins on their sides, macro orientation | `scripts/checks/final_floorplan.tcl` | pass |
 | chain lengths within 2% | `scripts/scan_chains_check.tcl` | pass, 0.30% |
-| hold-buffer area under 10% | `scripts/checks/hold_buffers.tcl` | pass, 2.28% |
-| fire pads' switching window, 1.0 ns at each corner | `scripts/checks/fire_window.tcl` | pass: 0.730 ns at slow, 0.308 ns at fast |
-| clock skew and insertion per domain, SRAM clock leads | `scripts/checks/clock_tree.tcl` | miss at slow (3 SRAM leads), pass at fast |
+| hold-buffer area under 10% | `scripts/checks/hold_buffers.tcl` | pass, 2.33% |
+| fire pads' switching window, 1.0 ns at each corner | `scripts/checks/fire_window.tcl` | pass: 0.725 ns at slow, 0.306 ns at fast |
+| clock skew and insertion per domain, SRAM clock leads | `scripts/checks/clock_tree.tcl` | pass at slow (every SRAM lead 0.721 to 0.783 ns) and at fast |
 | TopMetal2 spacing beside wide lines | `scripts/checks/tm2_spacing.py` | pass, 0 markers |
 | clock-path slew | `scripts/checks/clock_slew.tcl` | not applicable: the SDC sets no clock-path limit |
 
@@ -176,26 +176,34 @@ attempt a run with its record in `runs/`. Figures are at the slow corner.
 
 | Open item | Best figure | Cause | Attempts (run: change, result) |
 |---|---|---|---|
-| setup (`armyworm:slack`) | -0.063 ns, 1 endpoint (r20) | up to r17 the worst paths ended in single-strength gates driving long wires, and the ECO judged the nets that it rerouted on their old wires; the second round repairs those on their new wires, and r20's one path left runs 13 gates and 14 buffers deep (7.37 ns from the clock pin) from the output FIFO's lost flag to the scheduler's advance mask | r05 to r08: pipelined scheduler and trackers, new south band (-3.149 to -3.156 ns); r10, r11: south band against the core's west edge (-1.654 ns); r13 b, r16: ECO setup repair on corner-scaled extraction (-0.190, -0.228 ns); r17: to a 0.2 ns margin (-0.154 ns); r18: corner-scaled estimates before routing (-0.936 ns); r20: a second ECO round on the first round's extraction (-0.063 ns) |
-| slew and capacitance (`armyworm:electrical`) | 4 slew and 4 capacitance pins (r19, r20) | the ECO's slew repair sizes its fixes with wire-load models (EST-0027), so single-strength gates, two delay-memory address pins and three SRAM data outputs keep long wires; `tdo`: the constraints' 10 pF board load plus the bond wire exceeds 10 pF, where every three-state pad of the kit has tables only to 10 pF | r05 to r08: repair after placement and at global route with a wire-length bound (491 and 124 pins to 16 and 13); r11: repair on the extracted wires in the ECO (10 and 4); r13 b, r17: on corner-scaled extraction (8 and 4; 7 and 4); r20: a second round on the rerouted layout's extraction (4 and 4) |
-| SRAM clock lead (`sram_clock_lead`, project check) | 3 of 12 outside (r11, r12, r17, r20); r20: `u_delay[0]` 0.696, `u_delay[2]` 0.621, `u_delay[3]` 0.688 ns | on the extracted wires some branches lag their registers on the strongest rung; tapped one level higher in the ECO, they take a new wire from the higher tap net that the ECO's timer cannot see until it is routed, and came out 0.62 to 0.65 ns where the ECO estimated 0.75 to 0.79 ns (run r19) | r05: branches trimmed on placement estimates (10 of 12 outside); r08, r11: trim again on extracted wires in the ECO (2 and 3 of 12); r19: branches tapped higher in the ECO (5 of 12); r20: and trimmed again on the second round's extraction (3 of 12, other memories) |
+| slew and capacitance (`armyworm:electrical`) | 4 slew and 3 capacitance pins (r23); 4 and 4 in r19 to r21 | the ECO's slew repair sizes its fixes with wire-load models (EST-0027), so a single-strength gate whose wire crosses the delay memories (buffers cannot stand over them), two delay-memory address pins and two law-memory data outputs keep long wires; `tdo`: the constraints' 10 pF board load plus the bond wire exceeds 10 pF, where every three-state pad of the kit has tables only to 10 pF | r05 to r08: repair after placement and at global route with a wire-length bound (491 and 124 pins to 16 and 13); r11: repair on the extracted wires in the ECO (10 and 4); r13 b, r17: on corner-scaled extraction (8 and 4; 7 and 4); r20: a second round on the rerouted layout's extraction (4 and 4); r22, r23: a third round (5 and 2; 4 and 3) |
 | routing limit (`armyworm:routing`) | 74 pad nets on TopMetal2 | the locked `top_layer` limit counts the pad ring's TopMetal2 (see above) | none can meet it: every port of the chip is a pad on TopMetal2 |
 
 Closed since release 1.0, each at its cause:
 
 | Item | Release 1.0 (r12) | Now | Change |
 |---|---|---|---|
-| `clk_adc` port skew (`armyworm:clocks`) | 0.641 ns against 0.6 | no miss (r16, r17, r19, r20) | the ADC pad passes a falling edge 0.66 ns after a rising one, so the falling-edge capture registers hang on a branch of their own, tapped high on the ADC tree (commit 6abb568) |
-| fire window (`firing_window`) | 1.017 ns at slow | 0.730 ns (r20) | buffers on the constant selects of the fire pads' output gates and a buffer in front of each fire pad (commit fbe9689; design plan, section Firing window) |
+| `clk_adc` port skew (`armyworm:clocks`) | 0.641 ns against 0.6 | no miss (r16, r17, r19 to r23) | the ADC pad passes a falling edge 0.66 ns after a rising one, so the falling-edge capture registers hang on a branch of their own, tapped high on the ADC tree (commit 6abb568) |
+| fire window (`firing_window`) | 1.017 ns at slow | 0.725 ns (r23) | buffers on the constant selects of the fire pads' output gates and a buffer in front of each fire pad (commit fbe9689; design plan, section Firing window) |
+| setup at the slow corner (`armyworm:slack`) | -1.654 ns, 51 endpoints | +0.144 ns (r23); +0.081 ns (r22) | a third ECO round on the extraction of the second round's layout, which repairs what the second round's reroute and tap moves left (-0.238 ns on its extraction in r23); attempts before it: pipelined scheduler and trackers, new south band, ECO setup repair on corner-scaled extraction to a 0.2 ns margin, two rounds (r05 to r21; `runs/`) |
+| SRAM clock lead (`sram_clock_lead`, project check) | 3 of 12 outside | all 12 inside, 0.721 to 0.783 ns (r23); 1 of 12 outside in r22 (output FIFO 0.833 ns) | the last ECO round trims every branch on the routed wires of the taps that earlier rounds moved, and moves no tap of its own (commit 1748c52) |
 
 ## Known weaknesses
 
 These were found by probes or by reasoning and are not covered by a failing check:
 
-- `make signoff` has not run whole from a clean checkout of the present commit. Its layout (run
-  r20) was built from run r17's route-stage database, which a clean build of the present commit
-  rebuilds only if the stages before the ECO repeat exactly, as they did in runs r14, r16 and r17
-  at 4 threads.
+- Run r23, the present commit's clean run, is not yet shown to repeat. Until commit 04a5503 the
+  clock-tree scripts made four lists unique with `lsort`, which orders the objects' handle
+  strings, and those hold memory addresses: runs r14, r16, r17 and r21 agreed to the digit, and
+  run r22, from the same placed database, joined the ADC falling-edge leaves to their registers in
+  another order and routed differently from then on (setup before the ECO -1.747 against -2.291
+  ns). The lists are now in name order; no second run of the present commit has been made, and
+  other orders of the same kind may remain.
+- The ECO's last round is judged by no timer of its own: each round reroutes the nets that it
+  changed, and the next round's extraction has found setup as low as -0.153 ns (run r20, after
+  +0.146 ns) and -0.238 ns (run r23, after +0.221 ns). The last round's reroute is seen first by
+  sign-off, which found +0.081 ns (r22) and +0.144 ns (r23), so a layout can come out with a
+  small setup miss again.
 - In trial r18, which is not committed, the chain-definitions writer and the scan-shift test's
   chain check stopped on the final database after chain 13 (`chain_defs.tcl`, a missing net
   handle). The trial was rejected on setup and the fault was not traced; no committed run has
