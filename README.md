@@ -19,7 +19,8 @@ Release 1.0 and its figures: `doc/release.rst`.
 off either.** Its layout is run r23's (`runs/r21_r23_clean_runs.rst`): `make gds` in a clean
 clone of commit 04a5503, then `make signoff` on that build once the open-item list of commit
 c4ac98c, which differs in `signoff/pending` alone and which no flow stage reads, was pulled in.
-Later commits change records and documents only. Its sign-off run gave:
+Later commits change records, documents and the wording of the open items only (and drop the
+project's own row for the SRAM clock lead, which passes). Its sign-off run gave:
 
     SIGNOFF OPEN armyworm (not signed off): 28 passed; open: routing, electrical;
     not applicable: frozen, levels, faults, record
