@@ -41,7 +41,9 @@ route: cts
 
 # Timing ECO rounds on the routed database, each judged on its own extraction
 # The route stage's database stays as 5_route_base.odb, and each run of this
-# stage starts from it.
+# stage starts from it. The output link, which the rounds set aside, is then
+# timed one corner at a time on the last round's corner-scaled extraction,
+# and a negative slack there stops the stage.
 eco: route
 	$(BACKEND_STAGE) eco --input $(CURDIR)/flow/eco.tcl --input $(CURDIR)/flow/eco_rounds.sh \
 	  --input $(CURDIR)/flow/sram_lead_eco.tcl --input $(CURDIR)/flow/sram_pins.tcl \
@@ -51,8 +53,10 @@ eco: route
 	  --check 'bash $(CURDIR)/flow/eco_rounds.sh "$(FLOW_OPENROAD)" $(CURDIR)/flow/eco.tcl \
 	    $(CURDIR)/flow/check_route.tcl $(FLOW_RESULTS) $(BACKEND_REPORTS)' \
 	  --check 'rm -f $(BACKEND_REPORTS)/armyworm_out_link.rpt' \
-	  --check 'LINK_CORNER=slow LINK_ODB=$(FLOW_RESULTS)/5_route.odb $(BACKEND_LINK)' \
-	  --check 'LINK_CORNER=fast LINK_ODB=$(FLOW_RESULTS)/5_route.odb $(BACKEND_LINK)'
+	  --check 'LINK_CORNER=slow LINK_ODB=$(FLOW_RESULTS)/5_route.odb LINK_SPEF=$(FLOW_RESULTS)/5_route_eco_slow.spef \
+	    LINK_STRICT=1 $(BACKEND_LINK)' \
+	  --check 'LINK_CORNER=fast LINK_ODB=$(FLOW_RESULTS)/5_route.odb LINK_SPEF=$(FLOW_RESULTS)/5_route_eco_fast.spef \
+	    LINK_STRICT=1 $(BACKEND_LINK)'
 
 # Final database, extraction and reports
 finish: eco

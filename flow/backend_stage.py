@@ -49,7 +49,7 @@ stage.LOGS.update({
 stage.EXTRA_VARIABLES.update({
     "cts": SHARED + orfs_stage_names("place") + ["SRAM_PIN_REACH_UM", "SLEW_MARGIN", "CAP_MARGIN"],
     "route": SHARED + orfs_stage_names("grt") + ["MAX_WIRE_UM", "SLEW_MARGIN", "CAP_MARGIN"],
-    "eco": SHARED + orfs_stage_names("grt", "route") + ["SRAM_PIN_REACH_UM", "ECO_ROUND_LIMIT"],
+    "eco": SHARED + orfs_stage_names("grt", "route") + ["SRAM_PIN_REACH_UM", "ECO_ROUND_LIMIT", "PORT_BUDGET_NS"],
     "finish": SHARED + orfs_stage_names("route", "final"),
     "gds": SHARED + orfs_stage_names("final") + ["GDS_FILES", "ADDITIONAL_GDS", "KLAYOUT_TECH_FILE",
                                                  "GDS_LAYER_MAP", "GDS_ALLOW_EMPTY"],

@@ -467,6 +467,9 @@ proc ::armyworm::apply_branch { branch index rung } {
     if { [dict exists $branch repeater] } {
       [dict get $branch repeater] setLocation {*}[midpoint [center $first] [dict get $branch point]]
     }
+    if { [dict exists $branch follower] } {
+      [dict get $branch follower] setLocation {*}[$first getLocation]
+    }
   }
   dict set branch rung $rung
   dict set branch tap_index $index
@@ -709,6 +712,48 @@ proc ::armyworm::drive_out_clk_from_registers { } {
   }
   $gate setDoNotTouch $kept
   note "out link: $moved inputs of the out_clk OR gate moved onto their registers' nets"
+}
+
+# Keep the out_clk delay chain beside its OR gate and buffer its output
+# The placer pulls the last delay cell to the tree's root, so that one delay
+# cell drives a wire across the core, whose routed load then sets out_clk's
+# place against the link data. Beside the OR gate the delay cells see only
+# their own short wires, and a buf_8 takes the long one.
+proc ::armyworm::gather_out_clk_chain { } {
+  set block [ord::get_db_block]
+  set gate [$block findInst u_core.u_out_link.u_out_clk_or]
+  if { $gate == "NULL" } {
+    utl::error FLW 276 "no out_clk OR gate u_core.u_out_link.u_out_clk_or"
+  }
+  lassign [$gate getLocation] x y
+  set x [expr { $x + [[$gate getMaster] getWidth] }]
+  set last ""
+  foreach index { 0 1 2 } {
+    set cell [$block findInst u_core.u_out_link.u_out_clk_delay_$index]
+    if { $cell == "NULL" } {
+      utl::error FLW 277 "no out_clk delay cell u_core.u_out_link.u_out_clk_delay_$index"
+    }
+    $cell setOrient [$gate getOrient]
+    $cell setLocation $x $y
+    set x [expr { $x + [[$cell getMaster] getWidth] }]
+    set last $cell
+  }
+  set net [[$last findITerm X] getNet]
+  set loads [input_loads $net]
+  if { [llength $loads] == 0 || [llength [$net getBTerms]] > 0 } {
+    utl::error FLW 278 "the out_clk chain's output [$net getName] has [llength $loads] cell loads and [llength [$net getBTerms]] ports"
+  }
+  set driver [clock_buffer out_clk_drive sg13g2_buf_8 [list $x $y]]
+  $driver setOrient [$gate getOrient]
+  set output [[$driver findITerm X] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$driver findITerm A] connect $net
+  $driver setDoNotTouch 1
+  forget_walks
+  note "out link: out_clk delay chain gathered beside its OR gate, [llength $loads] loads behind out_clk_drive"
 }
 
 # Set the output link aside while the flow repairs and reports timing

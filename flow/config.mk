@@ -133,6 +133,9 @@ export DETAILED_ROUTE_END_ITERATION = 25
 export MAX_REPAIR_ANTENNAS_ITER_DRT =
 # ECO rounds before the stage stops with a miss left
 export ECO_ROUND_LIMIT = 5
+# The clk_core port budget that sign-off holds the port registers to in func:
+# each within this of their mean clock arrival at the slow corner
+export PORT_BUDGET_NS = 0.5
 
 # Finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -277,6 +277,18 @@ foreach side [spatial_groups $link_inverters 2] {
 set link [tap_branch $link clkbuf_link $link_driver $link_tappable [expr { $input_arrival - $late - 0.5 }] \
   $ladder $link_point]
 
+# Drive the branch's long wire from a buf_16 beside the tap buffer
+# The tap buffer is sized along the ladder down to buf_1, and a small one on
+# the wire of some 800 um to the link registers came out 0.5 ns slower on the
+# extracted layout than on the placement estimate that levelled it.
+set link_tap_buffer [lindex [dict get $link buffers] 0]
+set link_repeater [clock_buffer clkbuf_link_repeater sg13g2_buf_16 [$link_tap_buffer getLocation]]
+[$link_driver findITerm A] disconnect
+[$link_driver findITerm A] connect [[$link_repeater findITerm X] getNet]
+[$link_repeater findITerm A] connect [[$link_tap_buffer findITerm X] getNet]
+dict set link follower $link_repeater
+forget_walks
+
 # Step the link branch along its ladder until it meets the others
 set link [level_branch $link link]
 

@@ -17,6 +17,7 @@ if { [llength $out_clk_chain] != 4 } {
 set_dont_touch $out_clk_chain
 puts "cts: out_clk chain of [llength $out_clk_chain] cells kept as drawn"
 ::armyworm::drive_out_clk_from_registers
+::armyworm::gather_out_clk_chain
 
 # Take the SRAM clock pins off the core clock
 # They are hung on the register tree after it is built, at a tap that makes

@@ -3,8 +3,8 @@
 # Each round reads the previous round's database (ECO_BASE) with its own
 # extraction and writes 5_route.odb. ECO_STEP=extract extracts ECO_BASE, and
 # ECO_STEP=judge times it on that extraction and exits with status 3 while a
-# miss is left. From the third round on no SRAM tap moves, so that the
-# rounds settle.
+# miss that a round repairs is left, and 4 on a port budget miss alone. From
+# the third round on no SRAM tap moves, so that the rounds settle.
 set eco_round [expr { [info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1 }]
 set eco_base [expr { [info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "5_route_base" }]
 set eco_step [expr { [info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair" }]
@@ -102,12 +102,22 @@ proc ::armyworm::judge { stage report } {
   puts "eco: $stage, [llength $misses] slew, capacitance and fanout misses"
   set leads [sram_leads]
   puts "eco: $stage, $leads SRAMs outside the clock lead window"
-  return [expr { $worst < 0.0 || [llength $misses] > 0 || $leads > 0 }]
+  set repairable [expr { $worst < 0.0 || [llength $misses] > 0 || $leads > 0 }]
+
+  # The rounds do not move the port registers' clocks, so a port budget miss
+  # stops the stage at once
+  set port_worst [port_figures]
+  set budget $::env(PORT_BUDGET_NS)
+  puts [format "eco: %s, core port registers at most %.3f ns from their mean slow arrival against %.3f ns" \
+    $stage [expr { abs($port_worst) }] $budget]
+  if { abs($port_worst) > $budget } {
+    return [expr { $repairable ? 3 : 4 }]
+  }
+  return [expr { $repairable ? 3 : 0 }]
 }
 
 if { $eco_step eq "judge" } {
-  set missed [::armyworm::judge "extracted result" $::env(REPORTS_DIR)/${eco_base}_rules.rpt]
-  exit [expr { $missed ? 3 : 0 }]
+  exit [::armyworm::judge "extracted result" $::env(REPORTS_DIR)/${eco_base}_rules.rpt]
 }
 
 # Sign each net by its pins, with their cells' place and master

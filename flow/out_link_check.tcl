@@ -21,10 +21,12 @@ if { [info exists ::env(LINK_SPEF)] && $::env(LINK_SPEF) != "" } {
 } else {
   estimate_parasitics -placement
 }
-puts "out link: [file tail $::env(LINK_ODB)] at the $corner corner"
+set parasitics [expr { [info exists ::env(LINK_SPEF)] && $::env(LINK_SPEF) != "" ? [file tail $::env(LINK_SPEF)] : "placement estimate" }]
+puts "out link: [file tail $::env(LINK_ODB)] at the $corner corner, parasitics $parasitics"
 
 # Report the worst setup and hold at the link pins
 set ports [get_ports {out_d[*] out_valid}]
+set misses {}
 set channel [open $report a]
 foreach delay { max min } check { setup hold } {
   set ends [find_timing_paths -to $ports -path_delay $delay -group_path_count 20 -endpoint_path_count 1 \
@@ -35,10 +37,17 @@ foreach delay { max min } check { setup hold } {
   }
   set worst [expr { [[lindex $ends 0] slack] * 1e9 }]
   set pin [get_full_name [[lindex $ends 0] pin]]
-  set line [format "out link %s %s: worst slack %.3f ns at %s over %d pins" $corner $check $worst $pin [llength $ends]]
+  set line [format "out link %s %s: worst slack %.3f ns at %s over %d pins, %s" $corner $check $worst $pin [llength $ends] $parasitics]
   puts $line
   puts $channel $line
+  if { $worst < 0.0 } { lappend misses $line }
 }
 close $channel
 report_checks -to $ports -path_delay max -format full_clock_expanded
 report_checks -to $ports -path_delay min -format full_clock_expanded
+
+# With LINK_STRICT set, a negative slack fails the check
+if { [info exists ::env(LINK_STRICT)] && $::env(LINK_STRICT) == 1 && [llength $misses] > 0 } {
+  puts "out link: FAIL: [join $misses {; }]"
+  exit 1
+}

@@ -59,7 +59,6 @@ foreach name { SCAN_ODB SCAN_CHAINS_FILE } {
 puts "chain_defs: reading $::env(SCAN_ODB)"
 read_db $::env(SCAN_ODB)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 source $project_root/scripts/scan_chains_check.tcl
 puts "chain_defs: reading $::env(SCAN_CHAINS_FILE)"
 set chains [::scan_check::read_chains $::env(SCAN_CHAINS_FILE)]
@@ -163,9 +162,7 @@ for { set index 0 } { $index < $chain_count } { incr index } {
     lassign $item kind name domain edge
     set pad [dict get $clock_pads $domain]
     if { $kind == "lockup" } {
-      lassign [[::scan_check::find_inst $block $name] getLocation] x y
-      lappend lines [format "lockup %s %s %.2f %.2f" [plain_name $name] $pad \
-        [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+      lappend lines [format "lockup %s %s" [plain_name $name] $pad]
       lappend lockup_places $position
       continue
     }
@@ -276,8 +273,11 @@ set header {
 #   lockups N                     lockup latches in the chain
 #   run FIRST LAST CLOCK EDGE     cells FIRST to LAST share clock pad and edge
 #   cell N NAME CLOCK EDGE        scan cell N, counted from the scan-in pad
-#   lockup NAME CLOCK X Y         lockup latch between the cells listed around
-#                                 it, placed with its origin at X Y (um)
+#   lockup NAME CLOCK             lockup latch between the cells listed around
+#                                 it, gated by the clock of the cell before it
+#
+# The file holds no positions: each latch's place is in the layout (DEF and
+# GDS), so the file stays the same for every layout of one stitching.
 #
 # Names are those of the flat final netlist, where each is an escaped
 # identifier (written with a leading backslash in Verilog).
