@@ -718,7 +718,10 @@ proc ::armyworm::drive_out_clk_from_registers { } {
 # The placer pulls the last delay cell to the tree's root, so that one delay
 # cell drives a wire across the core, whose routed load then sets out_clk's
 # place against the link data. Beside the OR gate the delay cells see only
-# their own short wires, and a buf_8 takes the long one.
+# their own short wires, and a buf_8 takes the long one. Without the long
+# wire the chain is some 1 ns faster at the slow corner, which left the link
+# +0.26 ns of setup against +1.97 ns of hold at the tree, so a fourth delay
+# cell of the same kind moves about 0.6 ns of that from hold to setup.
 proc ::armyworm::gather_out_clk_chain { } {
   set block [ord::get_db_block]
   set gate [$block findInst u_core.u_out_link.u_out_clk_or]
@@ -743,6 +746,9 @@ proc ::armyworm::gather_out_clk_chain { } {
   if { [llength $loads] == 0 || [llength [$net getBTerms]] > 0 } {
     utl::error FLW 278 "the out_clk chain's output [$net getName] has [llength $loads] cell loads and [llength [$net getBTerms]] ports"
   }
+  set trim [clock_buffer out_clk_trim sg13g2_dlygate4sd3_1 [list $x $y]]
+  $trim setOrient [$gate getOrient]
+  set x [expr { $x + [[$trim getMaster] getWidth] }]
   set driver [clock_buffer out_clk_drive sg13g2_buf_8 [list $x $y]]
   $driver setOrient [$gate getOrient]
   set output [[$driver findITerm X] getNet]
@@ -750,10 +756,12 @@ proc ::armyworm::gather_out_clk_chain { } {
     $iterm disconnect
     $iterm connect $output
   }
-  [$driver findITerm A] connect $net
+  [$trim findITerm A] connect $net
+  [$driver findITerm A] connect [[$trim findITerm X] getNet]
+  $trim setDoNotTouch 1
   $driver setDoNotTouch 1
   forget_walks
-  note "out link: out_clk delay chain gathered beside its OR gate, [llength $loads] loads behind out_clk_drive"
+  note "out link: out_clk delay chain gathered beside its OR gate with out_clk_trim, [llength $loads] loads behind out_clk_drive"
 }
 
 # Set the output link aside while the flow repairs and reports timing
