@@ -796,10 +796,12 @@ Chains
 
 The chain file ``views/armyworm_chains.txt`` lists the chains cell by cell, with the clock pad and
 edge of each cell and the lockup latches. Its header gives the clocking of shift and capture.
-The stitching follows the placement, and the chains change with each layout. Use the file that
-comes with the GDS you have. The present file was generated from the layout of run r26. The
-chains are the same as in runs r11 to r24, since they are stitched at placement, and only the
-positions of nine lockup latches differ from the file that those runs built.
+The stitching follows the global placement, so a new floorplan or netlist gives new chains. Use
+the file that comes with the GDS you have. The file names each lockup latch and its clock but not
+its position, which is in the layout (DEF and GDS); with positions, the file of runs r11 to r24
+differed from r26's in nine latches that the detailed placement had moved a few microns, though the
+chains were the same. The present file was generated from the layout of run r26, and its chains
+are those of runs r11 to r26.
 
 In release 1.0 (run r12) the 16 chains hold 338 or 339 cells each (a spread of 0.30%) and 14
 lockup latches.

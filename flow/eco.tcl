@@ -3,14 +3,65 @@
 # Each round reads the previous round's database (ECO_BASE) with its own
 # extraction and writes 5_route.odb. ECO_STEP=extract extracts ECO_BASE, and
 # ECO_STEP=judge times it on that extraction and exits with status 3 while a
-# miss that a round repairs is left, and 4 on a port budget miss alone. From
-# the third round on no SRAM tap moves, so that the rounds settle.
+# miss is left, and ECO_STEP=ports judges the clk_core port budget at the
+# corner ECO_CORNER, exiting with status 4 on a miss. From the third round on
+# no SRAM tap moves, so that the rounds settle.
 set eco_round [expr { [info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1 }]
 set eco_base [expr { [info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "5_route_base" }]
 set eco_step [expr { [info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair" }]
 set eco_base_drc [expr { $eco_round == 1 ? "5_route_drc.rpt" : "5_eco[expr { $eco_round - 1 }]_drc.rpt" }]
 set eco_tap_moves [expr { $eco_round <= 2 }]
 puts "eco: $eco_step, round $eco_round, on $eco_base.odb"
+
+# Judge the clk_core port budget at one corner
+# Sign-off takes each register's latency of its active edge, midway between
+# early and late, and holds the port registers within the budget of the mean
+# over all the clock's registers, one corner to a session. So this step loads
+# one corner's views, which the rounds' two-corner sessions cannot stand in for.
+if { $eco_step eq "ports" } {
+  set corner $::env(ECO_CORNER)
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $library
+  }
+  read_db $::env(RESULTS_DIR)/$eco_base.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(ARMYWORM_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RESULTS_DIR)/${eco_base}_$corner.spef
+  source [file join [file dirname [info script]] clock_tools.tcl]
+  set half [expr { [get_property [get_clocks clk_core] period] / 2.0 }]
+  set latency [dict create]
+  foreach pins [list [all_registers -rise_clock clk_core -clock_pins] [all_registers -fall_clock clk_core -clock_pins]] \
+          edge [list 0.0 $half] {
+    foreach pin $pins {
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      if { ![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e3 } {
+        utl::error FLW 279 "no clock arrival at [get_full_name $pin] at the $corner corner"
+      }
+      dict set latency [get_full_name $pin] [expr { ($early + $late) / 2.0 - $edge }]
+    }
+  }
+  set mean [::armyworm::mean [dict values $latency]]
+  set worst 0.0
+  set worst_name ""
+  foreach iterm [::armyworm::port_registers] {
+    set name [get_full_name [::armyworm::pin_of $iterm]]
+    if { ![dict exists $latency $name] } {
+      utl::error FLW 280 "port register pin $name is no clk_core register pin at the $corner corner"
+    }
+    set offset [expr { [dict get $latency $name] - $mean }]
+    if { abs($offset) > abs($worst) } {
+      set worst $offset
+      set worst_name $name
+    }
+  }
+  set budget $::env(PORT_BUDGET_NS)
+  puts [format "eco: %s corner, clk_core port registers at most %+.3f ns (%s) from the mean latency %.3f ns of %d registers, against %.3f ns" \
+    $corner $worst $worst_name $mean [dict size $latency] $budget]
+  exit [expr { abs($worst) > $budget ? 4 : 0 }]
+}
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $eco_base.odb 5_route.sdc
@@ -102,18 +153,7 @@ proc ::armyworm::judge { stage report } {
   puts "eco: $stage, [llength $misses] slew, capacitance and fanout misses"
   set leads [sram_leads]
   puts "eco: $stage, $leads SRAMs outside the clock lead window"
-  set repairable [expr { $worst < 0.0 || [llength $misses] > 0 || $leads > 0 }]
-
-  # The rounds do not move the port registers' clocks, so a port budget miss
-  # stops the stage at once
-  set port_worst [port_figures]
-  set budget $::env(PORT_BUDGET_NS)
-  puts [format "eco: %s, core port registers at most %.3f ns from their mean slow arrival against %.3f ns" \
-    $stage [expr { abs($port_worst) }] $budget]
-  if { abs($port_worst) > $budget } {
-    return [expr { $repairable ? 3 : 4 }]
-  }
-  return [expr { $repairable ? 3 : 0 }]
+  return [expr { $worst < 0.0 || [llength $misses] > 0 || $leads > 0 ? 3 : 0 }]
 }
 
 if { $eco_step eq "judge" } {

@@ -30,15 +30,23 @@ while true; do
   run ECO_STEP=judge ECO_BASE=$base $openroad_command "$eco_script"
   status=$?
   if [ $status -eq 0 ]; then
-    echo "[eco] round $round leaves no setup, hold, slew, capacitance, fanout, SRAM clock lead or port budget miss on its extraction"
+    echo "[eco] round $round leaves no setup, hold, slew, capacitance, fanout or SRAM clock lead miss on its extraction"
+    # The rounds do not move the port registers' clocks, so a port budget
+    # miss stops the stage
     for corner in slow fast; do
+      run ECO_STEP=ports ECO_CORNER=$corner ECO_BASE=$base $openroad_command "$eco_script"
+      status=$?
+      if [ $status -eq 4 ]; then
+        echo "[eco] FAIL: round $round leaves a clk_core port budget miss at the $corner corner, which the rounds do not repair"
+        exit 1
+      fi
+      if [ $status -ne 0 ]; then
+        echo "[eco] FAIL: the port budget step of round $round stopped with status $status"
+        exit 1
+      fi
       cp "$results/${base}_$corner.spef" "$results/5_route_eco_$corner.spef" || exit 1
     done
     exit 0
-  fi
-  if [ $status -eq 4 ]; then
-    echo "[eco] FAIL: round $round leaves a port budget miss, which the rounds do not repair"
-    exit 1
   fi
   if [ $status -ne 3 ]; then
     echo "[eco] FAIL: the judge of round $round stopped with status $status"
