@@ -448,7 +448,7 @@ timing corners cover ``VDD`` from 1.08 to 1.32 V and ``IOVDD`` from 3.0 to 3.6 V
    * - Figure
      - Specification
      - Release 1.0 (run r12)
-     - Present commit (run r26)
+     - Release 1.1 (run r27)
    * - power on the workload
      -
      - 115.1 mW
@@ -516,7 +516,8 @@ Output link
 
 ``out_clk`` is a forwarded clock. A divider in the core makes it from ``clk``. It rises with a
 rising edge of ``clk`` and falls with the falling edge 1.5 core cycles later, which keeps a 50%
-duty, and three delay cells (``u_core.u_out_link.u_out_clk_delay_*``) pass it on to the pad.
+duty, and three delay cells (``u_core.u_out_link.u_out_clk_delay_*``) and a fourth that the layout
+adds (``out_clk_trim``), with a buffer after them, pass it on to the pad.
 ``out_d`` and ``out_valid`` are double data rate against it. Take the high byte at the rising edge
 of ``out_clk`` and the low byte at the falling edge. The data pads change
 only while ``out_clk`` is steady, one core cycle after each of its edges, and the chip gives at
@@ -800,8 +801,8 @@ The stitching follows the global placement, so a new floorplan or netlist gives 
 the file that comes with the GDS you have. The file names each lockup latch and its clock but not
 its position, which is in the layout (DEF and GDS); with positions, the file of runs r11 to r24
 differed from r26's in nine latches that the detailed placement had moved a few microns, though the
-chains were the same. The present file was generated from the layout of run r26, and its chains
-are those of runs r11 to r26.
+chains were the same. The present file was generated from the layout of run r26, its chains are
+those of runs r11 to r27, and release 1.1 (run r27) built the same file.
 
 In release 1.0 (run r12) the 16 chains hold 338 or 339 cells each (a spread of 0.30%) and 14
 lockup latches.
@@ -1008,11 +1009,11 @@ revision. The TopMetal1 and TopMetal2 power grid crosses it, and no signal pad f
 Known limits
 ------------
 
-The design is not signed off. Release 1.0 (commit 16a1b6f, release run r12) gave SIGNOFF OPEN, with
-its open items in ``doc/release.rst``. The present layout is that of run r26, the candidate for
-release 1.1, which gave SIGNOFF FAIL (``doc/release.rst``, section Release 1.1). The views that
-``make handoff`` builds from the present commit are of that layout. Each open item stands here with
-its figure.
+The design is not signed off. Release 1.1 (run r27) gave SIGNOFF OPEN, with only two open items,
+both ``tool:`` rows where the sign-off command cannot serve this chip (``doc/release.rst``, section
+Release 1.1). Release 1.0 (commit 16a1b6f, run r12) gave SIGNOFF OPEN with more. The views that
+``make handoff`` builds from the present commit are of release 1.1's layout. Each open item stands
+here with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -1022,32 +1023,25 @@ its figure.
      - Figure
      - Run
      - What it means for you
-   * - ``armyworm:slack:output_hold/*/slow_1p08V_125C``
-     - output hold -0.067 ns at ``out_d[6]`` at the slow corner
-     - r26
-     - At the slow corner ``out_d[6]`` can change 0.067 ns before the hold time of your receiver
-       ends against ``out_clk``. The typical and fast corners meet hold.
-   * - ``armyworm:clocks:port_skew/*/slow_1p08V_125C/clk_core``
-     - the output link's registers 0.632 ns from the mean ``clk_core`` arrival at slow, against
-       0.5 ns
-     - r26
-     - The link's own setup and hold include these arrivals; the budget is the chip's, not yours.
    * - ``armyworm:electrical:capacitance/*``
      - ``tdo`` at 10.25 pF against the pad's 10 pF, at every corner; no other pin over its slew
        or capacitance limit
-     - r26
+     - r27
      - The 0.25 pF above your board load on ``tdo`` is the pad's own Liberty pin capacitance,
        which the timer counts on the pad's output, and not a bond wire. A board load of up to
        10 pF on ``tdo`` stays within the pad's tables.
    * - ``armyworm:routing``
      - the sign-off tool counts the bond pads and pad pins of the I/O cells, TopMetal2 shapes of
        the pad ring, as 74 signal nets above Metal5
-     - r26
+     - r27
      - None. The project's floorplan check finds no routed signal or pad-net wire above Metal5.
 
 Since release 1.0 the ``clk_adc`` port budget, the fire window, setup at the slow corner, the
-SRAM clock leads and the slew and capacitance pins of the layout are met: setup +0.218 ns at the
-slow corner, the fire window 0.742 and 0.304 ns at the slow and fast corners against 1.0 ns, every SRAM lead 0.738 to 0.778 ns (run r26).
+SRAM clock leads and the slew and capacitance pins of the layout are met: setup +0.212 ns at the
+slow corner, the fire window 0.727 and 0.302 ns at the slow and fast corners against 1.0 ns, every
+SRAM lead 0.734 to 0.800 ns (run r27). The output link meets its 3.0 ns setup and hold at every
+corner with at least +0.778 ns of setup and +0.935 ns of hold in hand (run r27); run r26 had missed
+hold at ``out_d[6]`` by 0.067 ns at the slow corner.
 
 The layout of run r08 also had 78 open nets, which the ECO's repairs had created; the corrected ECO
-left none in runs r11 to r26. The records in ``runs/`` give the output of each sign-off run.
+left none in runs r11 to r27. The records in ``runs/`` give the output of each sign-off run.

@@ -649,6 +649,46 @@ the extraction itself: each slew or capacitance miss that the extraction shows g
 the SRAM pin or beside the net's driver, and each round is judged on a new extraction (README,
 section Using the repository).
 
+Forwarded clock and port budget
+-------------------------------
+
+Two long clock wires moved the output link's timing between runs r24 and r26, whose floorplans
+are the same:
+
+- ``out_clk``'s delay chain. The placer put the third delay cell beside the root of ``out_clk``'s
+  tree, some 920 um from the second, so one ``sg13g2_dlygate4sd3_1`` drove that wire. It routed to
+  78 fF in r24 and to 201 fF in r26 (nominal extraction), and the forwarded clock reached its pad
+  0.86 ns later at the slow corner: output hold at ``out_d[6]`` went from +0.914 ns to -0.067 ns.
+- The link's falling-edge branch. Its tap buffer, sized along the trim ladder, drives the wire of
+  some 840 um from the tap to the link registers. In r26 the ladder settled on a ``sg13g2_buf_2``,
+  which the placement estimate levelled to -0.085 ns from the other port registers, but which took
+  0.71 ns on the extracted 298 fF at the slow corner. The ``fall_bits`` registers then sat 0.632 ns
+  from the mean clock arrival against the 0.5 ns port budget.
+
+The tree stage now keeps the three delay cells beside the ``out_clk`` OR gate and adds a buffer
+(``out_clk_drive``, ``sg13g2_buf_8``) that takes the long wire, so no delay cell sees more than its
+neighbour's input. The chain is then about 1 ns faster at the slow corner; on the tree's estimate
+that left the link +0.26 ns of setup against +1.97 ns of hold (slow) and +0.30 against +3.62 ns
+(fast), so a fourth delay cell of the same kind (``out_clk_trim``) moves about 0.6 ns of hold
+margin to setup: +0.82 / +1.39 ns at slow and +0.54 / +3.37 ns at fast on the tree's estimate
+(the cts stage of run r27). The link branch gets a ``sg13g2_buf_16`` beside its tap buffer, which
+moves with the tap, so the ladder's sizes see a short wire and the long one has a strong driver.
+
+The ECO stage then judges both at the last round's corner-scaled extraction, in sessions of one
+corner each, and stops with an error on a miss, since the rounds change neither clock:
+
+- the link's setup and hold at ``out_d`` and ``out_valid``; on r26's last round this read -0.067 ns
+  at ``out_d[6]`` at slow, as sign-off did;
+- the ``clk_core`` port budget (``PORT_BUDGET_NS``, 0.5 ns): each port register's latency of its
+  active edge, midway between early and late, against the mean over all 4,837 registers of the
+  clock, the measure that sign-off describes. On r26's last round it read 0.635 ns at slow (sign-off
+  0.632 ns). The two-corner figure that the tree stage prints (late latency against the port
+  registers' own mean) read 0.484 ns there and is no stand-in.
+
+On the extracted layout of run r27, sign-off read the link at +0.825 ns of setup and +0.935 ns of
+hold at slow (+0.780 and +3.233 ns at fast) and the ``clk_core`` port budget at 0.267 ns, and the
+ECO's own checks had read +0.825 / +0.935 ns and 0.270 ns on its last round.
+
 Test
 ----
 

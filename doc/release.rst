@@ -1,12 +1,17 @@
-Armyworm-BF release 1.0
-=======================
+Armyworm-BF releases
+====================
+
+Release 1.1, the second section, is the present release.
+
+Release 1.0
+-----------
 
 Release 1.0 is the layout that one ``make signoff`` builds from a clean checkout of the release
 commit, **16a1b6f**, with the sign-off verdict of that same run. That run is run r12
 (``runs/r12_release_run.rst``).
 
 Verdict
--------
+~~~~~~~
 
 ::
 
@@ -19,7 +24,7 @@ its bars allow nothing open. Two of the project's own checks miss as well: the f
 three SRAM clock leads at the slow corner.
 
 How the release was made
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 - A clean clone of the repository at 16a1b6f, with an empty build folder (a link to a folder of
   its own under ``/var/cache``), on the machine's installed tools.
@@ -38,7 +43,7 @@ of the detailed router and the ECO's figures are the same. The committed sign-of
 r11's layout, and the run's ``record`` and ``rebuilt`` items compare against them.
 
 Figures of the release run
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off on the extracted layout, every mode:
 
@@ -90,7 +95,7 @@ Sign-off on the extracted layout, every mode:
        ``u_law`` 0.617 ns)
 
 Open items
-----------
+~~~~~~~~~~
 
 Every row of ``signoff/pending`` at the release commit, each still failing in run r12:
 
@@ -119,7 +124,7 @@ Every row of ``signoff/pending`` at the release commit, each still failing in ru
      - project check: 3 of 12 SRAMs outside 0.70 to 0.80 ns at slow
 
 Deliverables
-------------
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +148,7 @@ Deliverables
      - ``runs/``, this run in ``runs/r12_release_run.rst``
 
 What is not in this release
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Sign-off: the verdict is OPEN, not PASS.
 - The ECO of run r13 (trial b), which takes slow setup to -0.190 ns on the same routed database,
@@ -154,37 +159,94 @@ What is not in this release
   been made of them.
 - The Liberty models are of the functional mode only.
 
-Release 1.1: not made
----------------------
+Release 1.1
+-----------
 
-The candidate for release 1.1 was run r26: one ``make signoff`` from a clean checkout of commit
-8272b97 with an empty build folder, 4 threads at every stage (``runs/r24_r26_release_1_1.rst``).
-It gave:
+Release 1.1 is the layout of run r27 (``runs/r27_release_1_1.rst``), one ``make signoff`` from a
+clean clone with an empty build folder, with that run's sign-off verdict. The release commit is
+the commit that carries this section; its flow, constraints and checks are those of commit
+4c3d351, and the commits after 4c3d351 change only records and documents.
+
+Verdict
+~~~~~~~
 
 ::
 
-    SIGNOFF FAIL armyworm (not signed off): 26 passed; failed: slack, clocks, rebuilt;
-    open: routing, electrical; not applicable: frozen, levels, faults
+    SIGNOFF OPEN armyworm (not signed off): 29 passed; open: routing, electrical;
+    not applicable: frozen, levels, faults
 
-**The design is not signed off, and release 1.1 was not made.** Its slew and capacitance pins of
-the layout pass, and setup is met at every corner (+0.218, +1.339 and +1.056 ns at slow, typical
-and fast), but two new misses came with the new layout, both at the output link, and the committed
-chain definitions were r23's. Every row of ``signoff/pending`` after the run:
+**The design is not signed off.** The two open items are the ``tool:`` rows below, each with a
+project check that passes in its place; nothing else is open or failed. ``signoff run
+signoff/armyworm.toml --release`` was not run, since its bars fail any open item.
+
+How the release was made
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A clean clone of the repository at d469ba9, with an empty build folder (a link to a folder of
+  its own under ``/var/cache``), on the machine's installed tools, 4 threads at every stage.
+- One command, ``make signoff``: synthesis, floorplan, placement with scan stitching, the clock
+  trees, global and detailed route, four ECO rounds with the port-budget and link checks, the
+  finishing stage, the GDS with seal ring and fill, ``signoff run signoff/armyworm.toml`` whole
+  (DRC and LVS included), the scan shift test on the final netlist, the project checks, the
+  boundary-scan and BIST tests through the TAP on the final netlist, and ``make handoff``.
+- Started 02:25, ended 05:24 (UTC, 2026-12-27), without an error.
+- While the route stage ran, the clone's checkout was moved on to 2a423b4 (the ECO's port-budget
+  step) and 4c3d351 (``signoff/pending``). No makefile and no input of the stages up to the route
+  stage differs between d469ba9 and 4c3d351, and the ECO stage and sign-off started after the move,
+  so every file that a stage read was 4c3d351's.
+
+The run compared its figures with ``runs/signoff.csv`` as committed then (run r23's): ``record``
+passed, 21 of 21 within 2%. The chain definitions (``views/armyworm_chains.txt``) were generated
+from r26's layout without lockup positions, and ``rebuilt`` found them equal to r27's.
+
+Figures of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off on the extracted layout, every mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - setup WNS
+     - +0.212 ns
+     - +0.778 ns
+     - +0.780 ns
+   * - hold WNS
+     - +0.131 ns
+     - +0.085 ns
+     - +0.050 ns
+   * - output link (func): setup, hold
+     - +0.825, +0.935 ns
+     - +0.778, +2.373 ns
+     - +0.780, +3.233 ns
+   * - ``clk_core`` port budget (0.5 ns)
+     - 0.267 ns
+     - 0.213 ns
+     - 0.178 ns
+
+Cell area 854,020 um2 (56.12% of the core), 32,228 logic cells, power 115.1 mW on the workload, IR
+drop 0.90% on VDD and 0.72% on VSS, 0 DRC markers, LVS and antenna pass. No slew pin is over its
+limit, and no capacitance pin but ``tdo``. The five pins that missed in runs r23 and r24 pass
+(run record). The project checks pass: scan shift 16 of 16 chains, reset, floorplan, chain lengths
+(0.30%), TopMetal2 spacing, hold buffers 1.92%, fire window 0.727 / 0.302 ns, SRAM clock leads
+12 of 12 inside (0.734 to 0.800 ns), ``tdo`` load; boundary scan 11 of 11 and BIST 12 of 12 macros
+in 5,124 core cycles on the final netlist. Every hand-off view was built.
+
+Open items
+~~~~~~~~~~
+
+Every row of ``signoff/pending`` at the release commit:
 
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
    * - Row
-     - Figure in run r26 and cause
-   * - ``armyworm:slack:output_hold/*/slow_1p08V_125C``
-     - -0.067 ns at ``out_d[6]`` at slow in the modes func and bist. The forwarded ``out_clk``
-       reaches its pad 0.86 ns later than in run r24, because the 900 um wire inside its delay
-       chain came out at 227 fF (89 fF in r24). The ECO does not time the link, and the flow's
-       link check read the nominal extraction.
-   * - ``armyworm:clocks:port_skew/*/slow_1p08V_125C/clk_core``
-     - the output link's registers arrive up to 0.632 ns from the mean of the ``clk_core`` port
-       registers, against 0.5 ns; the cause is not traced.
+     - Figure in run r27 and cause
    * - ``armyworm:electrical:capacitance/*``
      - ``tool:`` row. ``tdo`` reads 10.25 pF at slow (10.24 pF at typical and fast) against the
        pad's 10 pF tables, because the timer adds the three-state pad's own 0.2505 pF pin
@@ -195,5 +257,21 @@ chain definitions were r23's. Every row of ``signoff/pending`` after the run:
        shapes are the I/O cells' and bond pads' pins. The floorplan check stands in and finds no
        routed wire above Metal5.
 
-The chain definitions of r26's layout are committed since (commit 4fcb6f5). Release 1.0 above
-stays the latest release.
+Both were tried again with sign-off 1.6d on r26's layout and read as before.
+
+Deliverables
+~~~~~~~~~~~~
+
+As for release 1.0, from the release commit: the RTL, constraints, flow and checks; the views that
+``make signoff`` builds into ``build/handoff/`` (not committed); ``views/armyworm.bsd``;
+``views/armyworm_chains.txt``; ``doc/``; and ``runs/``, this run in ``runs/r27_release_1_1.rst``.
+
+What is not in this release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Sign-off: the verdict is OPEN, not PASS.
+- The Liberty models are of the functional mode only.
+
+Run r26, a clean run of commit 8272b97 and the first candidate for release 1.1, gave SIGNOFF FAIL
+(output hold at ``out_d[6]``, the ``clk_core`` port budget and the chain file's lockup positions);
+``runs/r24_r26_release_1_1.rst`` has its record.

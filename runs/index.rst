@@ -289,7 +289,7 @@ did not produce that figure.
      - 8272b97
      - clean clone, ``make signoff`` (4 threads), 3 h 7 min; SIGNOFF FAIL (slack: output hold at
        ``out_d[6]``; clocks: ``clk_core`` port budget; rebuilt); open: routing, electrical
-       (``tool:`` rows); no slew or capacitance pin over its limit but ``tdo``; the present layout
+       (``tool:`` rows); no slew or capacitance pin over its limit but ``tdo``
      - +0.218 (sign-off)
      - 0 (sign-off)
      - -0.067 (sign-off, output hold at slow); +0.048 at fast
@@ -297,3 +297,25 @@ did not produce that figure.
      - 0 router violations; kit DRC passes
      - 853,782 (sign-off, final)
      - ``r24_r26_release_1_1.rst``
+   * - r27 a
+     - 9b130fd (trial)
+     - r26's placement in r26's clone, the tree stage with the ``out_clk`` chain gathered and the
+       link branch's ``sg13g2_buf_16``, through the route stage; stopped in the first ECO round
+     - -0.021 at global route
+     - -
+     - +0.047 at global route
+     - 0 at global route
+     - 0 router violations
+     - 825,004 at global route
+     - ``r27_release_1_1.rst``
+   * - r27
+     - d469ba9, moved on to 4c3d351 before the ECO (no stage input differs)
+     - clean clone, ``make signoff`` (4 threads), 2 h 59 min; SIGNOFF OPEN, open: routing,
+       electrical (``tool:`` rows only); release 1.1; the present layout
+     - +0.212 (sign-off)
+     - 0 (sign-off)
+     - +0.050 (sign-off, fast); +0.131 at slow
+     - 0 at global route
+     - 0 router violations; kit DRC passes
+     - 854,020 (sign-off, final)
+     - ``r27_release_1_1.rst``

@@ -7,31 +7,30 @@ interpolation lanes, summation with depth gain, and a DDR output link. The host 
 a 4-bit link. The chip has about 30,000 cells, 12 SRAM macros and 90 pads, with full scan, clock
 gating, March C- memory BIST and an IEEE 1149.1 port.
 
-**The design is not signed off, and release 1.1 is not made.** Release 1.0 (commit 16a1b6f, run
-r12, `doc/release.rst`) stands as it was described. The candidate for release 1.1 was one `make
-signoff` from a clean checkout of commit 8272b97 with an empty build folder (run r26,
-`runs/r24_r26_release_1_1.rst`). It built the layout and gave:
+**Release 1.1 is made, and the design is not signed off.** Release 1.1 is the layout of run r27,
+one `make signoff` from a clean clone with an empty build folder, whose flow is that of commit
+4c3d351 (`runs/r27_release_1_1.rst`, `doc/release.rst`). It gave:
 
-    SIGNOFF FAIL armyworm (not signed off): 26 passed; failed: slack, clocks, rebuilt;
-    open: routing, electrical; not applicable: frozen, levels, faults
+    SIGNOFF OPEN armyworm (not signed off): 29 passed; open: routing, electrical;
+    not applicable: frozen, levels, faults
 
-Sign-off failed on three items, all new in this layout, and the design is not signed off:
-output hold at `out_d[6]` at the slow corner (-0.067 ns), the `clk_core` port budget of the
-output link's registers (0.632 ns against 0.5), and the committed chain definitions, which held
-r23's lockup positions (the file of r26's layout is committed since). The first two are rows of
-`signoff/pending` now, with their causes as far as they are known (see the open items below).
-The two other open items are `tool:` rows, each with a project check that passes in its place:
-the `tdo` pad's capacitance, where the timer counts the pad's own pin on its output, and the
-routing limit, which counts the pad ring's TopMetal2 pins. Every slew and capacitance pin of the
-layout passes, setup is met at every corner (+0.218 ns at slow), `record` passed against r23's
-figures, and DRC, LVS, antenna, IR drop and the bench and gate simulations pass. Run r24, a clean
-run of the previous commit, rebuilt r23's layout to the last digit.
+Only SIGNOFF PASS signs the design off. The two open items are the `tool:` rows of
+`signoff/pending`, where the command cannot serve this chip, each with a project check that
+passes in its place: the `tdo` pad's capacitance, where the timer counts the pad's own pin on its
+output, and the routing limit, which counts the pad ring's TopMetal2 pins. Nothing else is open
+or failed: setup and hold are met at every corner (setup +0.212 ns at slow), every port budget
+passes, every slew and capacitance pin but `tdo` passes, `record` passed against r23's figures,
+`rebuilt` matched the committed chain file, and DRC, LVS, antenna, IR drop and the bench and gate
+simulations pass. Release 1.0 (commit 16a1b6f, run r12) stands as it was described.
 
-Commits after 8272b97 change the records and documents, add the three rows above to
-`signoff/pending`, commit the chain definitions of r26's layout, and make the project checks'
-timing session count partially annotated drivers apart (commit 3f111c3). That last change lets
-two doctored inputs fail on their planted faults; on r26's layout the session counts 0 such
-drivers and the fire-window check reads the same 0.742 ns.
+r27 closes r26's two misses at their cause, two long clock wires on weak drivers (design plan,
+section Forwarded clock and port budget). `out_clk`'s delay chain now sits beside its OR gate with
+a buffer on the long wire and a fourth delay cell, and the output link's clock branch has a
+`sg13g2_buf_16` beside its tap. Output hold at `out_d[6]` went from -0.067 ns (r26) to +0.935 ns
+at slow, and the `clk_core` port budget from 0.632 ns to 0.267 ns against 0.5. The ECO stage now
+times the link and the port budget on its last round's corner-scaled extraction, one corner to a
+session, and stops with an error on a miss. The chain file lists lockup latches without their
+positions, which are in the layout.
 
 Since release 1.0 the `clk_adc` port skew, the fire window, setup, the SRAM clock leads and the
 slew and capacitance pins of the layout have closed. The ADC's falling-edge capture registers hang
@@ -43,7 +42,7 @@ ECO buffers each slew or capacitance miss of the extraction at its cause, repair
 an extraction scaled to each corner, and runs round after round, each judged on its own
 extraction, until no setup, hold, slew, capacitance, fanout or SRAM clock lead miss is left.
 
-![Final layout with seal ring and fill, run r26](runs/layout.png)
+![Final layout with seal ring and fill, run r27](runs/layout.png)
 
 ## RTL freeze and outline
 
@@ -58,30 +57,30 @@ tree, repair and hold buffers), and the die that the pad ring gives, 2904 x 2904
 
 ## Targets and results
 
-Each figure names its run. r26 is the candidate run for release 1.1 and the present layout
-(`runs/r24_r26_release_1_1.rst`), r12 is release 1.0 (commit 16a1b6f).
+Each figure names its run. r27 is release 1.1 and the present layout (`runs/r27_release_1_1.rst`),
+r12 is release 1.0 (commit 16a1b6f).
 
-| Target | Specification | r26, candidate for release 1.1 | r12, release 1.0 |
+| Target | Specification | r27, release 1.1 | r12, release 1.0 |
 |---|---|---|---|
-| Core clock, slow corner | 8.474 ns | met: setup +0.218 ns, sign-off timing on the extracted layout | **miss**: -1.654 ns, 51 of 12,424 endpoints |
-| Setup, typical and fast corners | no miss | +1.339 ns, +1.056 ns | +1.142 ns, +0.980 ns |
-| Hold, every mode and corner | no miss | **miss**: output hold -0.067 ns at `out_d[6]` at slow (modes func and bist); no other hold, recovery or output-hold miss; hold WNS +0.069 ns typical, +0.048 ns fast | no miss; +0.145, +0.080, +0.047 ns |
+| Core clock, slow corner | 8.474 ns | met: setup +0.212 ns, sign-off timing on the extracted layout | **miss**: -1.654 ns, 51 of 12,424 endpoints |
+| Setup, typical and fast corners | no miss | +0.778 ns, +0.780 ns (both at the output link) | +1.142 ns, +0.980 ns |
+| Hold, every mode and corner | no miss | no miss; hold WNS +0.131 ns slow, +0.085 ns typical, +0.050 ns fast; output hold at `out_d` +0.935 ns at slow | no miss; +0.145, +0.080, +0.047 ns |
 | Throughput | at most 5.34 core cycles per sum | 5.334 (bench `capacity`) | 5.334 |
 | Trigger to first fire edge | at most 7 core cycles beyond the programmed delay | 4.99 (bench `trigger`) | 4.99 |
 | Memory BIST of all 12 macros | under 15,000 core cycles | 5,124 (RTL bench and final netlist) | 5,124 |
 | Bench, coverage, mutants | every run passes; 90% lines and branches | pass on the RTL and on the final netlist (gate simulation, 16 of 16); coverage (100% lines, 99.8% branches) and mutants pass, one control survivor (see Known weaknesses) | pass; one control survivor |
 | Cells | about 30,000 (ceiling 60,000) | 32,228 logic cells, 40,553 after synthesis, at `TAPS` = 3 (the RTL of release 1.0) | the same |
-| Utilization of the square core | 52% | 56.11% final (51.64% placed) | 56.00% final (51.64% placed) |
+| Utilization of the square core | 52% | 56.12% final (51.64% placed) | 56.00% final (51.64% placed) |
 | Scan chains | 16, lengths within 2% | 16 chains of 338 or 339 flops (0.30%); all 16 shift on the final netlist | 16 chains of 338 or 339 flops; all shift |
 | Routing | no overflow, no DRC | global route 0 overflow; 0 router violations after the route stage and after each of the four ECO rounds | the same |
 | Kit DRC on the filled GDS | no marker | pass, every rule | pass |
 | LVS | every pin and port on its net | pass | pass |
 | Power on the workload; static IR drop per rail | drop at most 1.6% | 115.1 mW; 0.90% on VDD, 0.72% on VSS | 115.1 mW; 0.91% and 0.70% |
 | Electrical limits | no pin over its slew or capacitance limit | no slew pin over its limit; one capacitance pin, the `tdo` pad at 10.25 pF against 10 pF, which is the timer counting the pad's own pin capacitance (`make check-tdo-load`: pass, 10.0 pF of board load and no wire at every corner) | **miss**: 10 slew, 4 capacitance pins |
-| Port budgets | registers of a port within its budget of the mean clock arrival | **miss**: `clk_core` at slow, the output link's registers up to 0.632 ns from the mean arrival against 0.5 (9 of 34); every other port passes | **miss**: `clk_adc` 0.641 ns against 0.6 |
-| Hold buffers | under 10% of cell area | 1.91% | 2.35% |
-| Firing-pad window | 1.0 ns at each corner | slow 0.742 ns (late edges alone 0.114 ns), fast 0.304 ns | **miss**: slow 1.017 ns; fast 0.421 ns |
-| SRAM clock lead (review R6) | 0.7 to 0.8 ns at the slow corner | all 12 inside, 0.738 to 0.778 ns | **miss**: 9 of 12 inside |
+| Port budgets | registers of a port within its budget of the mean clock arrival | every port passes; `clk_core` 0.267 ns against 0.5 at slow (r26: 0.632 ns) | **miss**: `clk_adc` 0.641 ns against 0.6 |
+| Hold buffers | under 10% of cell area | 1.92% | 2.35% |
+| Firing-pad window | 1.0 ns at each corner | slow 0.727 ns (late edges alone 0.098 ns), fast 0.302 ns | **miss**: slow 1.017 ns; fast 0.421 ns |
+| SRAM clock lead (review R6) | 0.7 to 0.8 ns at the slow corner | all 12 inside, 0.734 to 0.800 ns | **miss**: 9 of 12 inside |
 
 ## Using the repository
 
@@ -98,7 +97,7 @@ It runs the unit benches, the formal proofs behind timing exceptions, `signoff r
 signoff/armyworm.toml --only lock,design,bench,coverage,mutants`, the flow through global placement
 with its floorplan, placement and scan checks, and `signoff run --early` on the placed database.
 
-The whole build and sign-off, from a clean checkout (3 h 7 min in run r26):
+The whole build and sign-off, from a clean checkout (2 h 59 min in run r27):
 
     make signoff
 
@@ -110,7 +109,7 @@ runs again only when the content of its inputs changes. A stage repeats exactly 
 thread count and with its inputs in a fixed order (run r22 found one order that followed memory
 addresses, fixed since), so the counts are pinned by stage (`flow/flow.mk`): `ROUTE_CORES` from synthesis to
 detailed routing and `NUM_CORES` for the ECO and after it. Release 1.0 pinned 4 and 8, the counts
-of run r11; the present commit pins 4 and 4, the counts of runs r16 to r26.
+of run r11; the present commit pins 4 and 4, the counts of runs r16 to r27.
 
 Each ECO round starts from the database and extraction of the round before it. It buffers every
 slew or capacitance miss of the extraction beside the SRAM pin or the net's driver, buffers the
@@ -119,8 +118,11 @@ routes the changed nets. The stage then extracts the round's result and times it
 (`flow/eco_rounds.sh`, `flow/eco.tcl`, lines `eco: extracted result` in the log). It runs another
 round while a setup, hold, slew, capacitance, fanout or SRAM clock lead miss is left, and stops
 with an error when `ECO_ROUND_LIMIT` (5) rounds leave one, or when an antenna violation survives
-the repair. The output link is not in that judgement: it is timed one corner at a time by
-`flow/out_link_check.tcl`, which reports and does not stop the stage.
+the repair. Once a round leaves no such miss, the stage judges what the rounds do not repair, on
+that round's slow and fast extraction and one corner to a session: the `clk_core` port budget
+(`ECO_STEP=ports`, against `PORT_BUDGET_NS`, 0.5 ns) and the output link's setup and hold
+(`flow/out_link_check.tcl` with `LINK_STRICT`). A miss of either stops the stage with an error.
+Both were seen to fail on run r26's last ECO round, which missed both at sign-off (`runs/r27_release_1_1.rst`).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds`,
 `picture`, `checks` (the project checks on the existing databases), `checks-fail-demo` (each
@@ -135,7 +137,7 @@ project check on a doctored input), `handoff`, `bscan-netlist`, `bist-netlist`, 
 | full March C- BIST through the TAP (MBIST, MBIST_STATUS), with the cycle count, and once with a stuck SRAM cell | the bench's run `bist` under sign-off's gate simulation; `tests/bist_tap/run.py` (`make bist-netlist`, `final-netlist-fail-demo`) | sign-off: Verilator, cells from Liberty; project: Icarus, as above |
 | IDCODE after Test-Logic-Reset, BYPASS, SAMPLE/PRELOAD, EXTEST on every pad in the BSDL file's cell order | the bench's run `tap` under sign-off's gate simulation; `tests/bscan/run.py` (`make bscan-netlist`), which fails on a BSDL with two cells swapped | as above |
 
-In run r26 the scan shift passed on all 16 chains, and the project's two TAP tests passed on the final
+In run r27 the scan shift passed on all 16 chains, and the project's two TAP tests passed on the final
 netlist (boundary scan 11 of 11 checks; BIST 12 of 12 macros in 5,124 core cycles); sign-off's
 gate simulation passed every bench run (16 of 16). In the release run r12 the scan shift passed on all 16 chains and the
 project's two TAP tests passed on the final netlist (boundary scan 11 of 11 checks; BIST 12 of 12
@@ -145,7 +147,7 @@ also seen to fail on its doctored input. Sign-off's gate simulation passed every
 
 ### Hand-off views
 
-`make handoff` builds them from the final database into `build/handoff/`; none is committed. The release run r12 and run r26 built every one.
+`make handoff` builds them from the final database into `build/handoff/`; none is committed. The release runs r12 and r27 built every one.
 
 | View | File | Target |
 |---|---|---|
@@ -164,15 +166,15 @@ What `signoff` does not measure is checked by the project's own scripts, each ru
 signoff`, each seen to fail on a doctored input (`make checks-fail-demo`; run on r24's layout, see
 its record):
 
-| Check | Script | Run r26 |
+| Check | Script | Run r27 |
 |---|---|---|
 | scan shift through every chain on the final netlist | `tests/scan_shift/run.py` | pass, 16 of 16 |
 | no control output unknown after reset (four-state, RTL and final netlist) | `tests/reset_x/run.py` | pass |
 | core utilization, keep-out free of cells and signal wires, signals and pad-net wires on Metal1 to Metal5, pins on their sides, macro orientation | `scripts/checks/final_floorplan.tcl` | pass |
 | chain lengths within 2% | `scripts/scan_chains_check.tcl` | pass, 0.30% |
-| hold-buffer area under 10% | `scripts/checks/hold_buffers.tcl` | pass, 1.91% |
-| fire pads' switching window, 1.0 ns at each corner | `scripts/checks/fire_window.tcl` | pass: 0.742 ns at slow, 0.304 ns at fast |
-| clock skew and insertion per domain, SRAM clock leads | `scripts/checks/clock_tree.tcl` | pass at slow (every SRAM lead 0.738 to 0.778 ns) and at fast |
+| hold-buffer area under 10% | `scripts/checks/hold_buffers.tcl` | pass, 1.92% |
+| fire pads' switching window, 1.0 ns at each corner | `scripts/checks/fire_window.tcl` | pass: 0.727 ns at slow, 0.302 ns at fast |
+| clock skew and insertion per domain, SRAM clock leads | `scripts/checks/clock_tree.tcl` | pass at slow (every SRAM lead 0.734 to 0.800 ns) and at fast |
 | TopMetal2 spacing beside wide lines | `scripts/checks/tm2_spacing.py` | pass, 0 markers |
 | clock-path slew | `scripts/checks/clock_slew.tcl` | not applicable: the SDC sets no clock-path limit |
 | `tdo` wire and board load against the three-state pad's tables, every corner | `scripts/checks/tdo_load.tcl` | pass: 10.0 pF against 10.0 pF at slow, typical and fast (no wire on the net) |
@@ -194,7 +196,8 @@ Two items stand open because the command cannot serve this chip, and each has a 
   `tdo` load check adds the net's extracted wire capacitance to the board load, without the pad's
   own pin, and holds the sum to the tables at every corner. It fails on a doctored board load of
   12 pF. The command's items cover a mode and corner at a time, so the row covers every
-  capacitance pin; in run r26 no other pin was over its limit.
+  capacitance pin; in runs r26 and r27 no other pin was over its limit. Both rows were tried again
+  with sign-off 1.6d on r26's layout and read as before.
 
 ## Open items, their causes and the attempts on them
 
@@ -203,19 +206,20 @@ attempt a run with its record in `runs/`. Figures are at the slow corner.
 
 | Open item | Best figure | Cause | Attempts (run: change, result) |
 |---|---|---|---|
-| output-link hold at slow (`armyworm:slack:output_hold/*/slow_1p08V_125C`) | -0.067 ns at `out_d[6]`, modes func and bist (r26); no miss in r12 to r24 (+0.914 ns at `out_d[6]` in r24) | the forwarded `out_clk` reached its pad 0.86 ns later than in r24: the 900 um wire between the delay cells `u_out_clk_delay_1` and `u_out_clk_delay_2` came out at 227 fF (89 fF in r24) and slowed both cells. The ECO sets the link aside, and the flow's link check, on the nominal extraction and the flow's constraints, read +0.183 ns | none yet. Next: time the link in the ECO's judge on the corner-scaled extraction, one corner at a time, and keep the delay chain's cells together so that no long wire sets the forwarded clock's delay |
-| `tdo` capacitance (`armyworm:electrical:capacitance/*`, a `tool:` row) | 10.25 pF against 10 pF at slow, 10.24 pF at typical and fast, every mode (r26) | the timer counts the three-state pad's own pin capacitance on its output (see Project checks); the board load is within the tables | none can pass it; `make check-tdo-load` stands in and passes |
-| routing limit (`armyworm:routing`, a `tool:` row) | 74 pad nets on TopMetal2 | the `top_layer` item counts the pad ring's TopMetal2 pins (see Project checks) | none can meet it; the floorplan check stands in and passes |
+| `tdo` capacitance (`armyworm:electrical:capacitance/*`, a `tool:` row) | 10.25 pF against 10 pF at slow, 10.24 pF at typical and fast, every mode (r26, r27) | the timer counts the three-state pad's own pin capacitance on its output (see Project checks); the board load is within the tables | none can pass it; `make check-tdo-load` stands in and passes; tried again with sign-off 1.6d (r26's layout): the same |
+| routing limit (`armyworm:routing`, a `tool:` row) | 74 pad nets on TopMetal2 | the `top_layer` item counts the pad ring's TopMetal2 pins (see Project checks) | none can meet it; the floorplan check stands in and passes; tried again with sign-off 1.6d (r26's layout): the same |
 
 Closed since release 1.0, each at its cause:
 
 | Item | Release 1.0 (r12) | Now | Change |
 |---|---|---|---|
-| `clk_adc` port skew (`armyworm:clocks`) | 0.641 ns against 0.6 | no miss (r16, r17, r19 to r26) | the ADC pad passes a falling edge 0.66 ns after a rising one, so the falling-edge capture registers hang on a branch of their own, tapped high on the ADC tree (commit 6abb568) |
-| fire window (`firing_window`) | 1.017 ns at slow | 0.742 ns (r26) | buffers on the constant selects of the fire pads' output gates and a buffer in front of each fire pad (commit fbe9689; design plan, section Firing window) |
-| setup at the slow corner | -1.654 ns, 51 endpoints | +0.218 ns (r26); +0.144 ns (r23, r24) | ECO rounds on the extraction of the layout that the round before left (r20 to r23), and since commit 22fa135 as many rounds as the stage's own extraction asks for (r26: four) |
-| SRAM clock lead (`sram_clock_lead`, project check) | 3 of 12 outside | all 12 inside, 0.738 to 0.778 ns (r26) | each ECO round trims the branches on the routed wires, and the stage's judge runs another round while a lead is outside (commit 22fa135) |
-| slew and capacitance pins of the layout (`armyworm:electrical`) | 10 slew, 4 capacitance pins | none but `tdo` (r26); 4 slew and 2 capacitance pins in r23 and r24 | buffers in front of SRAM pins with long nets, 30% margins at placement and global route derived from measured ratios, and ECO buffers at each extracted miss (commit 22fa135; design plan, section Slew and capacitance). Earlier attempts: repair with a wire-length bound (r05 to r08), on the extracted wires (r11), on corner-scaled extraction (r13 b, r17), second and third rounds (r20 to r23) |
+| `clk_adc` port skew (`armyworm:clocks`) | 0.641 ns against 0.6 | no miss (r16, r17, r19 to r27) | the ADC pad passes a falling edge 0.66 ns after a rising one, so the falling-edge capture registers hang on a branch of their own, tapped high on the ADC tree (commit 6abb568) |
+| fire window (`firing_window`) | 1.017 ns at slow | 0.727 ns (r27) | buffers on the constant selects of the fire pads' output gates and a buffer in front of each fire pad (commit fbe9689; design plan, section Firing window) |
+| setup at the slow corner | -1.654 ns, 51 endpoints | +0.212 ns (r27); +0.218 ns (r26); +0.144 ns (r23, r24) | ECO rounds on the extraction of the layout that the round before left (r20 to r23), and since commit 22fa135 as many rounds as the stage's own extraction asks for (r26, r27: four) |
+| SRAM clock lead (`sram_clock_lead`, project check) | 3 of 12 outside | all 12 inside, 0.734 to 0.800 ns (r27) | each ECO round trims the branches on the routed wires, and the stage's judge runs another round while a lead is outside (commit 22fa135) |
+| slew and capacitance pins of the layout (`armyworm:electrical`) | 10 slew, 4 capacitance pins | none but `tdo` (r26, r27); 4 slew and 2 capacitance pins in r23 and r24 | buffers in front of SRAM pins with long nets, 30% margins at placement and global route derived from measured ratios, and ECO buffers at each extracted miss (commit 22fa135; design plan, section Slew and capacitance). Earlier attempts: repair with a wire-length bound (r05 to r08), on the extracted wires (r11), on corner-scaled extraction (r13 b, r17), second and third rounds (r20 to r23) |
+| output-link hold at slow (`armyworm:slack:output_hold`) | no miss | +0.935 ns at `out_d[6]` (r27); -0.067 ns in r26 | `out_clk`'s delay chain kept beside its OR gate, a `sg13g2_buf_8` on its long wire and a fourth delay cell, so no delay cell drives the 920 um wire whose load changed between r24 and r26; the ECO stage times the link on its corner-scaled extraction and stops on a miss (commits 9b130fd, d469ba9; design plan, section Forwarded clock and port budget) |
+| `clk_core` port budget at slow (`armyworm:clocks`) | no miss | 0.267 ns against 0.5 (r27); 0.632 ns in r26 | a `sg13g2_buf_16` beside the output link branch's tap buffer takes the 840 um wire that a `sg13g2_buf_2` drove in r26; the ECO stage judges the budget with sign-off's measure and stops on a miss (commits 9b130fd, 2a423b4) |
 
 ## Known weaknesses
 
@@ -226,11 +230,16 @@ These were found by probes or by reasoning and are not covered by a failing chec
   for the slow and fast corners, and the project's SRAM lead measure. Sign-off times five modes at
   three corners on its own extraction, so a small miss can still appear there after a clean
   judge. In trial r25 b the second round's repair read +0.202 ns and its extraction -0.351 ns,
-  which the third round repaired. The judge leaves out the output link and the port budgets, and
-  run r26 missed on both (open items above).
+  which the third round repaired. The output link and the `clk_core` port budget are judged after
+  the rounds, each corner in a session of its own, and stop the stage on a miss, but the rounds do
+  not repair them. The other ports' budgets (`clk_adc`, `clk_host`, `clk_tck`) are not judged by
+  the flow at all; in r27 they read 0.292, 0.435 and 0.493 ns against 0.6, 1.2 and 3 ns at slow.
 - The ECO stage stops with an error when five rounds leave a miss (`ECO_ROUND_LIMIT`), and the
-  layout is then not built further. Run r26 needed four rounds, so one more round is all the
-  margin that the bound leaves.
+  layout is then not built further. Runs r26 and r27 needed four rounds, so one more round is all
+  the margin that the bound leaves.
+- With the fourth delay cell the output link is the worst setup path at typical and fast (+0.778
+  and +0.780 ns in r27), and the cell was chosen on the tree stage's placement estimate of one
+  run. The link's window at slow is +0.825 ns of setup against +0.935 ns of hold.
 - The scan-shift test's chain check (`scripts/scan_chains_check.tcl`) walks each chain from pin A
   of its scan-out gate, as the chain-definitions writer did before commit 940098f. A timing repair
   that swaps that gate's inputs would stop the walk, and the test would fail rather than pass.
