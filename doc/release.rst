@@ -196,7 +196,8 @@ How the release was made
   so every file that a stage read was 4c3d351's.
 
 The run compared its figures with ``runs/signoff.csv`` as committed then (run r23's): ``record``
-passed, 21 of 21 within 2%. The chain definitions (``views/armyworm_chains.txt``) were generated
+passed, 21 of 21 within 2%. A second sign-off run of r27's layout with ``--record`` then wrote
+r27's figures to ``runs/signoff.csv``, which the release commit carries. The chain definitions (``views/armyworm_chains.txt``) were generated
 from r26's layout without lockup positions, and ``rebuilt`` found them equal to r27's.
 
 Figures of the release run

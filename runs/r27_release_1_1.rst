@@ -215,3 +215,13 @@ Project checks and final-netlist tests of r27, all in ``make signoff``:
 
 Since the verdict is SIGNOFF OPEN and not PASS, ``signoff run --release`` was not run: its bars
 fail any open item. Release 1.1 is this layout with this verdict (``doc/release.rst``).
+
+The recorded figures
+--------------------
+
+``signoff run signoff/armyworm.toml --record`` was then run once more on r27's layout, in a clone
+of 4c3d351 whose build folder was r27's. It gave the same verdict (``record`` not applicable, since
+it writes and does not compare) and the same figures, and wrote them to ``runs/signoff.csv``, so
+the next run's ``record`` compares with release 1.1 in place of r23: setup +0.212486 ns, hold
++0.049566 ns, cell area 854,020 um2, power 115.08 mW, wire length 3,485,529 um.
+
