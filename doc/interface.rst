@@ -7,6 +7,10 @@ beamformed record, tagged with shot and status words, from the output link. This
 everything that is visible at the pads and in the registers and memories. The numbers here are the
 ones the testbench and the reference model use.
 
+Two revisions of the part exist. Revision 1 (IDCODE version 1) is release 1.1. Revision 2 (IDCODE
+version 2, release 1.2) adds the ``STATUS.stale`` flag (see `Stale reads`_); everything else is
+the same in both. Where this document says "revision 2", revision 1 reads ``STATUS`` bit 26 as 0.
+
 Pads
 ----
 
@@ -279,11 +283,13 @@ Registers
        ``half_adc``: steps in half an ADC clock, times 64 (3.2 x 64).
    * - ``0x604``
      - ``STATUS``
-     - 7:0 ``shots``, 15:8 ``refused``, 23:16 ``bad_packets``, 24 ``ready``, 25 ``busy``
+     - 7:0 ``shots``, 15:8 ``refused``, 23:16 ``bad_packets``, 24 ``ready``, 25 ``busy``,
+       26 ``stale`` (revision 2)
      - 0
      - Read only. Counters wrap. ``ready``: a law is loaded and a trigger would be accepted.
        ``busy``: a shot is in progress, or its firing has not ended. ``ready`` does not depend on
-       ``CTRL.enable``.
+       ``CTRL.enable``. ``stale``: since the last accepted trigger, an output sample has read a
+       sample that the delay memories no longer held (see `Stale reads`_).
    * - ``0x610`` to ``0x61F``
      - ``OFFSET[c]``
      - 9:0
@@ -348,7 +354,71 @@ Output sample j of the shot (j = 0 to ``32 x (ZONE_LEN+1) - 1``) lies in zone
 where the increment comes from zone row ``{law, z}``. Write ``P = 16 m + f``: m is the newest sample
 that the channel reads and f the phase of the interpolation filter. Output sample j waits until
 sample m has reached the core for every channel. The host must keep all read positions of a shot
-within the 256 samples (12.8 us) that the delay memories hold, which the chip does not check.
+within the 256 samples (12.8 us) that the delay memories hold. Revision 1 does not check it;
+revision 2 flags a read beyond them in ``STATUS.stale``.
+
+Stale reads
+~~~~~~~~~~~
+
+Revision 2. Let n be the newest sample that has reached the core, that is the newest sample whose
+codes the core has taken from the ADC link, when the chip reads channel c for output sample j.
+The delay memories then hold, for each channel, the memory words of samples n-255 to n; the word of
+sample k holds the codes of samples k, k-1 and k-2, so the oldest code held is that of sample
+n-257. The chip reads the word of sample m for every ``TAPS`` value, and with ``TAPS`` of 4 to 6
+the word of sample m-3 as well. The read of channel c for output sample j is stale when a word it
+needs is no longer held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPS``
+     - Samples taken
+     - Oldest m that is held
+     - First stale m
+   * - 2, 3
+     - m-``TAPS``\+1 to m, from word m
+     - n-255 (oldest code taken: n-256 with 2 taps, n-257 with 3)
+     - n-256
+   * - 4, 5, 6
+     - m-``TAPS``\+1 to m, from words m and m-3
+     - n-252 (oldest code taken: n-255, n-256, n-257)
+     - n-253
+
+So, with the default ``TAPS`` of 3, a read at m = n-255 is held and gives the right output sample,
+and one at m = n-256 is stale: word m has been overwritten by sample n, and the output sample
+carries the codes of samples 256 later.
+
+- ``STATUS.stale`` is set by a stale read on a channel whose ``aperture`` bit is 1 in the zone of
+  that output sample. A channel with ``aperture`` 0 adds nothing to the sum, and its reads never
+  set the flag, however far behind they are.
+- Once set, the flag stays set through the rest of the shot, across the shot-end word and any
+  later readbacks, until the next accepted trigger starts a shot. The flag reads 0 from the second
+  core cycle after the cycle that accepts the trigger. A refused trigger leaves it as it is. A stale read in the
+  last output sample of a shot sets the flag before the shot-end word is sent, so a readback
+  after the shot-end word reads it set.
+- ``rst_n`` clears it, also in the middle of a shot.
+- A readback of ``STATUS`` takes the register in one core cycle. If that is the cycle that sets or
+  clears the flag, the readback gives the value from before the cycle; the next readback gives
+  the new value.
+- The flag does not stop or change the shot: the output samples are those of revision 1.
+
+When the reads are made: the chip reads the channels of the output samples in the order channel
+0 to 15 of sample j, then 0 to 15 of sample j+1, three channels in a core cycle, so that a group
+of three can hold channels of two output samples. A group is read once the samples m of all its
+channels have reached the core. With ``TAPS`` of 2 or 3, a group that waits for its newest sample
+is read within five core cycles of that sample's arrival, before the next sample arrives (at the
+specified ADC rate samples reach the core 5.9 core cycles apart on average, and never fewer than
+five), so n is then that newest sample. Two channels read in the same group, whose ``rx_start``
+differ by 4096 (256 samples) and whose increments are equal, therefore have the one with the
+smaller ``rx_start`` read at m = n-256 whenever the group waits for the other one's sample.
+
+With ``TAPS`` of 4 to 6 the far reads on port A can hold a sample's writes, and a waiting group
+can be read after the next sample has arrived, so n can be one more than the newest sample of the
+group. The flag then also comes on for a channel 252 samples behind the group's newest sample,
+because n counts a sample from its arrival, before its writes have overwritten anything. With any
+``TAPS``, the flag never misses a read whose words have been overwritten. A group whose
+samples had all arrived before it came up may likewise be read after a further sample has reached
+the core.
 
 Interpolation and sum
 ~~~~~~~~~~~~~~~~~~~~~
@@ -471,7 +541,8 @@ IDCODE.
      - Boundary scan (69 bits); output pads driven from its update stage
    * - ``0001``
      - IDCODE
-     - Device identification (32 bits), ``0x1A3B1001``
+     - Device identification (32 bits): ``0x1A3B1001`` in revision 1, ``0x2A3B1001`` in
+       revision 2
    * - ``0010``
      - SAMPLE/PRELOAD
      - Boundary scan
@@ -488,8 +559,8 @@ IDCODE.
      - BYPASS
      - Bypass (1 bit, captures 0)
 
-``tdo`` is high impedance except in Shift-IR and Shift-DR. The IDCODE holds version 1
-(bits 31:28), part number ``0xA3B1`` (bits 27:12), manufacturer field 0 and bit 0 at 1.
+``tdo`` is high impedance except in Shift-IR and Shift-DR. The IDCODE holds the revision as its
+version (bits 31:28: 1 or 2), part number ``0xA3B1`` (bits 27:12), manufacturer field 0 and bit 0 at 1.
 
 Boundary-scan register
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1,11 +1,9 @@
 # Armyworm ECO on the routed database
 
+# Take the round, its start database and the step
 # Each round reads the previous round's database (ECO_BASE) with its own
-# extraction and writes 5_route.odb. ECO_STEP=extract extracts ECO_BASE, and
-# ECO_STEP=judge times it on that extraction and exits with status 3 while a
-# miss is left, and ECO_STEP=ports judges the clk_core port budget at the
-# corner ECO_CORNER, exiting with status 4 on a miss. From the third round on
-# no SRAM tap moves, so that the rounds settle.
+# extraction and writes 5_route.odb. From the third round on no SRAM tap
+# moves, so that the rounds settle.
 set eco_round [expr { [info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1 }]
 set eco_base [expr { [info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "5_route_base" }]
 set eco_step [expr { [info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair" }]
@@ -14,6 +12,7 @@ set eco_tap_moves [expr { $eco_round <= 2 }]
 puts "eco: $eco_step, round $eco_round, on $eco_base.odb"
 
 # Judge the clk_core port budget at one corner
+# ECO_STEP=ports exits with status 4 on a miss at the corner ECO_CORNER.
 # Sign-off takes each register's latency of its active edge, midway between
 # early and late, and holds the port registers within the budget of the mean
 # over all the clock's registers, one corner to a session. So this step loads
@@ -77,7 +76,8 @@ set block [ord::get_db_block]
 # The detailed router stopped on wires of untouched nets (DRT-1010) after an
 # extraction in the same session. The kit's rules are nominal, and sign-off
 # extracts the slow corner with 12% more capacitance and the fast corner with
-# 12% less, so each corner gets a copy scaled alike.
+# 12% less, so each corner gets a copy scaled alike. ECO_STEP=extract
+# extracts ECO_BASE and stops.
 set spef $::env(RESULTS_DIR)/$eco_base.spef
 if { $eco_step eq "extract" } {
   define_process_corner -ext_model_index 0 X
@@ -156,6 +156,8 @@ proc ::armyworm::judge { stage report } {
   return [expr { $worst < 0.0 || [llength $misses] > 0 || $leads > 0 ? 3 : 0 }]
 }
 
+# Judge the extracted result and stop
+# ECO_STEP=judge exits with status 3 while a miss is left.
 if { $eco_step eq "judge" } {
   exit [::armyworm::judge "extracted result" $::env(REPORTS_DIR)/${eco_base}_rules.rpt]
 }
