@@ -17,18 +17,22 @@ CHECK_TARGETS = check-final-floorplan check-hold-buffers check-fire-window check
 
 .PHONY: signoff signoff-run signoff-scan checks $(CHECK_TARGETS) checks-bad-inputs checks-fail-demo
 
-# Build the layout, then run the sign-off, the scan test and every check
-# Each step runs even when an earlier one fails, and the target fails if any
-# does. The steps run one at a time to keep within the thread budget.
+# Build both layouts, then run the sign-off, the scan test and every check on each
+# Release 1.1 and revision 2 run side by side, each one step at a time, and
+# each step runs even when an earlier one fails. The target fails if any does.
 signoff: gds
+	$(MAKE) --no-print-directory -j2 -k signoff-release signoff-rev2
+
+signoff-release:
 	$(MAKE) --no-print-directory -j1 -k handoff-chains signoff-run signoff-scan checks bscan-netlist \
-	  bist-netlist handoff
+	  bist-netlist handoff-release
 
 signoff-run:
 	signoff run signoff/armyworm.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
+SCAN_CHAINS ?= $(FLOW_RESULTS)/armyworm.chains
 signoff-scan:
-	python3 tests/scan_shift/run.py --odb $(FINAL_ODB) --chains $(FLOW_RESULTS)/armyworm.chains \
+	python3 tests/scan_shift/run.py --odb $(FINAL_ODB) --chains $(SCAN_CHAINS) \
 	  --work $(CHECKS_BUILD)/scan_shift
 
 # Run the project checks on the existing databases
@@ -66,8 +70,9 @@ check-clock-slew:
 	  if grep -q '^clock_slew: N/A' $(CHECKS_BUILD)/clock_slew.log; then exit $$status; fi; \
 	done; done; exit $$status
 
+RESET_X_ARGS ?=
 check-reset-x:
-	timeout 7200 python3 tests/reset_x/run.py --odb $(FINAL_ODB) --work $(CHECKS_BUILD)/reset_x
+	timeout 7200 python3 tests/reset_x/run.py --odb $(FINAL_ODB) $(RESET_X_ARGS) --work $(CHECKS_BUILD)/reset_x
 
 # Hold the tdo load to the pad's tables in every sign-off corner
 check-tdo-load:

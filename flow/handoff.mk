@@ -18,11 +18,16 @@ HANDOFF_VIEWS = armyworm.gds armyworm.lef armyworm.v armyworm_pg.v armyworm_chai
 HANDOFF_OPENROAD = timeout 3600 openroad -exit -no_init -threads $(HANDOFF_THREADS)
 HANDOFF_VIEW = HANDOFF_ODB=$(FINAL_ODB) $(HANDOFF_OPENROAD) $(CURDIR)/flow/handoff_views.tcl
 
-.PHONY: handoff handoff-gds handoff-netlist handoff-sdc handoff-spef handoff-models handoff-chains \
+.PHONY: handoff handoff-release handoff-gds handoff-netlist handoff-sdc handoff-spef handoff-models handoff-chains \
   handoff-fail-demo
 
-# Build every view, one step at a time, then list them
+# Build the views of both layouts
 handoff:
+	$(MAKE) --no-print-directory -j1 handoff-release
+	$(MAKE) --no-print-directory -j1 handoff-rev2
+
+# Build every view, one step at a time, then list them
+handoff-release:
 	$(MAKE) --no-print-directory -j1 handoff-gds handoff-netlist handoff-sdc handoff-spef handoff-models \
 	  handoff-chains
 	@echo "handoff: views in $(HANDOFF_DIR)"

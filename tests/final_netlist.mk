@@ -8,12 +8,14 @@ FINAL_NETLIST_EXPECT_FAIL = sh $(CURDIR)/flow/expect_failure.sh
 .PHONY: bscan-netlist bist-netlist final-netlist-fail-demo
 
 # Check IDCODE, BYPASS, SAMPLE/PRELOAD and EXTEST in the cell order of the BSDL file
+FINAL_BSDL ?= $(CURDIR)/views/armyworm.bsd
 bscan-netlist:
-	$(FINAL_NETLIST_PYTHON) tests/bscan/run.py --odb $(FINAL_ODB) --work $(FINAL_NETLIST_BUILD)/bscan
+	$(FINAL_NETLIST_PYTHON) tests/bscan/run.py --odb $(FINAL_ODB) --bsdl $(FINAL_BSDL) --work $(FINAL_NETLIST_BUILD)/bscan
 
 # Run the memory BIST through the TAP and read MBIST_STATUS
 bist-netlist:
-	$(FINAL_NETLIST_PYTHON) tests/bist_tap/run.py --odb $(FINAL_ODB) --work $(FINAL_NETLIST_BUILD)/bist_tap
+	$(FINAL_NETLIST_PYTHON) tests/bist_tap/run.py --odb $(FINAL_ODB) --bsdl $(FINAL_BSDL) \
+	  --work $(FINAL_NETLIST_BUILD)/bist_tap
 
 # Show that each fails on a bad input: two BSDL cells swapped, and a stuck SRAM cell
 final-netlist-fail-demo:
