@@ -205,3 +205,177 @@ repository.
      - scan shift test (``tests/scan_shift/run.py``) and the bench's ``reset`` run under gate
        simulation, on the final netlist of run r08
 
+
+Revision 2 change
+-----------------
+
+Revision 2 adds ``STATUS.stale`` (bit 26) and IDCODE version 2. Each tracker compares its read
+position with the arrival count in the step cycle and registers a stale read when the lead reaches
+256 samples (253 with ``TAPS`` of 4 to 6) on a channel whose aperture is open. The engine holds the
+flag until the cycle after an accepted trigger, and the TAP shifts ``0x2A3B1001``. The change was
+reviewed once against the interface and the plan by working the cases below through the patched
+RTL. The engine unit benches were run on it, with a stale-read bench built from the engine bench.
+That bench checks every read of every channel against the interface's definition of a stale read,
+from its own record of sample arrivals and port A writes, and checks the flag against the section
+Stale reads on every cycle. It ran 105 runs at ``TAPS`` 2 to 6 (1,212,570 reads with the aperture
+open, 66,687 of them stale by the definition) in a scratch build and is not part of the
+repository. Two changed trackers, one with a threshold of 257 and one without the aperture term,
+make it fail with 732 and 3,239 errors. Samples were delivered 40 and 60 ns apart, as they reach
+the core from the ADC, unless a row says otherwise. R21 to R25 changed the interface guide, the
+plan and the revision's bench before release 1.2; the fixes below are those that were made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21
+     - The interface says that a group waiting for its newest sample is read within five core
+       cycles of its arrival, before the next sample, and that samples reach the core never fewer
+       than five cycles apart. Channel 0 at ``rx_start`` 48, channel 1 at 48 + 16 x 255, the others
+       one sample behind channel 1, every increment 0 and every aperture open. With ``TAPS`` of 3,
+       channel 1 was read 5, 6 and 7 cycles after its sample reached the core (468, 207 and 40 of
+       715 reads), and 113 to 136 of 715 reads came after a further sample. Channel 0 was then read
+       at m = n-256, and the first shot of every seed set the flag (20 to 27 stale reads). With
+       ``TAPS`` of 4 to 6 and the same law at 252 samples, channel 1 is read 5 to 9 cycles after
+       its sample reaches the core, 537 to 569 of 715 reads come after a further sample, and 229 to
+       252 reads are stale, 155 or 156 of them on overwritten words (wrong output samples). A
+       sample that ends on a rising edge reaches the core 40 ns (4.7 cycles) after the one before,
+       so 4 cycles occur. At 254 samples (``TAPS`` 2, 3) and 251 samples (4 to 6) no read was stale
+       in any seed. With samples 4 to 8 cycles apart at random, whose bursts exceed the lanes'
+       capacity, 253 and 250 samples gave stale reads too.
+     - moderate
+     - The section Stale reads now gives the read times as measured here (5 to 7 cycles, 5 to 9
+       with 4 to 6 taps), samples 4 to 8 cycles apart, and that a channel 255 samples behind may
+       set the flag at the specified ADC rate. The boundary is exact with samples at least ten
+       core cycles apart, and the revision's bench tests it there.
+     - bench run ``stale_edge`` (``adc_clk`` at 50 ns, ``TAPS`` 3, 6 pairs at n-255 and n-256);
+       bench run ``stale`` at 20 ns judges only what the section fixes. Not run at ``TAPS`` 4 to
+       6 on the chip bench
+   * - R22
+     - The interface says that a read at m = n-256 with ``TAPS`` of 3 finds word m overwritten by
+       sample n and that its output sample carries the codes of samples 256 later. In the case of
+       R21 at 255 samples and ``TAPS`` of 3, every one of the 35 to 49 stale reads was made in the
+       cycle in which port A wrote sample n over word m. The kit's model of the macro returns the
+       old word, and all 34 to 49 flagged output samples equalled the right values. With ``TAPS``
+       of 4 to 6 at 252 samples, 74 to 96 stale reads found their word still held in the packing
+       registers, and 81 to 161 flagged output samples were right. No statement of what the macro
+       reads when its two ports meet on one address in one cycle was found in the kit's SRAM files.
+       The flag itself is as defined, because n is taken from the arrival count.
+     - moderate
+     - The section Stale reads now says that the output sample of a stale read is undefined,
+       and that the flag counts a sample from its arrival, before its writes. The sentence about
+       codes 256 later is gone.
+     - bench runs ``stale``, ``stale_edge`` and ``sticky``: every channel that may read stale has
+       weight 0 with its aperture open, so every output sample is still compared
+   * - R23
+     - The section Delay tracking tells the host to keep every read position of a shot within the
+       256 samples that the delay memories hold, for every ``TAPS`` value. With ``TAPS`` of 6 a law
+       whose channel 0 is 253 samples behind channel 1 stays within 256 samples, yet every read of
+       channel 0 (458 or 459 a run) is stale and reads an overwritten far word m-3. The section
+       Stale reads gives the TAPS-dependent limit, so the two sections state the rule twice and
+       differently.
+     - minor
+     - The section Delay tracking now refers to the table of the section Stale reads for the
+       limit of each ``TAPS`` value.
+     - this review (R26); no chip bench run at ``TAPS`` 6
+   * - R24
+     - The change moves the IDCODE to ``0x2A3B1001``, but the testbenches and the BSDL file still
+       expect revision 1. ``tests/unit/test/tap_tb.v`` reads ``2a3b1001`` and reports "IDCODE
+       value", ``tests/unit/test/gen_bsdl_test.py`` fails its check "IDCODE 1A3B1001", and
+       ``tb/armyworm_tb.v`` compares every IDCODE shift of the bench run ``tap`` with
+       ``0x1A3B1001``. The BSDL file generated from the patched RTL, with the BSDL script change,
+       differs from ``views/armyworm.bsd`` in the version field (``"0010"`` against ``"0001"``) and
+       the new revision comment alone.
+     - moderate
+     - The revision's bench patch expects ``0x2A3B1001`` in the bench and the test-logic unit
+       tests. The revision has its own BSDL file, ``views/armyworm_rev2.bsd``, generated from the
+       patched RTL; ``views/armyworm.bsd`` stays that of release 1.1.
+     - bench runs ``tap``, ``bist`` and ``reset`` (figure ``idcode_checks``); the boundary-scan
+       test on the revision's final netlist against ``views/armyworm_rev2.bsd``
+   * - R25
+     - The plan's engine boundary lists ``stat_shots``, ``stat_refused``, ``stat_ready`` and
+       ``stat_busy`` and not ``stat_stale``, and its tracker row does not mention the compare with
+       the arrival count or the registered stale read. A later pipeline stage on the position, as
+       R17 warns for ``ready``, would move the compare out of the step cycle unseen.
+     - minor
+     - The plan's engine boundary lists ``stat_stale``, and its tracker row the compare and the
+       rule that it stays in the step cycle.
+     - the design plan
+   * - R26
+     - Worked, passes. The lead at the boundary for every ``TAPS`` value, with one channel of a
+       group a whole number of samples behind another. At 254 samples (``TAPS`` 2, 3) and 251 (4 to
+       6) no read was stale. At 256 and 253 every read of the lagging channel was stale, all on
+       overwritten words, and with its aperture closed at 256 (``TAPS`` 3) none was. Over the 105
+       runs no read of an overwritten word went unflagged, and every ``stale_read`` pulse matched
+       the definition. The engine bench's watch for reads of a held word reports errors on these
+       laws, since they break the host rule.
+     - minor
+     - None in the RTL
+     - bench run ``stale_edge`` at ``TAPS`` 3; ``TAPS`` 2 and 4 to 6 only in this review's
+       scratch bench
+   * - R27
+     - Worked, passes. The 16-bit wrap. Sample numbers started at 57,344 and the shots at sample
+       65,235, with receive delays spread over 300 samples, so each record crossed 65,535. The lead
+       n-m stayed within 0 to 284 across the wrap, and the flags and the output samples of
+       unflagged outputs were exact. Both terms of the compare are 16 bits, and a channel is read
+       only when the write pointer leads its position by less than 32,768, so the lead never wraps.
+     - minor
+     - None
+     - this review's scratch bench; no run of the chip bench crosses the wrap
+   * - R28
+     - Worked, passes. The cycle of the compare against the cycle of the read. In the step cycle
+       the position, the zone aperture and the arrival count are those that the port B read at the
+       end of that cycle sees. The aperture of the zone's last sample changes only at the end of
+       its step cycle, so a read in the cycle of a zone change uses its own zone. At the start the
+       origin's carry is in the high part two cycles after ``track_start`` and the first step comes
+       at least four cycles after it. Random zone rows and receive delays over 400 samples at
+       ``TAPS`` 2 to 6 gave no mismatch. The engine runs ``shots``, ``throughput``, ``held``,
+       ``start`` and ``reset`` pass at ``TAPS`` 2 to 6 with the stale checks on.
+     - minor
+     - None
+     - the engine unit bench at ``TAPS`` 2 to 6 with this review's stale checks (scratch build);
+       bench run ``stale_edge``
+   * - R29
+     - Worked, passes. The flag and its readback. A stale read in the step cycle t reaches
+       ``STATUS`` at t+2, so a readback in the cycle of ``stale_read`` gets the old value, as
+       specified. The trigger accepted in cycle A clears the flag from A+2, and a readback in A+1
+       gets it set (with ``shots`` already counted). A refused trigger left it set, and ``rst_n``
+       cleared it after 200 output samples of a stale shot. The shot-end word came at least 14
+       cycles after the last read, so it always follows the flag. A trigger cannot be accepted in
+       the cycle of a stale read, because the law load follows the shot-end word, so the RTL's
+       priority of set over clear is never used. Bit 26 reaches bit 10 of the third data word of
+       the readback through the 27-bit read data.
+     - minor
+     - None
+     - bench runs ``sticky`` and ``stale_edge``; every ``STATUS`` readback of the revision's bench
+       compares bit 26
+   * - R30
+     - Worked, passes. ``0x2A3B1001`` holds version 2 in bits 31:28, part number ``0xA3B1``,
+       manufacturer 0 and bit 0 at 1. The BSDL script takes the IDCODE from the TAP's own constant,
+       and its output changes in the version field alone (R24).
+     - minor
+     - None
+     - bench run ``tap``; the boundary-scan test on the revision's final netlist
+   * - R31
+     - Worked, passes. Scan and reset. The change adds 17 flip-flops, ``stale_flag`` on ``rst_n``
+       and 16 ``stale_read`` registers without reset, with no clock gate and no synchronizer, so
+       they are ordinary chain cells. ``step`` is held at 0 in reset, so every ``stale_read`` is 0
+       after the first clock edge in reset, also in gate simulation.
+     - minor
+     - None
+     - the scan shift test and the reset test on the final netlist of revision 2 (run r28)
+   * - R32
+     - Worked, passes in the estimate only. The compare is a 16-bit subtraction from the position
+       and arrival registers into ``stale_read``, beside the position step and not in series with
+       it. The engine's placed estimate at slow (``tests/unit/engine/synth.sh``, ``TAPS`` 3) gave
+       1.535 ns of worst setup slack into ``stale_read``, 2.549 ns into ``position_low``, 3.438 ns
+       into ``position_high`` and 3.608 ns into ``ready``, against 0.497 ns for the whole engine.
+       The arrival count now drives all 16 trackers.
+     - minor
+     - None in the RTL
+     - sign-off of revision 2 in run r28

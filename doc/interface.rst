@@ -354,8 +354,9 @@ Output sample j of the shot (j = 0 to ``32 x (ZONE_LEN+1) - 1``) lies in zone
 where the increment comes from zone row ``{law, z}``. Write ``P = 16 m + f``: m is the newest sample
 that the channel reads and f the phase of the interpolation filter. Output sample j waits until
 sample m has reached the core for every channel. The host must keep all read positions of a shot
-within the 256 samples (12.8 us) that the delay memories hold. Revision 1 does not check it;
-revision 2 flags a read beyond them in ``STATUS.stale``.
+within the history that the delay memories hold, about 256 samples (12.8 us), exactly as the
+section `Stale reads`_ gives it for each ``TAPS`` value. Revision 1 does not check it; revision 2
+flags a read beyond it in ``STATUS.stale``.
 
 Stale reads
 ~~~~~~~~~~~
@@ -385,17 +386,18 @@ needs is no longer held:
      - n-253
 
 So, with the default ``TAPS`` of 3, a read at m = n-255 is held and gives the right output sample,
-and one at m = n-256 is stale: word m has been overwritten by sample n, and the output sample
-carries the codes of samples 256 later.
+and one at m = n-256 is stale. The output sample of a stale read is undefined: the word may
+already hold the codes of sample n and the two before it, or still the old ones, since sample n's
+write can come in the same core cycle as the read or a few cycles later.
 
 - ``STATUS.stale`` is set by a stale read on a channel whose ``aperture`` bit is 1 in the zone of
   that output sample. A channel with ``aperture`` 0 adds nothing to the sum, and its reads never
   set the flag, however far behind they are.
 - Once set, the flag stays set through the rest of the shot, across the shot-end word and any
   later readbacks, until the next accepted trigger starts a shot. The flag reads 0 from the second
-  core cycle after the cycle that accepts the trigger. A refused trigger leaves it as it is. A stale read in the
-  last output sample of a shot sets the flag before the shot-end word is sent, so a readback
-  after the shot-end word reads it set.
+  core cycle after the cycle that accepts the trigger. A refused trigger leaves it as it is. A
+  stale read in the last output sample of a shot sets the flag before the shot-end word is sent,
+  so a readback after the shot-end word reads it set.
 - ``rst_n`` clears it, also in the middle of a shot.
 - A readback of ``STATUS`` takes the register in one core cycle. If that is the cycle that sets or
   clears the flag, the readback gives the value from before the cycle; the next readback gives
@@ -405,20 +407,20 @@ carries the codes of samples 256 later.
 When the reads are made: the chip reads the channels of the output samples in the order channel
 0 to 15 of sample j, then 0 to 15 of sample j+1, three channels in a core cycle, so that a group
 of three can hold channels of two output samples. A group is read once the samples m of all its
-channels have reached the core. With ``TAPS`` of 2 or 3, a group that waits for its newest sample
-is read within five core cycles of that sample's arrival, before the next sample arrives (at the
-specified ADC rate samples reach the core 5.9 core cycles apart on average, and never fewer than
-five), so n is then that newest sample. Two channels read in the same group, whose ``rx_start``
-differ by 4096 (256 samples) and whose increments are equal, therefore have the one with the
-smaller ``rx_start`` read at m = n-256 whenever the group waits for the other one's sample.
-
-With ``TAPS`` of 4 to 6 the far reads on port A can hold a sample's writes, and a waiting group
-can be read after the next sample has arrived, so n can be one more than the newest sample of the
-group. The flag then also comes on for a channel 252 samples behind the group's newest sample,
-because n counts a sample from its arrival, before its writes have overwritten anything. With any
-``TAPS``, the flag never misses a read whose words have been overwritten. A group whose
-samples had all arrived before it came up may likewise be read after a further sample has reached
-the core.
+channels have reached the core. A group that waits for its newest sample is read five to seven
+core cycles after that sample reaches the core with ``TAPS`` of 2 or 3, and five to nine with
+``TAPS`` of 4 to 6, whose far reads on port A can hold a sample's writes. At the specified ADC
+rate samples reach the core 5.9 core cycles apart on average, and four to eight apart one by one
+(a sample that ends on a falling edge of ``adc_clk`` comes half an ADC clock late),
+so a read can come after one or two further samples have arrived, and n is then larger than the
+group's newest sample. The flag follows n, so a channel 255 samples behind the newest sample of
+its group may set it. With samples at least ten core cycles apart (an ``adc_clk`` period of 43 ns
+or more, as a test can run it) n is always the group's newest sample. Two channels read in the
+same group, whose ``rx_start`` differ by 4096 (256 samples) and whose increments are equal, then
+have the one with the smaller ``rx_start`` read at m = n-256 in each output sample that reads the
+two in one group (output sample 0 does for channels 0 to 2, its first group); with 4080 it is read
+at m = n-255. Whatever the timing, the flag never misses a read whose words have been
+overwritten.
 
 Interpolation and sum
 ~~~~~~~~~~~~~~~~~~~~~

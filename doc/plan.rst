@@ -106,7 +106,10 @@ and from there to the trackers and the firing sequencer, whose outputs sit at th
        select the address) a cycle. The add is split at bit 10 and its carry enters the high part a
        cycle later, so ``ready`` is valid four cycles after an issue, and a channel is issued at
        most every fifth cycle. The compare in the cycle after ``track_start`` is held low, and
-       ``sched_start`` comes at least one cycle after ``track_start``
+       ``sched_start`` comes at least one cycle after ``track_start``. In revision 2 a second
+       compare, of the position in the step cycle with the arrival count, registers a stale read
+       (``stale_read``) beside the step; it must stay in the step cycle if the position is ever
+       pipelined further
    * - lane scheduler
      - ``lane_sched``
      - core
@@ -206,6 +209,9 @@ Engine boundary
    * - ``stat_shots[7:0]``, ``stat_refused[7:0]``, ``stat_ready``, ``stat_busy``
      - out
      - status fields
+   * - ``stat_stale``
+     - out
+     - revision 2: a stale read since the last accepted trigger (``STATUS.stale``)
    * - BIST bundle
      - in, out
      - ``bist_en``, ``bist_a_en``, ``bist_a_write``, ``bist_b_en``, ``bist_addr[8:0]``,
