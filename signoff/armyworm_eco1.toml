@@ -14,7 +14,7 @@ release = "build/flow/orfs/results/ihp-sg13g2/armyworm/base"
 results = "build/eco1/results"
 
 [files]
-synth = "build/eco1/synth/1_2_yosys.v"
+synth = "build/eco1/logic/orfs/results/ihp-sg13g2/armyworm/base/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
@@ -23,21 +23,35 @@ gds = "$results/6_final.gds"
 [frozen]
 start = "$release/6_final.odb"
 keep = ["placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-except = []
-reason = "EXCEPT_REASON"
+except = ["u_core.u_engine.u_track*.u_tracker.stale_read*", "u_core.u_engine.stat_stale*",
+  "_61102_", "_61104_", "_61105_", "_61106_", "_65727_", "_65729_", "_65730_", "_66654_", "_66655_"]
+reason = "The patch adds 17 registers (a stale_read register in each of the 16 delay trackers and the sticky stat_stale flag), each a new sink of the clk_core tree on the leaf net of its nearest register. The nine gates of release 1.1 that the sweep removes drove only the old fan-in cones of the readback word's bit 26 and of IDCODE bits 28 and 29, whose new cones the ECO builds."
 
-# ECO targets (design plan, section Revision 2 ECO)
+# ECO targets (design plan, section Revision 2 ECO, gives the bounds)
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = CELLS_ADDED_MAX
+max = 1188
 
 [[goal]]
 figure = "cells_removed"
-max = CELLS_REMOVED_MAX
+max = 147
+
+# The revision's bench runs, on the RTL here and on the netlists in gate simulation
+[[goal]]
+figure = "bench_stale_checks"
+min = 50
+
+[[goal]]
+figure = "bench_sticky_checks"
+min = 41
+
+[[goal]]
+figure = "bench_idcode_checks"
+min = 4
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
