@@ -379,3 +379,18 @@ plan and the revision's bench before release 1.2; the fixes below are those that
      - minor
      - None in the RTL
      - sign-off of revision 2 in run r28
+   * - R33
+     - Found at placement of the ECO, after the review. With the compare in the step cycle, the
+       16-bit lead and its limit took 24 gate levels from ``arrival_count`` to ``stale_read``.
+       At the slow corner the first ECO's routed layout missed setup by 13.956 ns there (X1 cone
+       gates on long wires), and even with the new nets repaired at the placement estimate the
+       path read -3.15 ns.
+     - serious
+     - The compare is split over two cycles: the cycle before the step registers the low bytes'
+       borrow and the high bytes' compares with and without it (three registers a tracker), and
+       the step cycle picks one. n is then the newest sample by the cycle before the read (the
+       interface guide says so); a sample that reaches the core in the read's own cycle is
+       written in that cycle at the earliest. The placement estimate then read -0.037 ns before
+       legalization.
+     - sign-off of revision 2 in run r28; every bench run of the revision passes on the split
+       compare

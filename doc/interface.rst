@@ -362,7 +362,8 @@ Stale reads
 ~~~~~~~~~~~
 
 Revision 2. Let n be the newest sample that has reached the core, that is the newest sample whose
-codes the core has taken from the ADC link, when the chip reads channel c for output sample j.
+codes the core has taken from the ADC link, by the core cycle before the one in which the chip
+reads channel c for output sample j.
 The delay memories then hold, for each channel, the memory words of samples n-255 to n; the word of
 sample k holds the codes of samples k, k-1 and k-2, so the oldest code held is that of sample
 n-257. The chip reads the word of sample m for every ``TAPS`` value, and with ``TAPS`` of 4 to 6
@@ -388,7 +389,8 @@ needs is no longer held:
 So, with the default ``TAPS`` of 3, a read at m = n-255 is held and gives the right output sample,
 and one at m = n-256 is stale. The output sample of a stale read is undefined: the word may
 already hold the codes of sample n and the two before it, or still the old ones, since sample n's
-write can come in the same core cycle as the read or a few cycles later.
+write can come a few cycles after it reaches the core. A sample that reaches the core in the
+cycle of the read itself is written in that cycle at the earliest, and does not count.
 
 - ``STATUS.stale`` is set by a stale read on a channel whose ``aperture`` bit is 1 in the zone of
   that output sample. A channel with ``aperture`` 0 adds nothing to the sum, and its reads never
@@ -420,7 +422,7 @@ same group, whose ``rx_start`` differ by 4096 (256 samples) and whose increments
 have the one with the smaller ``rx_start`` read at m = n-256 in each output sample that reads the
 two in one group (output sample 0 does for channels 0 to 2, its first group); with 4080 it is read
 at m = n-255. Whatever the timing, the flag never misses a read whose words have been
-overwritten.
+overwritten before the cycle of the read.
 
 Interpolation and sum
 ~~~~~~~~~~~~~~~~~~~~~

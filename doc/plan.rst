@@ -107,9 +107,10 @@ and from there to the trackers and the firing sequencer, whose outputs sit at th
        cycle later, so ``ready`` is valid four cycles after an issue, and a channel is issued at
        most every fifth cycle. The compare in the cycle after ``track_start`` is held low, and
        ``sched_start`` comes at least one cycle after ``track_start``. In revision 2 a second
-       compare, of the position in the step cycle with the arrival count, registers a stale read
-       (``stale_read``) beside the step; it must stay in the step cycle if the position is ever
-       pipelined further
+       compare, of the position with the arrival count, registers a stale read (``stale_read``)
+       beside the step. It is split over two cycles: the cycle before the step registers the low
+       bytes' borrow and the high bytes' compares with and without it, and the step cycle picks
+       one. The position is the read's in both, since a channel steps at most every fifth cycle
    * - lane scheduler
      - ``lane_sched``
      - core
@@ -694,6 +695,58 @@ corner each, and stops with an error on a miss, since the rounds change neither 
 On the extracted layout of run r27, sign-off read the link at +0.825 ns of setup and +0.935 ns of
 hold at slow (+0.780 and +3.233 ns at fast) and the ``clk_core`` port budget at 0.267 ns, and the
 ECO's own checks had read +0.825 / +0.935 ns and 0.270 ns on its last round.
+
+Revision 2 ECO
+--------------
+
+Revision 2 (``STATUS.stale`` and IDCODE version 2, interface guide, section Stale reads) is made
+as a functional ECO on the rebuilt release 1.1 database, so that the layout outside the change
+stays as release 1.1 built it. The RTL, constraints and flow scripts of release 1.1 stay as they
+are. The patches in ``eco/`` apply to a copy of the sources in the build folder, and
+``flow/eco1/run.sh`` does the rest:
+
+1. The patched copy is synthesized with the release's own synthesis settings.
+2. Each register's next state is compared, by proof, between the release's synthesized netlist
+   and the revision's. Three registers change (the readback word's bit 26, IDCODE bits 28 and
+   29) and 65 are new (in each tracker ``stale_read`` and the three registers of the split
+   compare, and ``stat_stale``).
+3. Their fan-in cones are built into the database from the revision's netlist, back to
+   registers, pads, macros and clock gates. A net of the cone whose function a net of the
+   database already has, proved equal, is taken from the database instead of being copied.
+   Gates that no longer drive anything are removed, and the edited netlist is proved equal to the
+   revision's, register by register.
+4. The new registers are scan flip-flops on the clock and reset leaf nets of their nearest
+   registers, each stitched into the nearest chain that keeps the chains within 2% of each other.
+5. A start net that the cones join more than 100 um from its driver gives its new loads to a
+   buffer at their centroid, so that its start wiring keeps its load. The nets that new cells
+   drive are then repaired for slew, capacitance and setup at the placement estimate, with every
+   other net and cell held.
+6. The new cells go into free sites near their logic with every start cell locked. Only the nets
+   whose pins changed are rerouted, antennas are repaired, and fill, seal ring and GDS are
+   written again.
+
+The bounds on the ECO's size, which its sign-off configuration holds as goals, follow from the
+patch's synthesized size:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - cells moved
+     - 0
+     - every start cell is locked
+   * - cells added
+     - 1,691
+     - the cells that the patch needs from the revision's netlist (828 gates copied, 57 inverters
+       for reused nets of the other polarity, 65 registers and 64 tie cells, 1,014 in all), a
+       buffer for each of the 523 start nets that the cones join, at most, and 10% of the sum for
+       the repair of the new nets
+   * - cells removed
+     - 147
+     - the gates of release 1.1's netlist in the fan-in cones of the three changed registers, the
+       most that the sweep can remove
 
 Test
 ----

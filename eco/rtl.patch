@@ -1,5 +1,6 @@
---- a/rtl/armyworm_core.v
-+++ b/rtl/armyworm_core.v
+diff -ru a/rtl/armyworm_core.v b/rtl/armyworm_core.v
+--- a/rtl/armyworm_core.v	2026-12-27 14:15:58.491217167 +0000
++++ b/rtl/armyworm_core.v	2026-12-27 14:15:58.640245663 +0000
 @@ -51,7 +51,7 @@
      wire         reg_write;
      wire [4:0]   reg_addr;
@@ -33,8 +34,9 @@
          .bist_en          (bist_en),
          .bist_a_en        (bist_a_en),
          .bist_a_write     (bist_a_write),
---- a/rtl/beam_engine.v
-+++ b/rtl/beam_engine.v
+diff -ru a/rtl/beam_engine.v b/rtl/beam_engine.v
+--- a/rtl/beam_engine.v	2026-12-27 14:15:58.491259777 +0000
++++ b/rtl/beam_engine.v	2026-12-27 14:15:58.640203684 +0000
 @@ -46,6 +46,7 @@
      output wire [7:0]   stat_refused,
      output wire         stat_ready,
@@ -105,8 +107,9 @@
              );
          end
      endgenerate
---- a/rtl/cfg_decode.v
-+++ b/rtl/cfg_decode.v
+diff -ru a/rtl/cfg_decode.v b/rtl/cfg_decode.v
+--- a/rtl/cfg_decode.v	2026-12-27 14:15:58.491406812 +0000
++++ b/rtl/cfg_decode.v	2026-12-27 14:15:58.640091003 +0000
 @@ -13,7 +13,7 @@
      output wire        reg_write,
      output wire [4:0]  reg_addr,
@@ -125,8 +128,9 @@
          end else if ((state == STATE_WAIT) && read_pipe[1]) begin
              data <= in_law ? law_rdata : zone_rd_data;
          end else if ((state == STATE_SEND) && rb_ready && (sent != 3'd0)) begin
---- a/rtl/cfg_regs.v
-+++ b/rtl/cfg_regs.v
+diff -ru a/rtl/cfg_regs.v b/rtl/cfg_regs.v
+--- a/rtl/cfg_regs.v	2026-12-27 14:15:58.491430997 +0000
++++ b/rtl/cfg_regs.v	2026-12-27 14:15:58.640127682 +0000
 @@ -8,13 +8,14 @@
      input  wire         reg_write,
      input  wire [4:0]   reg_addr,
@@ -166,8 +170,9 @@
              endcase
          end
      end
---- a/rtl/delay_tracker.v
-+++ b/rtl/delay_tracker.v
+diff -ru a/rtl/delay_tracker.v b/rtl/delay_tracker.v
+--- a/rtl/delay_tracker.v	2026-12-27 14:15:58.491509534 +0000
++++ b/rtl/delay_tracker.v	2026-12-27 14:16:13.589425382 +0000
 @@ -1,6 +1,8 @@
  // Receive delay tracker
  
@@ -193,31 +198,49 @@
  );
  
      reg  [9:0]  position_low;
-@@ -33,6 +37,8 @@
+@@ -30,9 +34,14 @@
+     reg  [4:0]  advance;
+     reg         next_aperture;
+     reg  [4:0]  next_advance;
++    reg         lead_borrow;
++    reg         lead_high;
++    reg         lead_high_borrowed;
  
      wire [4:0]  field_advance = 5'd16 + {{2{zone_field[2]}}, zone_field[2:0]};
      wire [15:0] lead          = write_pointer - {position_high, position_low[9:4]};
-+    wire [15:0] arrival_lead  = arrival - {position_high, position_low[9:4]};
-+    wire        beyond_memory = (TAPS > 3) ? arrival_lead >= 16'd253 : arrival_lead >= 16'd256;
++    wire [15:0] read_position = {position_high, position_low[9:4]};
++    wire [15:0] reach         = (TAPS > 3) ? arrival + 16'd3 : arrival;
  
      // Step the read position, or add the time origin at the start.
      // The origin input is zero outside the start cycle and one step short in it,
-@@ -89,6 +95,13 @@
+@@ -89,6 +98,24 @@
          ready   <= !lead[15] && !started;
      end
  
-+    // Flag a read of a word the memory no longer holds.
-+    // The position is still that of the read in the step cycle. With more than
-+    // three taps the far word m-3 is the oldest one taken.
++    // Compare the arrival count with the position a cycle ahead of the read.
++    // The lead is over the limit when its high byte is not zero. The high bytes
++    // are compared with and without the low bytes' borrow, and the borrow picks
++    // one in the read cycle, so no cycle holds the whole subtraction. With more
++    // than three taps the far word m-3 is the oldest one taken, hence the 3.
 +    always @(posedge clk) begin
-+        stale_read <= step && zone_aperture && beyond_memory;
++        lead_borrow        <= reach[7:0] < read_position[7:0];
++        lead_high          <= reach[15:8] != read_position[15:8];
++        lead_high_borrowed <= reach[15:8] != read_position[15:8] + 8'd1;
++    end
++
++    // Flag a read of a word the memory no longer holds.
++    // The position of the step cycle is still that of the cycle before, since
++    // a channel steps at most every fifth cycle.
++    always @(posedge clk) begin
++        stale_read <= step && zone_aperture && (lead_borrow ? lead_high_borrowed : lead_high);
 +    end
 +
      assign sample   = {position_high[1:0], position_low[9:4]};
      assign phase    = position_low[3:0];
      assign aperture = zone_aperture;
---- a/rtl/tap_ctrl.v
-+++ b/rtl/tap_ctrl.v
+diff -ru a/rtl/tap_ctrl.v b/rtl/tap_ctrl.v
+--- a/rtl/tap_ctrl.v	2026-12-27 14:15:58.492110930 +0000
++++ b/rtl/tap_ctrl.v	2026-12-27 14:15:58.640166324 +0000
 @@ -49,7 +49,7 @@
      localparam [3:0] INSTR_MBIST_STATUS = 4'b0110;
      localparam [3:0] INSTR_BYPASS       = 4'b1111;

@@ -23,9 +23,10 @@ gds = "$results/6_final.gds"
 [frozen]
 start = "$release/6_final.odb"
 keep = ["placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_core.u_engine.u_track*.u_tracker.stale_read*", "u_core.u_engine.stat_stale*",
+except = ["u_core.u_engine.u_track*.u_tracker.stale_read*", "u_core.u_engine.u_track*.u_tracker.lead_*",
+  "u_core.u_engine.stat_stale*",
   "_61102_", "_61104_", "_61105_", "_61106_", "_65727_", "_65729_", "_65730_", "_66654_", "_66655_"]
-reason = "The patch adds 17 registers (a stale_read register in each of the 16 delay trackers and the sticky stat_stale flag), each a new sink of the clk_core tree on the leaf net of its nearest register. The nine gates of release 1.1 that the sweep removes drove only the old fan-in cones of the readback word's bit 26 and of IDCODE bits 28 and 29, whose new cones the ECO builds."
+reason = "The patch adds 65 registers (in each of the 16 delay trackers the three lead_ compare registers and stale_read, and the sticky stat_stale flag), each a new sink of the clk_core tree on the leaf net of its nearest register. The nine gates of release 1.1 that the sweep removes drove only the old fan-in cones of the readback word's bit 26 and of IDCODE bits 28 and 29, whose new cones the ECO builds."
 
 # ECO targets (design plan, section Revision 2 ECO, gives the bounds)
 [[goal]]
@@ -34,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1188
+max = 1691
 
 [[goal]]
 figure = "cells_removed"

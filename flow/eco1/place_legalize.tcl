@@ -1,0 +1,238 @@
+# Armyworm ECO placement
+
+set out $::env(ECO_OUT)
+set fill_cells $::env(FILL_CELLS)
+puts "place: start $::env(ECO_START)"
+puts "place: edited $::env(ECO_EDITED)"
+
+# Read the start names
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(ECO_START)
+set start [dict create]
+foreach inst [[[$start_db getChip] getBlock] getInsts] {
+  dict set start [$inst getName] 1
+}
+odb::dbDatabase_destroy $start_db
+
+read_db $::env(ECO_EDITED)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Remove the fill cells
+set fillers 0
+set spacers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getName] in $fill_cells } {
+    odb::dbInst_destroy $inst
+    incr fillers
+  } elseif { [$master getType] eq "CORE_SPACER" } {
+    incr spacers
+  }
+}
+if { $spacers > 0 } {
+  utl::error FLW 300 "$spacers core spacer cells are not of FILL_CELLS ($fill_cells)"
+}
+puts "place: $fillers fill cells removed"
+
+# Lock the start cells and note where the new ones start
+set status [dict create]
+set initial [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $start $name] } {
+    dict set status $name [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  } else {
+    if { [$inst getPlacementStatus] ne "PLACED" } {
+      utl::error FLW 301 "new cell $name is [$inst getPlacementStatus], not PLACED"
+    }
+    dict set initial $name [$inst getLocation]
+  }
+}
+if { [dict size $initial] == 0 } {
+  utl::error FLW 302 "the edited database holds no cell that the start lacks"
+}
+puts "place: [dict size $status] start cells locked, [dict size $initial] new cells"
+
+# Check the edit's own list of added cells
+foreach listed_file [list cells_added.txt added_instances.txt] {
+  set listed_file [file join [file dirname $::env(ECO_EDITED)] $listed_file]
+  if { ![file exists $listed_file] } { continue }
+  set channel [open $listed_file]
+  set listed [lsearch -all -inline -not [split [read $channel] \n] ""]
+  close $channel
+  set unlisted 0
+  foreach name [dict keys $initial] {
+    if { $name ni $listed && [string map {\\ {}} $name] ni $listed } { incr unlisted }
+  }
+  puts "place: [file tail $listed_file] lists [llength $listed] cells, $unlisted new cells are not on it"
+  break
+}
+
+# Repair the new logic at the placement estimate
+# The cone gates start at the centroids of their pins, and in a trial some X1
+# gates drove wires of a millimetre or more (3.5 ns of slew and -14 ns of setup
+# at slow after routing). Only the nets that new cells drive are open to the
+# repair. Every other net is held, and so is every start cell but those that
+# such a net loads, which the buffering needs to reach.
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty $library
+}
+read_sdc [file rootname $::env(ECO_START)].sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+# Split the new loads off the start nets that they reach from afar
+# A start net that the cones joined far from its driver keeps its start loads
+# on its own wire, and a buffer at the new loads' centroid takes the new ones,
+# so that the repair can buffer them without touching the start wiring. Clock
+# nets are left.
+set split_distance [expr { 100 * $dbu }]
+set splits 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in { POWER GROUND CLOCK } } { continue }
+  set driver_new 0
+  set driven 0
+  set pins {}
+  set clocked 0
+  set sx 0
+  set sy 0
+  foreach iterm [$net getITerms] {
+    set inst_name [[$iterm getInst] getName]
+    if { [$iterm isOutputSignal] } {
+      set driven 1
+      if { [dict exists $initial $inst_name] } { set driver_new 1 }
+      lassign [$iterm getAvgXY] found dx dy
+    } elseif { [$iterm isInputSignal] && [dict exists $initial $inst_name] } {
+      if { [[$iterm getMTerm] getName] eq "CLK" } { set clocked 1 }
+      lappend pins [get_pins [string map {\\ {}} $inst_name]/[[$iterm getMTerm] getName]]
+      lassign [$iterm getAvgXY] found x y
+      incr sx $x
+      incr sy $y
+    }
+  }
+  if { !$driven || $driver_new || $clocked || [llength $pins] == 0 } { continue }
+  set n [llength $pins]
+  if { abs($sx / $n - $dx) + abs($sy / $n - $dy) < $split_distance } { continue }
+  incr splits
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [string map {\\ {}} [$net getName]]] -load_pins $pins \
+    -location [list [expr { $sx / $n / double($dbu) }] [expr { $sy / $n / double($dbu) }]] \
+    -buffer_name eco1_split_$splits -net_name eco1_split_net_$splits
+}
+puts "place: $splits start nets give their new loads to a buffer"
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $status $name] && ![dict exists $initial $name] } {
+    dict set initial $name [$inst getLocation]
+  }
+}
+
+set open_loads [dict create]
+set held_nets 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in { POWER GROUND } } { continue }
+  set new_driver 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [dict exists $initial [[$iterm getInst] getName]] } {
+      set new_driver 1
+    }
+  }
+  if { $new_driver } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } { dict set open_loads [[$iterm getInst] getName] 1 }
+    }
+  } else {
+    $net setDoNotTouch 1
+    incr held_nets
+  }
+}
+set held_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $status $name] && ![dict exists $open_loads $name] } {
+    $inst setDoNotTouch 1
+    incr held_cells
+  }
+}
+puts "place: $held_cells start cells and $held_nets nets held for the repair"
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) \
+  -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin 0.2 -skip_pin_swap -skip_gate_cloning
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } { $inst setDoNotTouch 0 }
+}
+foreach net [$block getNets] {
+  if { [$net isDoNotTouch] } { $net setDoNotTouch 0 }
+}
+set repaired 0
+foreach name [dict keys $initial] {
+  if { [$block findInst $name] == "NULL" } {
+    dict unset initial $name
+    incr repaired -1
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $status $name] && ![dict exists $initial $name] } {
+    dict set initial $name [$inst getLocation]
+    incr repaired
+  }
+}
+puts "place: the repair added $repaired cells, net of any it removed"
+report_worst_slack -max
+
+# Legalize the new cells
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+# Restore the start statuses
+dict for {name value} $status {
+  [$block findInst $name] setPlacementStatus $value
+}
+
+# Report how far the new cells went
+set report [open $::env(REPORTS_DIR)/eco1_place.rpt w]
+set worst 0.0
+set worst_name ""
+set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+set names [open $out/eco1_new_cells.txt w]
+set outlines [open $out/eco1_new_boxes.txt w]
+dict for {name location} $initial {
+  set inst [$block findInst $name]
+  lassign $location ix iy
+  lassign [$inst getLocation] fx fy
+  set distance [expr { (abs($fx - $ix) + abs($fy - $iy)) / double($dbu) }]
+  puts $report [format "%-70s %-22s %9.2f %9.2f  moved %7.2f um" $name [[$inst getMaster] getName] \
+    [expr { $fx / double($dbu) }] [expr { $fy / double($dbu) }] $distance]
+  puts $names $name
+  if { $distance > $worst } {
+    set worst $distance
+    set worst_name $name
+  }
+  set box [$inst getBBox]
+  puts $outlines [format "%.3f %.3f %.3f %.3f" [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] \
+    [expr { [$box xMax] / double($dbu) }] [expr { [$box yMax] / double($dbu) }]]
+  set x0 [expr { min($x0, [$box xMin]) }]
+  set y0 [expr { min($y0, [$box yMin]) }]
+  set x1 [expr { max($x1, [$box xMax]) }]
+  set y1 [expr { max($y1, [$box yMax]) }]
+}
+close $names
+close $outlines
+set figures [format "place: %d new cells legalized, largest displacement %.2f um (%s)" \
+  [dict size $initial] $worst $worst_name]
+puts $report $figures
+close $report
+puts $figures
+
+# Note the window around the change for the picture
+set channel [open $out/eco1_window.txt w]
+puts $channel [format "%.2f %.2f %.2f %.2f" [expr { $x0 / double($dbu) }] [expr { $y0 / double($dbu) }] \
+  [expr { $x1 / double($dbu) }] [expr { $y1 / double($dbu) }]]
+close $channel
+
+write_db $out/eco1_placed.odb
+puts "place: wrote eco1_placed.odb"

@@ -1,0 +1,195 @@
+# Armyworm ECO routing
+
+set out $::env(ECO_OUT)
+set from [expr { [info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route" }]
+set drc_report $::env(REPORTS_DIR)/eco1_drc.rpt
+set route_args [list -output_drc $drc_report -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+
+proc read_names { path } {
+  if { ![file exists $path] } { utl::error FLW 310 "$path does not exist" }
+  set channel [open $path]
+  set names {}
+  foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if { $line ne "" && ![string match #* $line] } { lappend names $line }
+  }
+  close $channel
+  return $names
+}
+
+# Count the router's markers
+proc violations { path } {
+  if { ![file exists $path] } { utl::error FLW 311 "no router report $path" }
+  set channel [open $path]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+set new_cells [dict create]
+foreach name [read_names $out/eco1_new_cells.txt] { dict set new_cells $name 1 }
+
+if { $from eq "route" } {
+  read_db $out/eco1_placed.odb
+  set block [ord::get_db_block]
+  source $::env(FASTROUTE_TCL)
+  foreach {layer adjustment} { Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1 } {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+
+  # Find the nets to route again
+  # The list may spell a bus bit with or without the escapes that odb keeps,
+  # and the nets of every new cell are added to it.
+  set nets [dict create]
+  set missing {}
+  foreach name [read_names $::env(ECO_NETS)] {
+    set net [$block findNet $name]
+    if { $net == "NULL" } { set net [$block findNet [string map {\[ \\\[ \] \\\]} $name]] }
+    if { $net == "NULL" } { set net [$block findNet [string map {\\ {}} $name]] }
+    if { $net == "NULL" } {
+      lappend missing $name
+      continue
+    }
+    dict set nets [$net getName] $net
+  }
+  set listed [dict size $nets]
+  foreach name [dict keys $new_cells] {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } { utl::error FLW 312 "new cell $name is not in the placed database" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni { POWER GROUND } } { dict set nets [$net getName] $net }
+    }
+  }
+  foreach name [lrange $missing 0 9] { puts "route: listed net $name is not in the database" }
+  puts "route: [expr { $listed + [llength $missing] }] nets listed, [llength $missing] of them gone,\
+ [expr { [dict size $nets] - $listed }] more on the new cells"
+
+  # Reroute the changed nets incrementally
+  # The incremental route takes up only nets made after it starts. Rejoining
+  # a pin left the edit's new nets without a guide, so every net to route is
+  # made again under its own name, as a buffer's new net would be.
+  global_route -start_incremental
+  set destroyed 0
+  dict for {name net} $nets {
+    if { [$net getSigType] in { POWER GROUND } || [$net isSpecial] } { continue }
+    if { [$net getWire] != "NULL" } { incr destroyed }
+    set fresh [odb::dbNet_create $block "${name}.eco1_route"]
+    $fresh setSigType [$net getSigType]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
+    dict set nets $name $fresh
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion.rpt
+  puts "route: [dict size $nets] nets routed again, $destroyed of them had a wire"
+
+  # Guide the detoured nets by their pins' box
+  # The incremental route counts the release's wires against the capacity, so
+  # a new net beside the keep-out went 3.3 mm round it for 100 um (0.64 pF).
+  # A net whose guides run over twice its half perimeter and four gcells more
+  # is guided by its pins' box, grown by one gcell, on Metal2 to Metal5 and
+  # left to the detailed router.
+  set tech [[ord::get_db] getTech]
+  set gcell 7200
+  set die [$block getDieArea]
+  set layers {}
+  foreach name { Metal2 Metal3 Metal4 Metal5 } { lappend layers [$tech findLayer $name] }
+  set boxed 0
+  dict for {name net} $nets {
+    set length 0
+    foreach guide [$net getGuides] {
+      if { [$guide getLayer] ne [$guide getViaLayer] } { continue }
+      set box [$guide getBox]
+      incr length [expr { ([$box dx] + [$box dy]) / $gcell }]
+    }
+    set pins [$net getTermBBox]
+    set span [expr { ([$pins dx] + [$pins dy]) / $gcell }]
+    if { $length <= 2 * $span + 4 } { continue }
+    set x0 [expr { max([$die xMin], ([$pins xMin] / $gcell - 1) * $gcell) }]
+    set y0 [expr { max([$die yMin], ([$pins yMin] / $gcell - 1) * $gcell) }]
+    set x1 [expr { min([$die xMax], ([$pins xMax] / $gcell + 2) * $gcell) }]
+    set y1 [expr { min([$die yMax], ([$pins yMax] / $gcell + 2) * $gcell) }]
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getBBox]
+      set px [expr { ([$pin xMin] + [$pin xMax]) / 2 / $gcell * $gcell }]
+      set py [expr { ([$pin yMin] + [$pin yMax]) / 2 / $gcell * $gcell }]
+      set guide [odb::dbGuide_create $net [$tech findLayer Metal1] [lindex $layers 0] \
+        [odb::new_Rect $px $py [expr { $px + $gcell }] [expr { $py + $gcell }]] 0]
+      $guide setIsConnectedToTerm 1
+    }
+    for { set i 0 } { $i < [llength $layers] } { incr i } {
+      set layer [lindex $layers $i]
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+      if { $i + 1 < [llength $layers] } {
+        odb::dbGuide_create $net $layer [lindex $layers [expr { $i + 1 }]] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+      }
+    }
+    puts [format "route: %s guided by its box, %d gcells of guide for a half perimeter of %d" $name $length $span]
+    incr boxed
+  }
+  puts "route: $boxed nets guided by their pins' box"
+  set channel [open $out/eco1_routed_nets.txt w]
+  puts $channel [join [lsort [dict keys $nets]] \n]
+  close $channel
+
+  detailed_route {*}$route_args
+  puts "route: [violations $drc_report] router violations after the detailed route"
+  write_db $out/eco1_routed.odb
+  puts "route: wrote eco1_routed.odb"
+  exit
+}
+
+# Repair antennas in a session of their own
+# After the incremental route in the same session, which leaves some
+# congestion to the detailed router, repair_antennas marked the guides
+# congested and the next detailed route stopped (DRT-0352).
+read_db $out/eco1_routed.odb
+set block [ord::get_db_block]
+
+# Lock every cell but the new ones for the diodes
+# repair_antennas legalizes its diodes, and a placed start cell could move.
+set status [dict create]
+foreach inst [$block getInsts] {
+  if { [dict exists $new_cells [$inst getName]] } { continue }
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    dict set status [$inst getName] PLACED
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# Repair antennas up to three rounds
+set rounds 0
+while { [check_antennas] && $rounds < 3 } {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+dict for {name value} $status {
+  [$block findInst $name] setPlacementStatus $value
+}
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco1_antennas.log]
+set diodes 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "CORE_ANTENNACELL" } { incr diodes }
+}
+set marker_count [violations $drc_report]
+puts "route: $rounds antenna repair rounds, $antenna_nets antenna nets left,\
+ $marker_count router violations, $diodes diodes in the design"
+write_db $out/eco1_antenna.odb
+puts "route: wrote eco1_antenna.odb"
+
+if { $antenna_nets > 0 } {
+  utl::error FLW 313 "$antenna_nets nets break the antenna rule after $rounds repair rounds"
+}
+if { $marker_count > 0 } {
+  utl::error FLW 314 "$marker_count router violations in [file tail $drc_report]"
+}
