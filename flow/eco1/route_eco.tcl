@@ -94,9 +94,11 @@ if { $from eq "route" } {
   # Guide the detoured nets by their pins' box
   # The incremental route counts the release's wires against the capacity, so
   # a new net beside the keep-out went 3.3 mm round it for 100 um (0.64 pF).
-  # A net whose guides run over twice its half perimeter and four gcells more
-  # is guided by its pins' box, grown by one gcell, on Metal2 to Metal5 and
-  # left to the detailed router.
+  # A net whose guides run over four times its half perimeter and 40 gcells
+  # more is guided by its pins' box, grown by one gcell, on Metal2 to Metal5
+  # and left to the detailed router. A bound of twice the half perimeter gave
+  # 550 such nets, and the detailed router still had 550 violations after nine
+  # iterations, where the release's guides had converged in eleven.
   set tech [[ord::get_db] getTech]
   set gcell 7200
   set die [$block getDieArea]
@@ -112,7 +114,7 @@ if { $from eq "route" } {
     }
     set pins [$net getTermBBox]
     set span [expr { ([$pins dx] + [$pins dy]) / $gcell }]
-    if { $length <= 2 * $span + 4 } { continue }
+    if { $length <= 4 * $span + 40 } { continue }
     set x0 [expr { max([$die xMin], ([$pins xMin] / $gcell - 1) * $gcell) }]
     set y0 [expr { max([$die yMin], ([$pins yMin] / $gcell - 1) * $gcell) }]
     set x1 [expr { min([$die xMax], ([$pins xMax] / $gcell + 2) * $gcell) }]
