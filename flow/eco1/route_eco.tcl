@@ -175,6 +175,101 @@ while { [check_antennas] && $rounds < 3 } {
   detailed_route {*}$route_args
   incr rounds
 }
+# Read the router's markers and the nets that each names
+proc router_markers { path } {
+  if { ![file exists $path] } { utl::error FLW 315 "no router report $path" }
+  set markers {}
+  set nets {}
+  set channel [open $path]
+  while { [gets $channel line] >= 0 } {
+    if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      set nets {}
+      foreach token [split [string trim $sources] " "] {
+        if { [string match "net:*" $token] } { lappend nets [string range $token 4 end] }
+      }
+    } elseif { [regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                  $line -> x0 y0 x1 y1 layer] } {
+      lappend markers [list $x0 $y0 $x1 $y1 $nets]
+    } elseif { [regexp {^\s*violation type:} $line] } {
+      set nets {}
+    } elseif { [string trim $line] ne "" } {
+      utl::error FLW 316 "unparsed line in [file tail $path]: $line"
+    }
+  }
+  close $channel
+  return $markers
+}
+
+# Move the new cells under the router's markers and route their nets again
+# Shorts between rerouted wires and start wires can outlast the router's
+# iterations where the new cells crowd the pins. Each new cell within two um
+# of a marker moves with two free sites kept on each side, and every net that
+# a marker names or such a cell touches is routed again. Start cells stay
+# locked, up to three rounds.
+proc clear_markers { block route_args new_cells drc_report } {
+  set markers [router_markers $drc_report]
+  if { [llength $markers] == 0 } { return 0 }
+  set dbu [$block getDefUnits]
+  set cells [dict create]
+  set nets [dict create]
+  foreach marker $markers {
+    lassign $marker x0 y0 x1 y1 names
+    foreach name $names { dict set nets $name 1 }
+    set bx0 [expr { int(($x0 - 2.0) * $dbu) }]
+    set by0 [expr { int(($y0 - 2.0) * $dbu) }]
+    set bx1 [expr { int(($x1 + 2.0) * $dbu) }]
+    set by1 [expr { int(($y1 + 2.0) * $dbu) }]
+    dict for {name unused} $new_cells {
+      set inst [$block findInst $name]
+      if { $inst == "NULL" } { continue }
+      set box [$inst getBBox]
+      if { [$box xMax] > $bx0 && [$box xMin] < $bx1 && [$box yMax] > $by0 && [$box yMin] < $by1 } {
+        dict set cells $name 1
+      }
+    }
+  }
+  puts "route: [llength $markers] router violations left; [dict size $cells] new cells under them move"
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] ne "PLACED" } { continue }
+    if { [dict exists $cells [$inst getName]] } {
+      dpl::set_padding_inst $inst 2 2
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && [$net getSigType] ni { POWER GROUND } } { dict set nets [$net getName] 1 }
+      }
+    } else {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach name [dict keys $cells] { dpl::set_padding_inst [$block findInst $name] 0 0 }
+  set rerouted 0
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if { $net == "NULL" || [$net getSigType] in { POWER GROUND } } { continue }
+    set wire [$net getWire]
+    if { $wire != "NULL" } { odb::dbWire_destroy $wire }
+    incr rerouted
+  }
+  global_route -end_incremental -allow_congestion
+  puts "route: $rerouted nets in or under the markers routed again"
+  detailed_route {*}$route_args
+  return [llength $markers]
+}
+source $::env(FASTROUTE_TCL)
+foreach {layer adjustment} { Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1 } {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set clear_rounds 0
+while { $clear_rounds < 3 && [clear_markers $block $route_args $new_cells $drc_report] > 0 } {
+  incr clear_rounds
+}
+puts "route: $clear_rounds rounds of moves under router violations"
+
 dict for {name value} $status {
   [$block findInst $name] setPlacementStatus $value
 }
