@@ -5,7 +5,7 @@ set -u
 set -o pipefail
 if [ $# -lt 4 ]; then
   echo "usage: $0 EDITED_ODB NETS_CHANGED OUT_DIR THREADS [FIRST_STEP]" >&2
-  echo "steps: place route antenna fill finish gds timing picture" >&2
+  echo "steps: place route clear antenna fill finish gds timing picture" >&2
   exit 2
 fi
 edited=$(realpath "$1")
@@ -16,7 +16,7 @@ first=${5:-place}
 here=$(dirname "$(realpath "$0")")
 root=$(dirname "$(dirname "$here")")
 start=${ECO_START:-/var/cache/armyworm/r27_build/flow/orfs/results/ihp-sg13g2/armyworm/base/6_final.odb}
-steps="place route antenna fill finish gds timing picture"
+steps="place route clear antenna fill finish gds timing picture"
 case " $steps " in
   *" $first "*) ;;
   *) echo "eco: FAIL: unknown step $first" >&2; exit 2 ;;
@@ -85,6 +85,9 @@ for pass in 1 2; do
   fi
   if after route; then
     ECO_FROM=route run_step route $openroad_command "$here/route_eco.tcl"
+  fi
+  if after clear; then
+    ECO_FROM=clear run_step clear $openroad_command "$here/route_eco.tcl"
   fi
   if after antenna; then
     ECO_FROM=antenna run_step antenna $openroad_command "$here/route_eco.tcl"

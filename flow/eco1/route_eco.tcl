@@ -150,31 +150,6 @@ if { $from eq "route" } {
   exit
 }
 
-# Repair antennas in a session of their own
-# After the incremental route in the same session, which leaves some
-# congestion to the detailed router, repair_antennas marked the guides
-# congested and the next detailed route stopped (DRT-0352).
-read_db $out/eco1_routed.odb
-set block [ord::get_db_block]
-
-# Lock every cell but the new ones for the diodes
-# repair_antennas legalizes its diodes, and a placed start cell could move.
-set status [dict create]
-foreach inst [$block getInsts] {
-  if { [dict exists $new_cells [$inst getName]] } { continue }
-  if { [$inst getPlacementStatus] eq "PLACED" } {
-    dict set status [$inst getName] PLACED
-    $inst setPlacementStatus LOCKED
-  }
-}
-
-# Repair antennas up to three rounds
-set rounds 0
-while { [check_antennas] && $rounds < 3 } {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
 # Read the router's markers and the nets that each names
 proc router_markers { path } {
   if { ![file exists $path] } { utl::error FLW 315 "no router report $path" }
@@ -202,10 +177,14 @@ proc router_markers { path } {
 
 # Move the new cells under the router's markers and route their nets again
 # Shorts between rerouted wires and start wires can outlast the router's
-# iterations where the new cells crowd the pins. Each new cell within two um
+# iterations where the new cells crowd the pins. This runs in a session of its
+# own between the route and the antenna repair: after the repair in the same
+# session, the incremental route left guides that the router refused
+# (DRT-0218). Each new cell within two um
 # of a marker moves with two free sites kept on each side, and every net that
-# a marker names or such a cell touches is routed again. Start cells stay
-# locked, up to three rounds.
+# a marker names or such a cell touches is routed again, its guides too: in
+# release run r28 one net kept its box guide over an SRAM and with it all 97
+# of the router's violations. Start cells stay locked, up to three rounds.
 proc clear_markers { block route_args new_cells drc_report } {
   set markers [router_markers $drc_report]
   if { [llength $markers] == 0 } { return 0 }
@@ -253,6 +232,7 @@ proc clear_markers { block route_args new_cells drc_report } {
     if { $net == "NULL" || [$net getSigType] in { POWER GROUND } } { continue }
     set wire [$net getWire]
     if { $wire != "NULL" } { odb::dbWire_destroy $wire }
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
     incr rerouted
   }
   global_route -end_incremental -allow_congestion
@@ -260,15 +240,48 @@ proc clear_markers { block route_args new_cells drc_report } {
   detailed_route {*}$route_args
   return [llength $markers]
 }
-source $::env(FASTROUTE_TCL)
-foreach {layer adjustment} { Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1 } {
-  set_global_routing_layer_adjustment $layer $adjustment
+if { $from eq "clear" } {
+  read_db $out/eco1_routed.odb
+  set block [ord::get_db_block]
+  source $::env(FASTROUTE_TCL)
+  foreach {layer adjustment} { Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1 } {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set clear_rounds 0
+  while { $clear_rounds < 3 && [clear_markers $block $route_args $new_cells $drc_report] > 0 } {
+    incr clear_rounds
+  }
+  puts "route: $clear_rounds rounds of moves under router violations, [violations $drc_report] violations left"
+  write_db $out/eco1_cleared.odb
+  puts "route: wrote eco1_cleared.odb"
+  exit
 }
-set clear_rounds 0
-while { $clear_rounds < 3 && [clear_markers $block $route_args $new_cells $drc_report] > 0 } {
-  incr clear_rounds
+
+# Repair antennas in a session of their own
+# After the incremental route in the same session, which leaves some
+# congestion to the detailed router, repair_antennas marked the guides
+# congested and the next detailed route stopped (DRT-0352).
+read_db $out/eco1_cleared.odb
+set block [ord::get_db_block]
+
+# Lock every cell but the new ones for the diodes
+# repair_antennas legalizes its diodes, and a placed start cell could move.
+set status [dict create]
+foreach inst [$block getInsts] {
+  if { [dict exists $new_cells [$inst getName]] } { continue }
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    dict set status [$inst getName] PLACED
+    $inst setPlacementStatus LOCKED
+  }
 }
-puts "route: $clear_rounds rounds of moves under router violations"
+
+# Repair antennas up to three rounds
+set rounds 0
+while { [check_antennas] && $rounds < 3 } {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
 
 dict for {name value} $status {
   [$block findInst $name] setPlacementStatus $value
