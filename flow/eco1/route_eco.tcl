@@ -182,9 +182,11 @@ proc router_markers { path } {
 # session, the incremental route left guides that the router refused
 # (DRT-0218). Each new cell within two um
 # of a marker moves with two free sites kept on each side, and every net that
-# a marker names or such a cell touches is routed again, its guides too: in
-# release run r28 one net kept its box guide over an SRAM and with it all 97
-# of the router's violations. Start cells stay locked, up to three rounds.
+# a marker names or such a cell touches is made again under its own name, so
+# that the incremental route takes it up with new guides: in release run r28
+# one net kept its box guide over an SRAM and with it all 97 of the router's
+# violations, and with only its wire and guides destroyed it was left with no
+# wire at all. Start cells stay locked, up to three rounds.
 proc clear_markers { block route_args new_cells drc_report } {
   set markers [router_markers $drc_report]
   if { [llength $markers] == 0 } { return 0 }
@@ -229,10 +231,19 @@ proc clear_markers { block route_args new_cells drc_report } {
   set rerouted 0
   foreach name [dict keys $nets] {
     set net [$block findNet $name]
-    if { $net == "NULL" || [$net getSigType] in { POWER GROUND } } { continue }
-    set wire [$net getWire]
-    if { $wire != "NULL" } { odb::dbWire_destroy $wire }
-    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+    if { $net == "NULL" || [$net getSigType] in { POWER GROUND } || [$net isSpecial] } { continue }
+    set fresh [odb::dbNet_create $block "${name}.eco1_clear"]
+    $fresh setSigType [$net getSigType]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
     incr rerouted
   }
   global_route -end_incremental -allow_congestion
