@@ -145,6 +145,7 @@ if { $from eq "route" } {
 
   detailed_route {*}$route_args
   puts "route: [violations $drc_report] router violations after the detailed route"
+  file copy -force $drc_report $::env(REPORTS_DIR)/eco1_route_drc.rpt
   write_db $out/eco1_routed.odb
   puts "route: wrote eco1_routed.odb"
   exit
@@ -258,6 +259,8 @@ if { $from eq "clear" } {
   foreach {layer adjustment} { Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1 } {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+  # Start from the route step's own report, which later steps overwrite
+  file copy -force $::env(REPORTS_DIR)/eco1_route_drc.rpt $drc_report
   set clear_rounds 0
   while { $clear_rounds < 3 && [clear_markers $block $route_args $new_cells $drc_report] > 0 } {
     incr clear_rounds
