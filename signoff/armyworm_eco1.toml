@@ -3,9 +3,10 @@ name = "armyworm_eco1"
 design = "build/eco1/src/design.json"
 patience = 4
 
-# The workload's nine back-to-back shots, which the bench marks
+# The workload's nine back-to-back shots, which the bench marks (the run takes the
+# name of its plusargs, the case folder of the patched copy too)
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
