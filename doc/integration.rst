@@ -868,7 +868,8 @@ Shift-DR.
      - boundary scan (69 bits), output pads driven from its update stage
    * - ``0001``
      - IDCODE
-     - device identification (32 bits), ``0x1A3B1001``
+     - device identification (32 bits), ``0x1A3B1001`` in revision 1 (release 1.1),
+       ``0x2A3B1001`` in revision 2 (release 1.2)
    * - ``0010``
      - SAMPLE/PRELOAD
      - boundary scan (69 bits)
@@ -928,6 +929,14 @@ bits 37 to 52 with SAMPLE/PRELOAD before you load EXTEST. No pad has an output-e
 
 Hand-off views
 --------------
+
+Release 1.2 (revision 2) is the functional ECO of release 1.1. Its views carry the revision in
+their names (``armyworm_rev2.gds``, ``armyworm_rev2.lef``, ``armyworm_rev2.v``,
+``lib/armyworm_rev2_func_<corner>.lib``, ``spef/armyworm_rev2_<corner>.spef``,
+``sdc/armyworm_rev2_<mode>.sdc``, ``armyworm_rev2_chains.txt``, ``armyworm_rev2.bsd``) and stand
+beside release 1.1's. The die, pads, pins and macros are release 1.1's, and so is the clock tree but for its 65 new sinks, so a board or
+package laid out for release 1.1 takes revision 2 as it is; the chains are 338 to 344 cells long,
+and the IDCODE tells the two revisions apart.
 
 The views are built from the final database and GDS of the flow and from the whole sign-off run on
 that database:

@@ -748,6 +748,16 @@ patch's synthesized size:
      - the gates of release 1.1's netlist in the fan-in cones of the three changed registers, the
        most that the sweep can remove
 
+On run r28 the ECO kept every start cell in place (0 moved, 9 removed, 1,398 cells added with
+the split buffers and the repair) and routed clean after its clear step, but missed setup at the
+slow corner by 12.004 ns on new nets: the incremental global route counts the release's wires
+against the capacity and sent many new nets far round (``eco1_net_194``, driven by an X1 gate,
+took 287 fF, and 27 new nets break a slew or capacitance limit at slow). The repair had read
+-0.037 ns on the placement estimate, which does not see those detours. Guiding the detoured nets
+by their pins' box keeps them short but, on 348 nets, kept the detailed router from converging,
+and one such box crossed an SRAM. The next step is a repair of the new nets on the routed
+extraction, with their routes taken up again, ahead of the antenna repair.
+
 Test
 ----
 

@@ -276,3 +276,137 @@ What is not in this release
 Run r26, a clean run of commit 8272b97 and the first candidate for release 1.1, gave SIGNOFF FAIL
 (output hold at ``out_d[6]``, the ``clk_core`` port budget and the chain file's lockup positions);
 ``runs/r24_r26_release_1_1.rst`` has its record.
+
+Release 1.2
+-----------
+
+Release 1.2 is revision 2 of the part: ``STATUS.stale`` flags a read beyond the delay memories'
+history, and IDCODE reads ``0x2A3B1001`` (version 2). Its layout is the functional ECO of run r28
+(``runs/r28_release_1_2.rst``) on the release 1.1 layout, which the same run rebuilt. The release
+commit is the commit that carries this section; its flow, checks and patches are those of commit
+2beec1f, and the commits after it change only records and documents. Release 1.1 stands as it
+was described above.
+
+Verdict
+~~~~~~~
+
+::
+
+    SIGNOFF FAIL armyworm_eco1 (not signed off): 25 passed; failed: rtl, power, ir, slack, electrical,
+    record; open: routing; not applicable: levels, faults
+
+**The design is not signed off, and revision 2 fails sign-off.** Its open and failed items are
+the rows below. ``signoff run --release`` was not run, since the verdict is not PASS.
+
+The release 1.1 layout, rebuilt in the same run from the committed sources, gave r27's verdict
+and figures to the digit (``record`` 21 of 21 against ``runs/signoff.csv``).
+
+How the release was made
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A clean clone at commit 982ea2e with an empty build folder, 4 threads at every stage; one
+  ``make signoff``, started 11:58 (UTC, 2026-12-27). The base flow, release 1.1's sign-off,
+  project checks, TAP tests and views ran once and passed.
+- The clone's checkout was moved on to the commits that completed the ECO's scripts while the
+  base flow ran (9d12928 before its finishing stage), and to five changes of the ECO's routing scripts
+  during the revision's stream (957e8d9, 20792de, 14d8b8a, 2e08025, 2beec1f). No file that a
+  release 1.1 stage read differs between them.
+- The revision's stream did not run once whole. Its first detailed route, with 348 nets guided
+  by their pins' box, was ended by hand after seven iterations, and ``make signoff-rev2`` was
+  started again (its logic step was up to date). That route ended with 97 router violations,
+  all on one box-guided net over an SRAM, and the antenna step stopped on them. The physical
+  half was then resumed by hand at a new step (clear) after the route, with
+  ``flow/eco1/place_route_finish.sh ... clear``: twice it stopped (the incremental route gave the
+  marker net no guide, then the clear step read a router report that the antenna step had
+  overwritten), and the route step's first marker, read from its report before it was
+  overwritten, was written back to ``eco1_route_drc.rpt`` by hand. The third resume cleared the
+  net in one round and ran to the end; the revision's sign-off, checks, TAP tests and views then
+  ran by ``make`` (targets of ``make signoff-rev2``). Each of these is in the run record.
+
+Figures of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off of the ECO layout, every mode, and the ECO's own figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision 2
+     - Release 1.1 (r27, and r28's rebuild)
+   * - setup WNS slow, typical, fast
+     - -12.004 ns, -2.994 ns, +0.779 ns
+     - +0.212, +0.778, +0.780 ns
+   * - hold WNS slow, typical, fast
+     - +0.130 ns, +0.083 ns, +0.049 ns
+     - +0.131, +0.085, +0.050 ns
+   * - frozen: placement, ports, pins, pin order, outline, clock tree
+     - pass (7 of 7 items)
+     -
+   * - cells added, removed, resized, moved
+     - 1,398, 9, 0, 0
+     - bounds 1,691, 147, -, 0
+   * - nets rerouted
+     - 2,786
+     -
+   * - cell area, utilization
+     - 872,648 um2, 56.51%
+     - 854,020 um2, 56.12%
+   * - power, IR drop
+     - 115.89 mW, 0.91% (second run, ``--only power,ir``)
+     - 115.08 mW, 0.90%
+   * - IDCODE on the final netlist
+     - ``0x2A3B1001``, boundary scan 11 of 11
+     - ``0x1A3B1001``, 11 of 11
+
+DRC, LVS, antenna, the bench (11 runs) on the RTL and in gate simulation, coverage, mutants
+(no survivor in the new logic), equiv, crossings, clocks and every goal pass. The scan shift
+passed on all 16 chains (338 to 344 cells), and BIST on all 12 macros in 5,124 cycles. Of the
+project checks, all pass but the SRAM clock leads (two outside the window, below).
+
+Open items
+~~~~~~~~~~
+
+Every row of ``signoff/pending`` at the release commit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Row
+     - Figure in run r28 and cause
+   * - ``armyworm_eco1:electrical:capacitance/*`` and ``armyworm_eco1:routing``
+     - ``tool:`` rows, as for release 1.1 (``tdo`` at 10.25 pF; the pad ring's TopMetal2 pins), with
+       the same project checks standing in; both pass on the ECO layout.
+   * - ``armyworm_eco1:slack``
+     - setup -12.004 ns at slow (33 endpoints), -2.994 ns at typical: new nets detoured by the
+       ECO's incremental global route, which the placement-estimate repair did not see.
+   * - ``armyworm_eco1:electrical:slew/*``, ``armyworm_eco1:electrical:fanout/*``
+     - 63 slew pins at slow (worst 6.032 ns) on the same nets; 71 fanout pins (worst 26 against
+       8), new loads joined unbuffered to start nets near their drivers.
+   * - ``armyworm_eco1:rtl``
+     - 608 registers and 233 macro inputs called different, with 196 registers of the RTL and 32
+       of the netlist unpaired; ``equiv`` passes; cause not traced.
+   * - ``armyworm_eco1:power``, ``armyworm_eco1:ir``
+     - stopped on the workload's run name; passed on a second run with the name corrected.
+   * - ``armyworm_eco1:record``
+     - no row for the revision in ``runs/signoff.csv`` yet.
+   * - ``rev2_sram_clock_lead`` (project check)
+     - ``u_law`` 0.816 ns and ``u_out_fifo`` 0.805 ns against 0.7 to 0.8 ns at slow.
+
+The two rows of release 1.1 stand as they were.
+
+Deliverables
+~~~~~~~~~~~~
+
+From the release commit: ``eco/`` (the patches and the copy script), ``flow/eco1/`` (the ECO),
+``signoff/armyworm_eco1.toml``, ``views/armyworm_rev2.bsd`` and ``views/armyworm_rev2_chains.txt``,
+the documents, and the views that ``make handoff`` builds into ``build/handoff/`` named
+``armyworm_rev2*`` (not committed), beside release 1.1's.
+
+What is not in this release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Sign-off: the verdict is not PASS.
+- The revision's stream of ``make signoff`` did not run once whole (above).
+- The reset check's RTL part, and the chip bench at ``TAPS`` 4 to 6, were not run on revision 2.

@@ -319,3 +319,24 @@ did not produce that figure.
      - 0 router violations; kit DRC passes
      - 854,020 (sign-off, final)
      - ``r27_release_1_1.rst``
+   * - r28
+     - 982ea2e, moved on to 2beec1f (no release 1.1 stage input differs)
+     - clean clone, ``make signoff`` (4 threads); release 1.1 rebuilt to the digit: SIGNOFF OPEN,
+       open: routing, electrical (``tool:`` rows only), ``record`` 21 of 21
+     - +0.212 (sign-off)
+     - 0 (sign-off)
+     - +0.050 (sign-off, fast); +0.131 at slow
+     - 0 at global route
+     - 0 router violations; kit DRC passes
+     - 854,020 (sign-off, final)
+     - ``r28_release_1_2.rst``
+   * - r28 eco
+     - the same, revision 2 stream resumed by hand (record)
+     - functional ECO of revision 2 on r28's release 1.1 layout; SIGNOFF FAIL (rtl, power, ir, slack, electrical, record); release 1.2
+     - -12.004 (sign-off)
+     - -90.66 (sign-off)
+     - +0.049 (sign-off, fast)
+     - -
+     - 0 router violations after the clear step; kit DRC passes
+     - 872,648 (sign-off, final)
+     - ``r28_release_1_2.rst``

@@ -7,14 +7,37 @@ interpolation lanes, summation with depth gain, and a DDR output link. The host 
 a 4-bit link. The chip has about 30,000 cells, 12 SRAM macros and 90 pads, with full scan, clock
 gating, March C- memory BIST and an IEEE 1149.1 port.
 
-**Release 1.1 is made, and the design is not signed off.** Release 1.1 is the layout of run r27,
-one `make signoff` from a clean clone with an empty build folder, whose flow is that of commit
-4c3d351 (`runs/r27_release_1_1.rst`, `doc/release.rst`). It gave:
+**Release 1.2 is made, and the design is not signed off.** Release 1.2 is revision 2 of the
+part (`STATUS.stale` and IDCODE version 2, interface guide, section Stale reads), made as a
+functional ECO on the rebuilt release 1.1 layout. Its run is r28 (`runs/r28_release_1_2.rst`,
+`doc/release.rst`). The ECO layout's sign-off gave:
+
+    SIGNOFF FAIL armyworm_eco1 (not signed off): 25 passed; failed: rtl, power, ir, slack, electrical,
+    record; open: routing; not applicable: levels, faults
+
+and the release 1.1 layout, rebuilt in the same run, repeated run r27 to the digit:
 
     SIGNOFF OPEN armyworm (not signed off): 29 passed; open: routing, electrical;
     not applicable: frozen, levels, faults
 
-Only SIGNOFF PASS signs the design off. The two open items are the `tool:` rows of
+Only SIGNOFF PASS signs the design off. The ECO kept every start cell in place, passed every
+frozen item, DRC, LVS, antenna, the revision's bench on the RTL and in gate simulation, and its
+goals, but misses setup at the slow corner by 12.004 ns (and at typical by 2.994 ns) on new nets
+that the ECO's incremental route sent far round, with the slew and fanout pins that come with
+them; sign-off's `rtl` item, the power and IR items (stopped on the workload's run name, and
+passed on a second run with the name corrected) and `record` (no row for the revision yet) fail
+as well. Each miss stands in `signoff/pending` with its figure and cause. The revision's RTL, bench and BSDL changes
+are patches in `eco/` that `make` applies to a copy in the build folder; the committed RTL, bench,
+constraints and flow of release 1.1 are as they were, and `make` rebuilds release 1.1 from them.
+
+Release 1.1 is the layout of run r27, one `make signoff` from a clean clone with an empty build
+folder, whose flow is that of commit 4c3d351 (`runs/r27_release_1_1.rst`, `doc/release.rst`). It
+gave:
+
+    SIGNOFF OPEN armyworm (not signed off): 29 passed; open: routing, electrical;
+    not applicable: frozen, levels, faults
+
+The two open items are the `tool:` rows of
 `signoff/pending`, where the command cannot serve this chip, each with a project check that
 passes in its place: the `tdo` pad's capacitance, where the timer counts the pad's own pin on its
 output, and the routing limit, which counts the pad ring's TopMetal2 pins. Nothing else is open
@@ -43,6 +66,55 @@ an extraction scaled to each corner, and runs round after round, each judged on 
 extraction, until no setup, hold, slew, capacitance, fanout or SRAM clock lead miss is left.
 
 ![Final layout with seal ring and fill, run r27](runs/layout.png)
+
+## Revision 2 and its ECO
+
+Revision 2 flags reads beyond the delay memories' history in `STATUS.stale` (bit 26) and shifts
+IDCODE `0x2A3B1001` (version 2). It is kept as patches: `eco/rtl.patch` (RTL), `eco/bench.patch`
+(reference model, bench runs `stale`, `stale_edge` and `sticky`, the IDCODE of the bench and unit
+tests, generated bench cases) and `eco/bsdl.patch` (the BSDL header names the revision).
+`eco/make_copy.py` applies them to a copy of the sources in `build/eco1/src`, with a design file
+of its own, and `flow/eco1/run.sh` makes the layout from the rebuilt release 1.1 database
+(design plan, section Revision 2 ECO):
+
+1. synthesis of the patched copy with the release's settings;
+2. the registers whose next state changed, found by proof (3 changed, 65 new);
+3. their fan-in cones built into the database, with 182 nets of the start reused where a proof
+   shows them equal, the dead gates swept (9), the new registers stitched into the nearest scan
+   chains, and the edited netlist proved equal to the revision's;
+4. placement of the new cells in free sites with every start cell locked, a buffer for new loads
+   far from a start driver, repair of the new nets, incremental route of the changed nets, a
+   clear step for the router's last markers, antenna repair, fill, GDS with seal ring and fill,
+   and timing at slow and fast.
+
+Its sign-off configuration, `signoff/armyworm_eco1.toml` (name `armyworm_eco1`), includes the
+same locked limits, points at the patched copy and the ECO's databases, and holds placement,
+ports, pins, pin order, outline and the clock tree frozen against the rebuilt release 1.1
+database, except the 65 new registers and the 9 swept gates. Its goals are the ECO's own targets:
+no start cell moved, at most 1,691 cells added and 147 removed (bounds derived from the patch's
+synthesized size in the design plan), and the revision's bench figures (`stale_checks` 50,
+`sticky_checks` 41, `idcode_checks` 4), whose runs also pass in gate simulation. The revision's
+views are `views/armyworm_rev2.bsd` and `views/armyworm_rev2_chains.txt`, which sign-off compares
+with the ones the run builds.
+
+| Figure | Release 1.1 layout (rebuilt, run r28) | Revision 2 ECO layout (run r28) |
+|---|---|---|
+| Sign-off verdict | SIGNOFF OPEN (`tool:` rows only) | SIGNOFF FAIL: rtl, power, ir, slack, electrical, record |
+| Setup WNS slow, typical, fast | +0.212, +0.778, +0.780 ns | **miss**: -12.004 ns, -2.994 ns, +0.779 ns |
+| Hold WNS slow, typical, fast | +0.131, +0.085, +0.050 ns | +0.130 ns, +0.083 ns, +0.049 ns |
+| Frozen items (placement, ports, pins, pin order, outline, clock tree) | - | pass |
+| Cells added, removed, resized, moved | - | 1,398, 9, 0, 0 (bounds 1,691, 147, -, 0) |
+| Nets rerouted | - | 2,786 (sign-off); 1,379 start nets and 1,398 new nets (the ECO's count) |
+| Cell area, utilization | 854,020 um2, 56.12% | 872,648 um2, 56.51% |
+| Power, IR drop | 115.08 mW, 0.90% | 115.89 mW, 0.91% (second run, `--only power,ir`) |
+| Slew, capacitance, fanout pins | `tdo` capacitance only | **miss**: 63 slew pins at slow, 71 fanout pins; `tdo` capacitance |
+| DRC, LVS, antenna | pass | pass |
+| Bench on the RTL and in gate simulation | 8 runs pass | 11 runs pass; `stale_checks` 50, `sticky_checks` 41, `idcode_checks` 4 |
+| Scan shift; chains | 16 of 16; 338 or 339 cells | 16 of 16; 338 to 344 cells |
+| Boundary scan (IDCODE), BIST on the final netlist | 11 of 11 (`0x1A3B1001`); 12 of 12 in 5,124 cycles | 11 of 11 (`0x2A3B1001`); 12 of 12 in 5,124 cycles |
+| Project checks | all pass | all pass but the SRAM clock leads: `u_law` 0.816 ns and `u_out_fifo` 0.805 ns against 0.7 to 0.8 |
+
+![Revision 2 ECO around the new cells, run r28](runs/layout_rev2_change.png)
 
 ## RTL freeze and outline
 
@@ -94,17 +166,22 @@ The test command, which CI runs:
     make ci
 
 It runs the unit benches, the formal proofs behind timing exceptions, `signoff run
-signoff/armyworm.toml --only lock,design,bench,coverage,mutants`, the flow through global placement
-with its floorplan, placement and scan checks, and `signoff run --early` on the placed database.
+signoff/armyworm.toml --only lock,design,bench,coverage,mutants`, `signoff run
+signoff/armyworm_eco1.toml --only lock,design,bench` on the patched copy of revision 2, the flow
+through global placement with its floorplan, placement and scan checks, and `signoff run --early`
+on the placed database. It took 9 min on a fresh clone of commit 957e8d9 with an empty HOME.
 
 The whole build and sign-off, from a clean checkout (2 h 59 min in run r27):
 
     make signoff
 
 It runs synthesis, floorplan, placement with scan stitching, the clock trees, global and detailed
-route, the ECO rounds, the final report, the GDS with seal ring and fill, then `signoff run
-signoff/armyworm.toml` whole, the scan shift test on the final netlist and the project checks
-below, the final-netlist TAP tests and the hand-off views. Each flow stage saves its database and
+route, the ECO rounds, the final report, the GDS with seal ring and fill. Then two streams run side
+by side: `signoff run signoff/armyworm.toml` whole, the scan shift test on the final netlist, the
+project checks below, the final-netlist TAP tests and the hand-off views of release 1.1; and the
+revision 2 ECO (`make eco1`), `signoff run signoff/armyworm_eco1.toml` whole and the same tests,
+checks and views on the ECO layout (`make signoff-rev2`). The reset check's RTL part reads the
+release's sources, so on the ECO layout it simulates the netlist alone. Each flow stage saves its database and
 runs again only when the content of its inputs changes. A stage repeats exactly only at a fixed
 thread count and with its inputs in a fixed order (run r22 found one order that followed memory
 addresses, fixed since), so the counts are pinned by stage (`flow/flow.mk`): `ROUTE_CORES` from synthesis to
@@ -125,6 +202,7 @@ that round's slow and fast extraction and one corner to a session: the `clk_core
 Both were seen to fail on run r26's last ECO round, which missed both at sign-off (`runs/r27_release_1_1.rst`).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds`,
+`eco1-src` (the patched copy), `eco1`, `signoff-rev2`, `signoff-function-rev2`,
 `picture`, `checks` (the project checks on the existing databases), `checks-fail-demo` (each
 project check on a doctored input), `handoff`, `bscan-netlist`, `bist-netlist`, `bench`,
 `bench-icarus`, `cases`, `taps6`, `unit`, `proofs`.
@@ -147,7 +225,7 @@ also seen to fail on its doctored input. Sign-off's gate simulation passed every
 
 ### Hand-off views
 
-`make handoff` builds them from the final database into `build/handoff/`; none is committed. The release runs r12 and r27 built every one.
+`make handoff` builds them from the final database into `build/handoff/`; none is committed. The release runs r12 and r27 built every one. It builds the revision 2 views too, from the ECO layout, beside them and named for the revision (`armyworm_rev2.gds`, `lib/armyworm_rev2_func_<corner>.lib` and so on, with `armyworm_rev2.bsd`).
 
 | View | File | Target |
 |---|---|---|
@@ -158,7 +236,7 @@ also seen to fail on its doctored input. Sign-off's gate simulation passed every
 | SPEF per corner (sign-off's extraction) | `spef/armyworm_<corner>.spef` | `handoff-spef` |
 | SDC of each mode, sourced files inlined | `sdc/armyworm_<mode>.sdc` | `handoff-sdc` |
 | scan chain definitions | `armyworm_chains.txt`, committed as `views/armyworm_chains.txt` and compared by sign-off | `handoff-chains` |
-| boundary-scan description | `views/armyworm.bsd` (committed, from `scripts/gen_bsdl.py`) | |
+| boundary-scan description | `views/armyworm.bsd` (committed, from `scripts/gen_bsdl.py`); revision 2: `views/armyworm_rev2.bsd`, from the patched copy | |
 
 ## Project checks
 
@@ -268,6 +346,27 @@ These were found by probes or by reasoning and are not covered by a failing chec
   cells under the violations left and routes their nets again, which cleared run r08's; on run
   r09's database the router had not converged when its ECO was stopped. A violation that no move
   clears stays in the database and in sign-off's DRC.
+
+Revision 2 (release 1.2):
+
+- The revision's stream of run r28 did not run once whole: its route was stopped by hand once,
+  and its physical half was resumed by hand at the clear step three times, the last time with the
+  route step's first marker written back to the router report by hand (`runs/r28_release_1_2.rst`).
+  The scripts now keep the route step's report and clear its markers, but no run has yet gone
+  through them unattended.
+- The route step still guides a net by its pins' box when its global route detours far (10 nets
+  in r28), and one such box crossed an SRAM. The clear step routed that net again, on the
+  incremental route's own guides.
+- The stale flag counts a sample from its arrival in the core cycle before the read. At the
+  specified ADC rate the read can come one or two samples after the group's newest sample, so a
+  channel 255 samples behind may set the flag (interface guide, section Stale reads); the exact
+  boundary holds, and is tested, with samples at least ten core cycles apart.
+- The revision's chip bench runs at `TAPS` = 3 only; `TAPS` 2 and 4 to 6 were covered by the
+  design review's scratch bench, which is not in the repository.
+- The reset check's RTL part reads the release's sources, so on the ECO layout only the netlist
+  part runs.
+- `idcode_checks` counts the four explicit IDCODE reads of the `tap` run, not the IDCODE bits that
+  its random TAP walk checks.
 
 ## Layout of the repository
 
