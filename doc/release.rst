@@ -284,7 +284,9 @@ Release 1.2 is revision 2 of the part: ``STATUS.stale`` flags a read beyond the 
 history, and IDCODE reads ``0x2A3B1001`` (version 2). Its layout is the functional ECO of run r28
 (``runs/r28_release_1_2.rst``) on the release 1.1 layout, which the same run rebuilt. The release
 commit is the commit that carries this section; its flow, checks and patches are those of commit
-2beec1f, and the commits after it change only records and documents. Release 1.1 stands as it
+2beec1f. Commit 15ef01c then corrected the power workload's run name in the revision's sign-off
+configuration, for the second run of the power and IR items, and the commits after it change only
+records and documents. Release 1.1 stands as it
 was described above.
 
 Verdict

@@ -6,9 +6,10 @@ Every stage of the run used 4 threads, and every sign-off run 7 or 8 jobs.
 - **r28**, ``make signoff`` from a clean clone with an empty build folder, started at 11:58
   (UTC, 2026-12-27) at commit 982ea2e, whose makefiles are those of the release commit. The
   clone's checkout was moved on while the base flow ran: to 9d12928 before its finishing stage
-  (the ECO scripts, the revision's patches, views and sign-off configuration) and to 957e8d9
-  and 20792de during the ECO's route (two changes of the ECO's routing scripts, below). No file
-  that the release 1.1 stages read differs between these commits.
+  (the ECO scripts, the revision's patches, views and sign-off configuration), then to 957e8d9,
+  20792de, 14d8b8a, 2e08025 and 2beec1f during the revision's route (changes of the ECO's routing
+  scripts, below) and to 15ef01c for the second power and IR run. No file that the release 1.1
+  stages read differs between these commits.
 - The revision 2 stream stopped once, by hand: its first detailed route, with 348 nets guided
   by their pins' box, still had 4,589 router violations after seven iterations (the logic step
   and placement had run), so its router was ended and ``make signoff-rev2`` was started again in
