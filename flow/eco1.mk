@@ -15,6 +15,12 @@ ECO1_SIGNOFF_OUT = build/signoff/armyworm_eco1
 ECO1_CHECKS = $(CURDIR)/build/checks_rev2
 ECO1_HANDOFF = $(CURDIR)/$(ECO1_BUILD)/handoff
 ECO1_ON = FINAL_ODB=$(ECO1_ODB) FINAL_GDS=$(ECO1_GDS)
+# The ECO runs beside release 1.1's sign-off, and its route takes most of its
+# time, so it has threads of its own; its results repeat at a fixed count
+ECO1_THREADS ?= 8
+# --record for the revision alone, which has no row in runs/signoff.csv until a
+# whole run writes it, while release 1.1's sign-off still compares its row
+ECO1_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
 .PHONY: eco1-src eco1 signoff-rev2 signoff-run-rev2 signoff-scan-rev2 checks-rev2 bscan-netlist-rev2 \
   bist-netlist-rev2 handoff-chains-rev2 handoff-rev2 signoff-function-rev2
@@ -28,7 +34,7 @@ eco1-src:
 # Synthesize the patched copy, bring its changes into the release database and finish the layout
 eco1: gds eco1-src
 	bash flow/eco1/run.sh --src $(ECO1_SRC) --start $(FLOW_RESULTS) --work $(CURDIR)/$(ECO1_BUILD) \
-	  --out $(ECO1_RESULTS) --threads $(NUM_CORES)
+	  --out $(ECO1_RESULTS) --threads $(ECO1_THREADS)
 
 # Sign off the revision and run the project checks on its layout
 signoff-rev2:
@@ -37,7 +43,7 @@ signoff-rev2:
 	  bscan-netlist-rev2 bist-netlist-rev2 handoff-rev2
 
 signoff-run-rev2:
-	signoff run signoff/armyworm_eco1.toml -j 7 $(SIGNOFF_ARGS) --out $(ECO1_SIGNOFF_OUT)
+	signoff run signoff/armyworm_eco1.toml -j 7 $(ECO1_SIGNOFF_ARGS) --out $(ECO1_SIGNOFF_OUT)
 
 signoff-scan-rev2:
 	$(MAKE) --no-print-directory signoff-scan $(ECO1_ON) SCAN_CHAINS=$(ECO1_CHAINS) CHECKS_BUILD=$(ECO1_CHECKS)
