@@ -717,13 +717,20 @@ are. The patches in ``eco/`` apply to a copy of the sources in the build folder,
    revision's, register by register.
 4. The new registers are scan flip-flops on the clock and reset leaf nets of their nearest
    registers, each stitched into the nearest chain that keeps the chains within 2% of each other.
-5. A start net that the cones join more than 100 um from its driver gives its new loads to a
-   buffer at their centroid, so that its start wiring keeps its load. The nets that new cells
-   drive are then repaired for slew, capacitance and setup at the placement estimate, with every
-   other net and cell held.
-6. The new cells go into free sites near their logic with every start cell locked. Only the nets
-   whose pins changed are rerouted, antennas are repaired, and fill, seal ring and GDS are
-   written again.
+5. Each new cell starts at the centroid of the cells it connects to, and a pin of another new
+   cell counts sixteen times, so that the cones stay together and their long inputs come from
+   the start nets.
+6. A start net that the cones join gives its new loads to a buffer beside its start pin nearest
+   to them, so that its start wiring keeps its load, unless a single new load joins within
+   100 um. Where the start loads and the new ones would pass the fanout limit of 8, the buffer
+   also takes the start loads with the most setup slack. The nets that new cells drive are then
+   repaired for slew, capacitance and setup at the placement estimate, with every other net and
+   cell held.
+7. The new cells go into free sites near their logic with every start cell locked. The whole
+   design is routed globally in a session of its own with every wire taken out, and only the
+   nets whose pins changed take those guides and are routed again in detail. The new nets are
+   then repaired on the routed extraction, antennas are repaired, and fill, seal ring and GDS
+   are written again.
 
 The bounds on the ECO's size, which its sign-off configuration holds as goals, follow from the
 patch's synthesized size:

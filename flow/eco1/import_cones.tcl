@@ -243,7 +243,13 @@ foreach record $records {
 
 # Place each new cell at the centroid of the pins it connects to
 # Each pin counts its net's driver, or the loads of a net it drives. The new
-# cells move together for a few rounds, anchored by the start cells.
+# cells move one at a time, each halfway to its centroid, for a hundred rounds,
+# anchored by the start cells, and a pin of another new cell counts sixteen
+# times. With every pin counted once, the stages of a tracker's compare chain
+# followed their inputs' drivers, which lie 270 um apart, and alternated
+# between them: in run r28 each X1 stage drove 0.25 to 0.3 pF (-12 ns at slow).
+# Drawn together, the cones' own nets total 31 mm for 88 mm, and their long
+# inputs come from the split buffers of the place step.
 set movable {}
 foreach inst $added {
   if { ![dict exists $tie_of $inst] } { lappend movable $inst }
@@ -284,25 +290,39 @@ set mean [list [expr { [tcl::mathop::+ {*}$fixed_x] / [llength $fixed_x] }] \
 foreach inst $movable {
   dict set positions $inst $mean
 }
-for { set round 0 } { $round < 30 } { incr round } {
-  set next [dict create]
-  foreach inst $movable {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach other [dict get $anchors $inst] {
-      if { [dict exists $positions $other] } {
-        lassign [dict get $positions $other] x y
-      } else {
-        lassign [center $other] x y
-      }
-      incr sum_x $x
-      incr sum_y $y
-      incr count
+foreach inst $movable {
+  set fixed_sum [list 0 0]
+  set fixed_count 0
+  set linked {}
+  foreach other [dict get $anchors $inst] {
+    if { [dict exists $positions $other] } {
+      lappend linked $other
+    } else {
+      lassign [center $other] x y
+      set fixed_sum [list [expr { [lindex $fixed_sum 0] + $x }] [expr { [lindex $fixed_sum 1] + $y }]]
+      incr fixed_count
     }
-    dict set next $inst [expr { $count ? [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]] : $mean }]
   }
-  set positions $next
+  dict set pull $inst [list $fixed_sum $fixed_count $linked]
+  if { $fixed_count > 0 } {
+    dict set positions $inst [list [expr { [lindex $fixed_sum 0] / $fixed_count }] \
+      [expr { [lindex $fixed_sum 1] / $fixed_count }]]
+  }
+}
+for { set round 0 } { $round < 100 } { incr round } {
+  foreach inst $movable {
+    lassign [dict get $pull $inst] fixed_sum count linked
+    lassign $fixed_sum sum_x sum_y
+    foreach other $linked {
+      lassign [dict get $positions $other] x y
+      set sum_x [expr { $sum_x + 16 * $x }]
+      set sum_y [expr { $sum_y + 16 * $y }]
+      incr count 16
+    }
+    if { $count == 0 } { continue }
+    lassign [dict get $positions $inst] x y
+    dict set positions $inst [list [expr { ($x + $sum_x / $count) / 2 }] [expr { ($y + $sum_y / $count) / 2 }]]
+  }
 }
 proc place_at { inst point } {
   set master [$inst getMaster]

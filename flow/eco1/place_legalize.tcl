@@ -82,43 +82,81 @@ foreach library $::env(SLOW_LIB_FILES) {
 read_sdc [file rootname $::env(ECO_START)].sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-# Split the new loads off the start nets that they reach from afar
-# A start net that the cones joined far from its driver keeps its start loads
-# on its own wire, and a buffer at the new loads' centroid takes the new ones,
-# so that the repair can buffer them without touching the start wiring. Clock
-# nets are left.
+# Split the new loads off the start nets that they join
+# A start net keeps its start loads on its own wire, and a buffer beside the
+# start pin nearest to the new loads takes them, so that the repair can buffer
+# them without touching the start wiring. A lone new load within 100 um joins
+# the start net itself. Where the start loads and the new ones together pass
+# the fanout limit of 8 (64 position nets with eight start loads each in run
+# r28), the buffer also takes the start loads with the most setup slack, down to
+# seven on the start driver. Clock nets are left.
 set split_distance [expr { 100 * $dbu }]
+set fanout_limit 8
+estimate_parasitics -placement
 set splits 0
+set moved_loads 0
 foreach net [$block getNets] {
   if { [$net getSigType] in { POWER GROUND CLOCK } } { continue }
   set driver_new 0
   set driven 0
   set pins {}
+  set start_loads {}
+  set start_points {}
   set clocked 0
   set sx 0
   set sy 0
   foreach iterm [$net getITerms] {
     set inst_name [[$iterm getInst] getName]
+    lassign [$iterm getAvgXY] found x y
     if { [$iterm isOutputSignal] } {
       set driven 1
       if { [dict exists $initial $inst_name] } { set driver_new 1 }
-      lassign [$iterm getAvgXY] found dx dy
+      set dx $x
+      set dy $y
+      lappend start_points [list $x $y]
     } elseif { [$iterm isInputSignal] && [dict exists $initial $inst_name] } {
       if { [[$iterm getMTerm] getName] eq "CLK" } { set clocked 1 }
       lappend pins [get_pins [string map {\\ {}} $inst_name]/[[$iterm getMTerm] getName]]
-      lassign [$iterm getAvgXY] found x y
       incr sx $x
       incr sy $y
+    } elseif { [$iterm isInputSignal] } {
+      set pin [get_pins [string map {\\ {}} $inst_name]/[[$iterm getMTerm] getName]]
+      lappend start_loads [list $pin $x $y]
+      lappend start_points [list $x $y]
     }
   }
   if { !$driven || $driver_new || $clocked || [llength $pins] == 0 } { continue }
   set n [llength $pins]
-  if { abs($sx / $n - $dx) + abs($sy / $n - $dy) < $split_distance } { continue }
+  set cx [expr { $sx / $n }]
+  set cy [expr { $sy / $n }]
+  set far [expr { abs($cx - $dx) + abs($cy - $dy) >= $split_distance }]
+  set crowded [expr { [llength $start_loads] + $n > $fanout_limit }]
+  if { $n == 1 && !$far && !$crowded } { continue }
+  set excess [expr { [llength $start_loads] + 1 - $fanout_limit }]
+  if { $excess > 0 } {
+    set ranked {}
+    foreach load $start_loads {
+      set slack [get_property [lindex $load 0] slack_max]
+      if { $slack eq "INF" || $slack eq "" } { set slack 1e30 }
+      lappend ranked [list $slack {*}$load]
+    }
+    foreach load [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr { $excess - 1 }]] {
+      lappend pins [lindex $load 1]
+      incr moved_loads
+    }
+  }
+  set best ""
+  foreach point $start_points {
+    lassign $point px py
+    set distance [expr { abs($px - $cx) + abs($py - $cy) }]
+    if { $best eq "" || $distance < [lindex $best 0] } { set best [list $distance $px $py] }
+  }
   incr splits
   insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [string map {\\ {}} [$net getName]]] -load_pins $pins \
-    -location [list [expr { $sx / $n / double($dbu) }] [expr { $sy / $n / double($dbu) }]] \
+    -location [list [expr { [lindex $best 1] / double($dbu) }] [expr { [lindex $best 2] / double($dbu) }]] \
     -buffer_name eco1_split_$splits -net_name eco1_split_net_$splits
 }
+puts "place: $moved_loads start loads join the split buffers to keep their drivers' fanout"
 puts "place: $splits start nets give their new loads to a buffer"
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -5,7 +5,7 @@ set -u
 set -o pipefail
 if [ $# -lt 4 ]; then
   echo "usage: $0 EDITED_ODB NETS_CHANGED OUT_DIR THREADS [FIRST_STEP]" >&2
-  echo "steps: place route clear antenna fill finish gds timing picture" >&2
+  echo "steps: place guides route repair clear antenna fill finish gds timing picture" >&2
   exit 2
 fi
 edited=$(realpath "$1")
@@ -16,7 +16,7 @@ first=${5:-place}
 here=$(dirname "$(realpath "$0")")
 root=$(dirname "$(dirname "$here")")
 start=${ECO_START:-/var/cache/armyworm/r27_build/flow/orfs/results/ihp-sg13g2/armyworm/base/6_final.odb}
-steps="place route clear antenna fill finish gds timing picture"
+steps="place guides route repair clear antenna fill finish gds timing picture"
 case " $steps " in
   *" $first "*) ;;
   *) echo "eco: FAIL: unknown step $first" >&2; exit 2 ;;
@@ -83,8 +83,27 @@ for pass in 1 2; do
     run_step place $openroad_command "$here/place_legalize.tcl"
     CHECK_ODB=$out/eco1_placed.odb run_step frozen_placed $openroad_command "$here/place_frozen.tcl"
   fi
+  if after guides; then
+    ECO_GUIDE_MODE=route ECO_GUIDE_ODB=$out/eco1_placed.odb ECO_GUIDE_NETS=$out/eco1_routed_nets.txt \
+      ECO_GUIDE_FILE=$out/eco1_route_guides.txt run_step guides $openroad_command "$here/route_guides.tcl"
+  fi
   if after route; then
     ECO_FROM=route run_step route $openroad_command "$here/route_eco.tcl"
+  fi
+  # Repair the new nets on the routed extraction, then route the nets it changed
+  if after repair; then
+    run_step repair $openroad_command "$here/route_repair.tcl"
+  fi
+  if after repair && [ ! -s "$out/eco1_repair_nets.txt" ]; then
+    echo "eco: the repair changed no net"
+    cp "$out/eco1_repair_edit.odb" "$out/eco1_repaired.odb"
+    cp "$out/reports/eco1_route_drc.rpt" "$out/reports/eco1_repair_drc.rpt"
+  elif after repair; then
+    ECO_GUIDE_MODE=list ECO_GUIDE_ODB=$out/eco1_repair_edit.odb ECO_GUIDE_NETS=$out/eco1_repair_nets.txt \
+      ECO_GUIDE_FILE=$out/eco1_repair_guides.txt run_step repair_guides $openroad_command "$here/route_guides.tcl"
+    ECO_FROM=route ECO_DETAIL_IN=$out/eco1_repair_edit.odb ECO_DETAIL_NETS=$out/eco1_repair_nets.txt \
+      ECO_DETAIL_GUIDES=$out/eco1_repair_guides.txt ECO_DETAIL_OUT=$out/eco1_repaired.odb \
+      ECO_DETAIL_REPORT=eco1_repair_drc.rpt run_step repair_route $openroad_command "$here/route_eco.tcl"
   fi
   if after clear; then
     ECO_FROM=clear run_step clear $openroad_command "$here/route_eco.tcl"

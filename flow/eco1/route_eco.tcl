@@ -29,51 +29,40 @@ proc violations { path } {
 set new_cells [dict create]
 foreach name [read_names $out/eco1_new_cells.txt] { dict set new_cells $name 1 }
 
+# Route the listed nets again
+# The route step works on the placed database, and the repair step on its own
+# edit, each with the nets and the whole-design guides of its guide step.
 if { $from eq "route" } {
-  read_db $out/eco1_placed.odb
+  set source_odb [expr { [info exists ::env(ECO_DETAIL_IN)] ? $::env(ECO_DETAIL_IN) : "$out/eco1_placed.odb" }]
+  set nets_file [expr { [info exists ::env(ECO_DETAIL_NETS)] ? $::env(ECO_DETAIL_NETS) : "$out/eco1_routed_nets.txt" }]
+  set guide_file [expr { [info exists ::env(ECO_DETAIL_GUIDES)] ? $::env(ECO_DETAIL_GUIDES) : "$out/eco1_route_guides.txt" }]
+  set result_odb [expr { [info exists ::env(ECO_DETAIL_OUT)] ? $::env(ECO_DETAIL_OUT) : "$out/eco1_routed.odb" }]
+  set kept_report [expr { [info exists ::env(ECO_DETAIL_REPORT)] ? $::env(ECO_DETAIL_REPORT) : "eco1_route_drc.rpt" }]
+  read_db $source_odb
   set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
   source $::env(FASTROUTE_TCL)
   foreach {layer adjustment} { Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1 } {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-
-  # Find the nets to route again
-  # The list may spell a bus bit with or without the escapes that odb keeps,
-  # and the nets of every new cell are added to it.
-  set nets [dict create]
-  set missing {}
-  foreach name [read_names $::env(ECO_NETS)] {
-    set net [$block findNet $name]
-    if { $net == "NULL" } { set net [$block findNet [string map {\[ \\\[ \] \\\]} $name]] }
-    if { $net == "NULL" } { set net [$block findNet [string map {\\ {}} $name]] }
-    if { $net == "NULL" } {
-      lappend missing $name
-      continue
-    }
-    dict set nets [$net getName] $net
+  set guides [dict create]
+  if { ![file exists $guide_file] } { utl::error FLW 317 "$guide_file does not exist" }
+  set channel [open $guide_file]
+  while { [gets $channel line] >= 0 } {
+    if { [llength $line] != 8 } { utl::error FLW 318 "unparsed line in [file tail $guide_file]: $line" }
+    dict lappend guides [lindex $line 0] [lrange $line 1 end]
   }
-  set listed [dict size $nets]
-  foreach name [dict keys $new_cells] {
-    set inst [$block findInst $name]
-    if { $inst == "NULL" } { utl::error FLW 312 "new cell $name is not in the placed database" }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && [$net getSigType] ni { POWER GROUND } } { dict set nets [$net getName] $net }
-    }
-  }
-  foreach name [lrange $missing 0 9] { puts "route: listed net $name is not in the database" }
-  puts "route: [expr { $listed + [llength $missing] }] nets listed, [llength $missing] of them gone,\
- [expr { [dict size $nets] - $listed }] more on the new cells"
+  close $channel
 
-  # Reroute the changed nets incrementally
-  # The incremental route takes up only nets made after it starts. Rejoining
-  # a pin left the edit's new nets without a guide, so every net to route is
-  # made again under its own name, as a buffer's new net would be.
+  # Route the listed nets incrementally
+  # The incremental route takes up only nets made after it starts, so every
+  # net to route is made again under its own name, as a buffer's new net would
+  # be.
   global_route -start_incremental
-  set destroyed 0
-  dict for {name net} $nets {
-    if { [$net getSigType] in { POWER GROUND } || [$net isSpecial] } { continue }
-    if { [$net getWire] != "NULL" } { incr destroyed }
+  set nets [dict create]
+  foreach name [read_names $nets_file] {
+    set net [$block findNet $name]
+    if { $net == "NULL" } { utl::error FLW 319 "listed net $name is not in [file tail $source_odb]" }
     set fresh [odb::dbNet_create $block "${name}.eco1_route"]
     $fresh setSigType [$net getSigType]
     foreach iterm [$net getITerms] {
@@ -88,23 +77,19 @@ if { $from eq "route" } {
     $fresh rename $name
     dict set nets $name $fresh
   }
-  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion.rpt
-  puts "route: [dict size $nets] nets routed again, $destroyed of them had a wire"
+  global_route -end_incremental -allow_congestion
+  puts "route: [dict size $nets] nets routed again"
 
-  # Guide the detoured nets by their pins' box
-  # The incremental route counts the release's wires against the capacity, so
-  # a new net beside the keep-out went 3.3 mm round it for 100 um (0.64 pF).
-  # A net whose guides run over four times its half perimeter and 40 gcells
-  # more is guided by its pins' box, grown by one gcell, on Metal2 to Metal5
-  # and left to the detailed router. A bound of twice the half perimeter gave
-  # 550 such nets, and the detailed router still had 550 violations after nine
-  # iterations, where the release's guides had converged in eleven.
-  set tech [[ord::get_db] getTech]
+  # Give each detoured net its whole-design guides
+  # The incremental route counts every start wire as a blockage, and where the
+  # new cells crowd the start wiring it sent nets up to 6 mm round. A net whose
+  # guides run over four times its half perimeter and 40 gcells more takes the
+  # guides that the whole design's global route gave it, with no wire in the
+  # way. Given those guides, all 2,068 listed nets kept the detailed router at
+  # 9,745 violations after four iterations in a trial, and a box round each
+  # detoured net's pins, which run r28 used, crossed an SRAM.
   set gcell 7200
-  set die [$block getDieArea]
-  set layers {}
-  foreach name { Metal2 Metal3 Metal4 Metal5 } { lappend layers [$tech findLayer $name] }
-  set boxed 0
+  set replaced 0
   dict for {name net} $nets {
     set length 0
     foreach guide [$net getGuides] {
@@ -115,39 +100,25 @@ if { $from eq "route" } {
     set pins [$net getTermBBox]
     set span [expr { ([$pins dx] + [$pins dy]) / $gcell }]
     if { $length <= 4 * $span + 40 } { continue }
-    set x0 [expr { max([$die xMin], ([$pins xMin] / $gcell - 1) * $gcell) }]
-    set y0 [expr { max([$die yMin], ([$pins yMin] / $gcell - 1) * $gcell) }]
-    set x1 [expr { min([$die xMax], ([$pins xMax] / $gcell + 2) * $gcell) }]
-    set y1 [expr { min([$die yMax], ([$pins yMax] / $gcell + 2) * $gcell) }]
+    if { ![dict exists $guides $name] } { utl::error FLW 322 "detoured net $name has no whole-design guide" }
     foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
-    foreach iterm [$net getITerms] {
-      set pin [$iterm getBBox]
-      set px [expr { ([$pin xMin] + [$pin xMax]) / 2 / $gcell * $gcell }]
-      set py [expr { ([$pin yMin] + [$pin yMax]) / 2 / $gcell * $gcell }]
-      set guide [odb::dbGuide_create $net [$tech findLayer Metal1] [lindex $layers 0] \
-        [odb::new_Rect $px $py [expr { $px + $gcell }] [expr { $py + $gcell }]] 0]
-      $guide setIsConnectedToTerm 1
+    foreach guide [dict get $guides $name] {
+      lassign $guide layer via_layer x0 y0 x1 y1 to_term
+      set made [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] \
+        [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+      $made setIsConnectedToTerm $to_term
     }
-    for { set i 0 } { $i < [llength $layers] } { incr i } {
-      set layer [lindex $layers $i]
-      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
-      if { $i + 1 < [llength $layers] } {
-        odb::dbGuide_create $net $layer [lindex $layers [expr { $i + 1 }]] [odb::new_Rect $x0 $y0 $x1 $y1] 0
-      }
-    }
-    puts [format "route: %s guided by its box, %d gcells of guide for a half perimeter of %d" $name $length $span]
-    incr boxed
+    puts [format "route: %s takes its whole-design guides, %d gcells of guide for a half perimeter of %d" \
+      $name $length $span]
+    incr replaced
   }
-  puts "route: $boxed nets guided by their pins' box"
-  set channel [open $out/eco1_routed_nets.txt w]
-  puts $channel [join [lsort [dict keys $nets]] \n]
-  close $channel
+  puts "route: $replaced detoured nets take their whole-design guides"
 
   detailed_route {*}$route_args
   puts "route: [violations $drc_report] router violations after the detailed route"
-  file copy -force $drc_report $::env(REPORTS_DIR)/eco1_route_drc.rpt
-  write_db $out/eco1_routed.odb
-  puts "route: wrote eco1_routed.odb"
+  file copy -force $drc_report $::env(REPORTS_DIR)/$kept_report
+  write_db $result_odb
+  puts "route: wrote [file tail $result_odb]"
   exit
 }
 
@@ -253,14 +224,14 @@ proc clear_markers { block route_args new_cells drc_report } {
   return [llength $markers]
 }
 if { $from eq "clear" } {
-  read_db $out/eco1_routed.odb
+  read_db $out/eco1_repaired.odb
   set block [ord::get_db_block]
   source $::env(FASTROUTE_TCL)
   foreach {layer adjustment} { Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1 } {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  # Start from the route step's own report, which later steps overwrite
-  file copy -force $::env(REPORTS_DIR)/eco1_route_drc.rpt $drc_report
+  # Start from the repair step's own report, which later steps overwrite
+  file copy -force $::env(REPORTS_DIR)/eco1_repair_drc.rpt $drc_report
   set clear_rounds 0
   while { $clear_rounds < 3 && [clear_markers $block $route_args $new_cells $drc_report] > 0 } {
     incr clear_rounds
