@@ -80,14 +80,17 @@ if { $from eq "route" } {
   global_route -end_incremental -allow_congestion
   puts "route: [dict size $nets] nets routed again"
 
-  # Give each detoured net its whole-design guides
+  # Give each far detoured net its whole-design guides
   # The incremental route counts every start wire as a blockage, and where the
   # new cells crowd the start wiring it sent nets up to 6 mm round. A net whose
-  # guides run over four times its half perimeter and 40 gcells more takes the
-  # guides that the whole design's global route gave it, with no wire in the
-  # way. Given those guides, all 2,068 listed nets kept the detailed router at
-  # 9,745 violations after four iterations in a trial, and a box round each
-  # detoured net's pins, which run r28 used, crossed an SRAM.
+  # guides run over sixteen times its half perimeter and 80 gcells more takes
+  # the guides that the whole design's global route gave it, with no wire in
+  # the way, and the repair step buffers the nets that stay long. Those guides
+  # lead through the crowded start wiring: given them, all 2,068 listed nets
+  # kept the detailed router at 9,745 violations after four iterations in a
+  # trial, and the 179 nets over four times and 40 gcells more at 3,762 after
+  # five. A box round each detoured net's pins, which run r28 used, crossed an
+  # SRAM.
   set gcell 7200
   set replaced 0
   dict for {name net} $nets {
@@ -99,7 +102,7 @@ if { $from eq "route" } {
     }
     set pins [$net getTermBBox]
     set span [expr { ([$pins dx] + [$pins dy]) / $gcell }]
-    if { $length <= 4 * $span + 40 } { continue }
+    if { $length <= 16 * $span + 80 } { continue }
     if { ![dict exists $guides $name] } { utl::error FLW 322 "detoured net $name has no whole-design guide" }
     foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
     foreach guide [dict get $guides $name] {
