@@ -726,11 +726,13 @@ are. The patches in ``eco/`` apply to a copy of the sources in the build folder,
    also takes the start loads with the most setup slack. The nets that new cells drive are then
    repaired for slew, capacitance and setup at the placement estimate, with every other net and
    cell held.
-7. The new cells go into free sites near their logic with every start cell locked. The whole
-   design is routed globally in a session of its own with every wire taken out, and only the
-   nets whose pins changed take those guides and are routed again in detail. The new nets are
-   then repaired on the routed extraction, antennas are repaired, and fill, seal ring and GDS
-   are written again.
+7. The new cells go into free sites near their logic with every start cell locked. The nets
+   whose pins changed are routed again, incrementally. The incremental global route counts every
+   start wire as a blockage and sends some new nets far round, so a net whose guides run over
+   sixteen times its half perimeter takes the guides of a global route of the whole design with
+   no wire in the way, made in a session of its own. The new nets are then repaired for slew,
+   capacitance, fanout and setup on the routed extraction, the nets that the repair changed are
+   routed the same way, antennas are repaired, and fill, seal ring and GDS are written again.
 
 The bounds on the ECO's size, which its sign-off configuration holds as goals, follow from the
 patch's synthesized size:
@@ -762,8 +764,17 @@ against the capacity and sent many new nets far round (``eco1_net_194``, driven 
 took 287 fF, and 27 new nets break a slew or capacitance limit at slow). The repair had read
 -0.037 ns on the placement estimate, which does not see those detours. Guiding the detoured nets
 by their pins' box keeps them short but, on 348 nets, kept the detailed router from converging,
-and one such box crossed an SRAM. The next step is a repair of the new nets on the routed
-extraction, with their routes taken up again, ahead of the antenna repair.
+and one such box crossed an SRAM.
+
+Run r29 made the ECO again with the steps above. Its compare chains lie together, and a global
+route of the whole design with no wire in the way times its placement at -2.145 ns at slow
+(release 1.1 on the same probe: -0.067 ns), on two long nets of the readback word's bit 26. The
+detailed router did not converge in the crowded start wiring round the new cells: it stood at
+1,329 violations after ten iterations, taking 12 to 17 minutes each, when the run was stopped,
+and no ECO layout was made (``runs/r29_release_1_2.rst``). The next steps are to spread the new
+cells so that their pins do not crowd Metal2, to repair the readback cone's long nets before the
+route, and to keep the clock wires that the ECO does not change out of the router's reach, since
+its rip-up of trunk nets moved two SRAM leads in run r28.
 
 Test
 ----

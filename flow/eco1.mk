@@ -22,7 +22,7 @@ ECO1_THREADS ?= 8
 # whole run writes it, while release 1.1's sign-off still compares its row
 ECO1_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
-.PHONY: eco1-src eco1 signoff-rev2 signoff-run-rev2 signoff-scan-rev2 checks-rev2 bscan-netlist-rev2 \
+.PHONY: eco1-src eco1 signoff-rev2 signoff-run-rev2 signoff-scan-rev2 checks-rev2 check-rtl-rev2 bscan-netlist-rev2 \
   bist-netlist-rev2 handoff-chains-rev2 handoff-rev2 signoff-function-rev2
 
 # Copy the sources, apply the patches and write the revision's BSDL file
@@ -40,7 +40,7 @@ eco1: gds eco1-src
 signoff-rev2:
 	$(MAKE) --no-print-directory -j1 eco1
 	$(MAKE) --no-print-directory -j1 -k handoff-chains-rev2 signoff-run-rev2 signoff-scan-rev2 checks-rev2 \
-	  bscan-netlist-rev2 bist-netlist-rev2 handoff-rev2
+	  check-rtl-rev2 bscan-netlist-rev2 bist-netlist-rev2 handoff-rev2
 
 signoff-run-rev2:
 	signoff run signoff/armyworm_eco1.toml -j 7 $(ECO1_SIGNOFF_ARGS) --out $(ECO1_SIGNOFF_OUT)
@@ -52,6 +52,13 @@ signoff-scan-rev2:
 checks-rev2:
 	$(MAKE) --no-print-directory checks $(ECO1_ON) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) CHECKS_BUILD=$(ECO1_CHECKS) \
 	  RESET_X_ARGS=--skip-rtl
+
+# Prove the patched RTL equal to the ECO layout's netlist through a synthesis of its own
+# It stands in for sign-off's rtl item, which fails on the revision's RTL
+# against any netlist of it (signoff/pending).
+check-rtl-rev2:
+	python3 tests/rtl_rev2/run.py --src $(CURDIR)/$(ECO1_SRC) --netlist $(ECO1_RESULTS)/6_final.v \
+	  --work $(ECO1_CHECKS)/rtl_rev2
 
 bscan-netlist-rev2:
 	$(MAKE) --no-print-directory bscan-netlist $(ECO1_ON) FINAL_BSDL=$(ECO1_BSDL) \

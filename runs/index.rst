@@ -340,3 +340,25 @@ did not produce that figure.
      - 0 router violations after the clear step; kit DRC passes
      - 872,648 (sign-off, final)
      - ``r28_release_1_2.rst``
+   * - r29
+     - f966219, moved on to 8efc3ac (no release 1.1 stage input differs)
+     - clean clone, ``make signoff`` (4 threads); release 1.1 rebuilt to the digit: SIGNOFF OPEN,
+       open: routing, electrical (``tool:`` rows only), ``record`` 21 of 21
+     - +0.212 (sign-off)
+     - 0 (sign-off)
+     - +0.050 (sign-off, fast); +0.131 at slow
+     - 0 at global route
+     - 0 router violations; kit DRC passes
+     - 854,020 (sign-off, final)
+     - ``r29_release_1_2.rst``
+   * - r29 eco
+     - 8efc3ac, then e147b94 (stream restarted by hand)
+     - revision 2 ECO with cones drawn together; route stopped by hand at 1,329 router violations
+       after ten iterations; no ECO layout, no sign-off
+     - -2.145 (global route estimate)
+     - -
+     - -
+     - 1,575 gcells in the incremental global route
+     - 1,329 router violations (stopped)
+     - -
+     - ``r29_release_1_2.rst``

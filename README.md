@@ -30,6 +30,18 @@ as well. Each miss stands in `signoff/pending` with its figure and cause. The re
 are patches in `eco/` that `make` applies to a copy in the build folder; the committed RTL, bench,
 constraints and flow of release 1.1 are as they were, and `make` rebuilds release 1.1 from them.
 
+Since release 1.2 the ECO scripts have changed (design plan, section Revision 2 ECO): the cones
+are drawn together, split buffers sit beside the start pins and keep the fanout limit, far
+detoured nets take the guides of a global route of the whole design, and a repair step runs on
+the routed extraction. Run r29 (`runs/r29_release_1_2.rst`) rebuilt release 1.1 to the digit
+again (`record` 21 of 21) and made the ECO with them, but its detailed route did not converge
+round the new cells (1,329 router violations after ten iterations) and was stopped, so it made
+no revision 2 layout. Release 1.2 stays the layout of run r28. Sign-off's `rtl` item now stands
+as a `tool:` row for the revision: it fails on the patched RTL against its own plain synthesis,
+with no ECO involved, and `make check-rtl-rev2` stands in (an independent synthesis of the
+patched RTL proved equal, register by register, to the ECO's final netlist; it passes on run
+r28's).
+
 Release 1.1 is the layout of run r27, one `make signoff` from a clean clone with an empty build
 folder, whose flow is that of commit 4c3d351 (`runs/r27_release_1_1.rst`, `doc/release.rst`). It
 gave:
@@ -82,10 +94,14 @@ of its own, and `flow/eco1/run.sh` makes the layout from the rebuilt release 1.1
 3. their fan-in cones built into the database, with 182 nets of the start reused where a proof
    shows them equal, the dead gates swept (9), the new registers stitched into the nearest scan
    chains, and the edited netlist proved equal to the revision's;
-4. placement of the new cells in free sites with every start cell locked, a buffer for new loads
-   far from a start driver, repair of the new nets, incremental route of the changed nets, a
+4. placement of the new cells in free sites with every start cell locked, each cone drawn
+   together, a buffer beside the start pin for the new loads of a start net (with start loads
+   where the fanout limit would break), repair of the new nets, incremental route of the changed
+   nets with whole-design guides for the far detoured ones, repair on the routed extraction, a
    clear step for the router's last markers, antenna repair, fill, GDS with seal ring and fill,
-   and timing at slow and fast.
+   and timing at slow and fast. Run r28 used the first forms of the placement and route (cells
+   at their pins' centroids, buffers only for far loads, box guides, no repair after the
+   route); run r29 stopped in the new route.
 
 Its sign-off configuration, `signoff/armyworm_eco1.toml` (name `armyworm_eco1`), includes the
 same locked limits, points at the patched copy and the ECO's databases, and holds placement,
@@ -180,7 +196,8 @@ route, the ECO rounds, the final report, the GDS with seal ring and fill. Then t
 by side: `signoff run signoff/armyworm.toml` whole, the scan shift test on the final netlist, the
 project checks below, the final-netlist TAP tests and the hand-off views of release 1.1; and the
 revision 2 ECO (`make eco1`), `signoff run signoff/armyworm_eco1.toml` whole and the same tests,
-checks and views on the ECO layout (`make signoff-rev2`). The reset check's RTL part reads the
+checks and views on the ECO layout, with `check-rtl-rev2` in place of sign-off's `rtl` item
+(`make signoff-rev2`). The reset check's RTL part reads the
 release's sources, so on the ECO layout it simulates the netlist alone. Each flow stage saves its database and
 runs again only when the content of its inputs changes. A stage repeats exactly only at a fixed
 thread count and with its inputs in a fixed order (run r22 found one order that followed memory
@@ -202,7 +219,7 @@ that round's slow and fast extraction and one corner to a session: the `clk_core
 Both were seen to fail on run r26's last ECO round, which missed both at sign-off (`runs/r27_release_1_1.rst`).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds`,
-`eco1-src` (the patched copy), `eco1`, `signoff-rev2`, `signoff-function-rev2`,
+`eco1-src` (the patched copy), `eco1`, `signoff-rev2`, `signoff-function-rev2`, `check-rtl-rev2`,
 `picture`, `checks` (the project checks on the existing databases), `checks-fail-demo` (each
 project check on a doctored input), `handoff`, `bscan-netlist`, `bist-netlist`, `bench`,
 `bench-icarus`, `cases`, `taps6`, `unit`, `proofs`.
@@ -354,9 +371,18 @@ Revision 2 (release 1.2):
   route step's first marker written back to the router report by hand (`runs/r28_release_1_2.rst`).
   The scripts now keep the route step's report and clear its markers, but no run has yet gone
   through them unattended.
-- The route step still guides a net by its pins' box when its global route detours far (10 nets
-  in r28), and one such box crossed an SRAM. The clear step routed that net again, on the
-  incremental route's own guides.
+- The present ECO scripts have not made a layout: run r29's detailed route stood at 1,329
+  violations after ten iterations, mostly Metal2 shorts where the new cells' pins crowd the start
+  wiring, and was stopped. The repair on the routed extraction, the routing of its changes and
+  every later step have not run on them. On run r29's placement a global route of the whole
+  design reads -2.145 ns at slow, on two long nets of the readback word's bit 26 that the
+  placement estimate does not see.
+- The ECO's detailed router tears up clock nets near its markers, trunk nets among them, and
+  rerouted wires couple onto others; that, not the new sinks, moved run r28's two SRAM leads.
+  Release 1.1 leaves `u_out_fifo` 0.3 ps inside its lead window, so any ECO that lays wire along
+  its registers' trunk can move it out.
+- The leaf nets that took the new registers in run r28 break the fanout limit of 8 on 8 of 17
+  (up to 16 loads); the clock tree is frozen, and the ECO does not yet choose a leaf with room.
 - The stale flag counts a sample from its arrival in the core cycle before the read. At the
   specified ADC rate the read can come one or two samples after the group's newest sample, so a
   channel 255 samples behind may set the flag (interface guide, section Stale reads); the exact
