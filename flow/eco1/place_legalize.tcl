@@ -223,7 +223,19 @@ report_worst_slack -max
 # Legalize the new cells
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# Keep two free sites on each side of every new cell
+# Drawn together, the cones' pins crowded Metal2 among the start wiring, and
+# the detailed router stood at 1,329 violations after ten iterations (run
+# r29). With the sites kept free it went from 13,665 to none in eleven.
+foreach name [dict keys $initial] {
+  set inst [$block findInst $name]
+  if { $inst != "NULL" } { dpl::set_padding_inst $inst 2 2 }
+}
 detailed_placement
+foreach name [dict keys $initial] {
+  set inst [$block findInst $name]
+  if { $inst != "NULL" } { dpl::set_padding_inst $inst 0 0 }
+}
 check_placement -verbose
 
 # Restore the start statuses
