@@ -165,78 +165,85 @@ foreach inst [$block getInsts] {
   }
 }
 
-set open_loads [dict create]
-set held_nets 0
-foreach net [$block getNets] {
-  if { [$net getSigType] in { POWER GROUND } } { continue }
-  set new_driver 0
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] && [dict exists $initial [[$iterm getInst] getName]] } {
-      set new_driver 1
-    }
-  }
-  if { $new_driver } {
+# Repair and legalize twice
+# Legalization moves new cells up to 280 um where the start layout is full, so
+# the second pass repairs the nets at their legal places. With one pass, a
+# global route of the whole design timed run r29's placement at -2.145 ns on
+# nets that the placement estimate had read as short.
+for { set pass 1 } { $pass <= 2 } { incr pass } {
+  set open_loads [dict create]
+  set held_nets 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in { POWER GROUND } } { continue }
+    set new_driver 0
     foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] } { dict set open_loads [[$iterm getInst] getName] 1 }
+      if { [$iterm isOutputSignal] && [dict exists $initial [[$iterm getInst] getName]] } {
+        set new_driver 1
+      }
     }
-  } else {
-    $net setDoNotTouch 1
-    incr held_nets
+    if { $new_driver } {
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } { dict set open_loads [[$iterm getInst] getName] 1 }
+      }
+    } else {
+      $net setDoNotTouch 1
+      incr held_nets
+    }
   }
-}
-set held_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $status $name] && ![dict exists $open_loads $name] } {
-    $inst setDoNotTouch 1
-    incr held_cells
+  set held_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $status $name] && ![dict exists $open_loads $name] } {
+      $inst setDoNotTouch 1
+      incr held_cells
+    }
   }
-}
-puts "place: $held_cells start cells and $held_nets nets held for the repair"
-estimate_parasitics -placement
-repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) \
-  -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin 0.2 -skip_pin_swap -skip_gate_cloning
-foreach inst [$block getInsts] {
-  if { [$inst isDoNotTouch] } { $inst setDoNotTouch 0 }
-}
-foreach net [$block getNets] {
-  if { [$net isDoNotTouch] } { $net setDoNotTouch 0 }
-}
-set repaired 0
-foreach name [dict keys $initial] {
-  if { [$block findInst $name] == "NULL" } {
-    dict unset initial $name
-    incr repaired -1
+  puts "place: $held_cells start cells and $held_nets nets held for the repair"
+  estimate_parasitics -placement
+  repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) \
+    -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin 0.2 -skip_pin_swap -skip_gate_cloning
+  foreach inst [$block getInsts] {
+    if { [$inst isDoNotTouch] } { $inst setDoNotTouch 0 }
   }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $status $name] && ![dict exists $initial $name] } {
-    dict set initial $name [$inst getLocation]
-    incr repaired
+  foreach net [$block getNets] {
+    if { [$net isDoNotTouch] } { $net setDoNotTouch 0 }
   }
-}
-puts "place: the repair added $repaired cells, net of any it removed"
-report_worst_slack -max
+  set repaired 0
+  foreach name [dict keys $initial] {
+    if { [$block findInst $name] == "NULL" } {
+      dict unset initial $name
+      incr repaired -1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $status $name] && ![dict exists $initial $name] } {
+      dict set initial $name [$inst getLocation]
+      incr repaired
+    }
+  }
+  puts "place: pass $pass, the repair added $repaired cells, net of any it removed"
+  report_worst_slack -max
 
-# Legalize the new cells
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-# Keep two free sites on each side of every new cell
-# Drawn together, the cones' pins crowded Metal2 among the start wiring, and
-# the detailed router stood at 1,329 violations after ten iterations (run
-# r29). With the sites kept free it went from 13,665 to none in eleven.
-foreach name [dict keys $initial] {
-  set inst [$block findInst $name]
-  if { $inst != "NULL" } { dpl::set_padding_inst $inst 2 2 }
+  # Legalize the new cells
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  # Keep two free sites on each side of every new cell
+  # Drawn together, the cones' pins crowded Metal2 among the start wiring, and
+  # the detailed router stood at 1,329 violations after ten iterations (run
+  # r29). With the sites kept free it went from 13,665 to none in eleven.
+  foreach name [dict keys $initial] {
+    set inst [$block findInst $name]
+    if { $inst != "NULL" } { dpl::set_padding_inst $inst 2 2 }
+  }
+  detailed_placement
+  foreach name [dict keys $initial] {
+    set inst [$block findInst $name]
+    if { $inst != "NULL" } { dpl::set_padding_inst $inst 0 0 }
+  }
+  check_placement -verbose
 }
-detailed_placement
-foreach name [dict keys $initial] {
-  set inst [$block findInst $name]
-  if { $inst != "NULL" } { dpl::set_padding_inst $inst 0 0 }
-}
-check_placement -verbose
 
 # Restore the start statuses
 dict for {name value} $status {

@@ -101,7 +101,8 @@ for pass in 1 2; do
   elif after repair; then
     ECO_GUIDE_MODE=list ECO_GUIDE_ODB=$out/eco1_repair_edit.odb ECO_GUIDE_NETS=$out/eco1_repair_nets.txt \
       ECO_GUIDE_FILE=$out/eco1_repair_guides.txt run_step repair_guides $openroad_command "$here/route_guides.tcl"
-    ECO_FROM=route ECO_DETAIL_IN=$out/eco1_repair_edit.odb ECO_DETAIL_NETS=$out/eco1_repair_nets.txt \
+    ECO_FROM=route ECO_DETOUR_FACTOR=2 ECO_DETOUR_MARGIN=20 \
+      ECO_DETAIL_IN=$out/eco1_repair_edit.odb ECO_DETAIL_NETS=$out/eco1_repair_nets.txt \
       ECO_DETAIL_GUIDES=$out/eco1_repair_guides.txt ECO_DETAIL_OUT=$out/eco1_repaired.odb \
       ECO_DETAIL_REPORT=eco1_repair_drc.rpt run_step repair_route $openroad_command "$here/route_eco.tcl"
   fi

@@ -85,12 +85,15 @@ if { $from eq "route" } {
   # new cells crowd the start wiring it sent nets up to 6 mm round. A net whose
   # guides run over sixteen times its half perimeter and 80 gcells more takes
   # the guides that the whole design's global route gave it, with no wire in
-  # the way, and the repair step buffers the nets that stay long. Those guides
+  # the way. The repair step routes the rest of the detoured nets again with a
+  # bound of twice and 20 gcells (ECO_DETOUR_FACTOR, ECO_DETOUR_MARGIN). Those guides
   # lead through the crowded start wiring: given them, all 2,068 listed nets
   # kept the detailed router at 9,745 violations after four iterations in a
   # trial, and the 179 nets over four times and 40 gcells more at 3,762 after
   # five. A box round each detoured net's pins, which run r28 used, crossed an
   # SRAM.
+  set factor [expr { [info exists ::env(ECO_DETOUR_FACTOR)] ? $::env(ECO_DETOUR_FACTOR) : 16 }]
+  set margin [expr { [info exists ::env(ECO_DETOUR_MARGIN)] ? $::env(ECO_DETOUR_MARGIN) : 80 }]
   set gcell 7200
   set replaced 0
   dict for {name net} $nets {
@@ -102,7 +105,7 @@ if { $from eq "route" } {
     }
     set pins [$net getTermBBox]
     set span [expr { ([$pins dx] + [$pins dy]) / $gcell }]
-    if { $length <= 16 * $span + 80 } { continue }
+    if { $length <= $factor * $span + $margin } { continue }
     if { ![dict exists $guides $name] } { utl::error FLW 322 "detoured net $name has no whole-design guide" }
     foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
     foreach guide [dict get $guides $name] {
