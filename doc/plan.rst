@@ -726,13 +726,17 @@ are. The patches in ``eco/`` apply to a copy of the sources in the build folder,
    also takes the start loads with the most setup slack. The nets that new cells drive are then
    repaired for slew, capacitance and setup at the placement estimate, with every other net and
    cell held.
-7. The new cells go into free sites near their logic with every start cell locked. The nets
+7. The new cells go into free sites near their logic with every start cell locked, each with two
+   free sites kept on either side so that their pins do not crowd Metal2, and the new nets are
+   repaired again at the legal places. The nets
    whose pins changed are routed again, incrementally. The incremental global route counts every
    start wire as a blockage and sends some new nets far round, so a net whose guides run over
    sixteen times its half perimeter takes the guides of a global route of the whole design with
    no wire in the way, made in a session of its own. The new nets are then repaired for slew,
-   capacitance, fanout and setup on the routed extraction, the nets that the repair changed are
-   routed the same way, antennas are repaired, and fill, seal ring and GDS are written again.
+   capacitance, fanout and setup on the routed extraction, and the nets that the repair changed,
+   with every changed net still detoured over twice its half perimeter, are routed again, the
+   detoured ones on the whole-design guides. Antennas are repaired, and fill, seal ring and GDS
+   are written again.
 
 The bounds on the ECO's size, which its sign-off configuration holds as goals, follow from the
 patch's synthesized size:
@@ -771,10 +775,11 @@ route of the whole design with no wire in the way times its placement at -2.145 
 (release 1.1 on the same probe: -0.067 ns), on two long nets of the readback word's bit 26. The
 detailed router did not converge in the crowded start wiring round the new cells: it stood at
 1,329 violations after ten iterations, taking 12 to 17 minutes each, when the run was stopped,
-and no ECO layout was made (``runs/r29_release_1_2.rst``). The next steps are to spread the new
-cells so that their pins do not crowd Metal2, to repair the readback cone's long nets before the
-route, and to keep the clock wires that the ECO does not change out of the router's reach, since
-its rip-up of trunk nets moved two SRAM leads in run r28.
+and the route was stopped (``runs/r29_release_1_2.rst``). With two free sites kept beside each
+new cell, a trial of the same edit routed from 13,665 violations to none in eleven iterations,
+and the run's revision stream was started again with that and the detoured nets' second route.
+The clock wires that the ECO does not change are still within the router's reach, and its
+rip-up of trunk nets moved two SRAM leads in run r28.
 
 Test
 ----

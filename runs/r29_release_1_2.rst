@@ -92,7 +92,22 @@ The incremental route's detours are also seen in the wire. The release's route l
 third iteration. A fourth trial (``t30``, a weight of 4 and whole-design guides on every changed
 net, 4 threads) laid 3,801 mm and went 18,121, 9,269, 9,011, 4,521 violations before it was
 stopped with the run. A fifth (``t31``, run r29's placement with two free sites kept on each side
-of every new cell) was started after the run stopped.
+of every new cell, 8 threads) was started after the run stopped, and routed clean:
+
+.. code-block:: text
+
+    13,665  3,718  3,706  294  68  15  7  7  5  5  5  0
+
+Its routed extraction at slow, in the repair step, read -20.378 ns: the 16-times bound had left
+detoured nets on X1 gates (``eco1_37``, ``sg13g2_a21oi_1``, at 0.643 pF; ``eco1_0``,
+``sg13g2_a22oi_1``, at 1.236 pF), and the repair added one buffer and resized 187 cells. So the
+ECO now keeps the two free sites (commit 0833bcc), repairs and legalizes twice (the second pass
+added 3 cells), and its repair step routes every changed net still detoured over twice its half
+perimeter again on the whole-design guides (commit 54b73fa).
+
+The revision's stream was started a second time at 23:38 with 0833bcc, stopped by hand in its
+route at 23:41 when the trial's extraction came in, and started a third time at 23:42 with
+54b73fa (``make signoff-rev2 NUM_CORES=4 ECO1_SIGNOFF_ARGS=--record``), from placement.
 
 Timing at the global route
 --------------------------
@@ -147,7 +162,7 @@ it margin. The leaf nets that took the new registers break the fanout limit on 8
 What was not done
 -----------------
 
-The ECO layout of revision 2 was not built by this run, so none of the ECO's figures, its
+The figures below are those of the first two starts. The ECO layout of revision 2 was not built by them, so none of the ECO's figures, its
 sign-off, its project checks, its TAP and BIST tests or its views exist for it; release 1.2 stays
 the layout of run r28 (``runs/r28_release_1_2.rst``). The repair step on the routed extraction,
 the routing of its changes and the later steps of the new ECO scripts have not run on a routed
