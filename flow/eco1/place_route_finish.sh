@@ -92,6 +92,7 @@ for pass in 1 2; do
   fi
   # Repair the new nets on the routed extraction, then route the nets it changed
   if after repair; then
+    run_step repair_extract $openroad_command "$here/route_extract.tcl"
     run_step repair $openroad_command "$here/route_repair.tcl"
   fi
   if after repair && [ ! -s "$out/eco1_repair_nets.txt" ]; then

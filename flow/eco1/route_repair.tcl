@@ -32,15 +32,8 @@ foreach name [split [read $channel] \n] {
 close $channel
 puts "repair: [dict size $new_cells] new cells in eco1_routed.odb"
 
-# Extract the routed wires at the slow corner
-# The kit's rules are nominal, and sign-off extracts the slow corner with 12%
-# more capacitance, as the timing step does.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-set spef $out/eco1_routed_slow.spef
-write_spef $spef
-read_spef $spef
+# Read the routed extraction at the slow corner
+read_spef $out/eco1_routed_slow.spef
 puts "repair: routed extraction before the repair"
 report_worst_slack -max
 report_worst_slack -min
