@@ -776,10 +776,12 @@ route of the whole design with no wire in the way times its placement at -2.145 
 detailed router did not converge in the crowded start wiring round the new cells: it stood at
 1,329 violations after ten iterations, taking 12 to 17 minutes each, when the run was stopped,
 and the route was stopped (``runs/r29_release_1_2.rst``). With two free sites kept beside each
-new cell, a trial of the same edit routed from 13,665 violations to none in eleven iterations,
-and the run's revision stream was started again with that and the detoured nets' second route.
-The clock wires that the ECO does not change are still within the router's reach, and its
-rip-up of trunk nets moved two SRAM leads in run r28.
+new cell, the route converged (14,215 violations to none in nine iterations), but the
+incremental route's detours cost 840 mm of wire and -21.98 ns at slow on the routed extraction,
+and the repair's second route, with 477 nets on the whole-design guides, stood at 2,563
+violations after four iterations when it was stopped. No ECO layout came from the run. The
+clock wires that the ECO does not change are still within the router's reach, and its rip-up of
+trunk nets moved two SRAM leads in run r28.
 
 Test
 ----

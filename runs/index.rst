@@ -352,13 +352,14 @@ did not produce that figure.
      - 854,020 (sign-off, final)
      - ``r29_release_1_2.rst``
    * - r29 eco
-     - 8efc3ac, then e147b94 (stream restarted by hand)
-     - revision 2 ECO with cones drawn together; route stopped by hand at 1,329 router violations
-       after ten iterations; no ECO layout, no sign-off
-     - -2.145 (global route estimate)
+     - 8efc3ac, then e147b94, 0833bcc, 54b73fa and 090141d (stream restarted and resumed by hand)
+     - revision 2 ECO with cones drawn together; first route stopped at 1,329 router violations
+       after ten iterations; third start routed clean with free sites beside new cells, then
+       the repair's route stopped at 2,563; no ECO layout, no sign-off
+     - -2.145 (global route estimate); -21.98 (routed extraction, third start)
      - -
      - -
      - 1,575 gcells in the incremental global route
-     - 1,329 router violations (stopped)
+     - 2,563 router violations (stopped)
      - -
      - ``r29_release_1_2.rst``

@@ -109,6 +109,42 @@ The revision's stream was started a second time at 23:38 with 0833bcc, stopped b
 route at 23:41 when the trial's extraction came in, and started a third time at 23:42 with
 54b73fa (``make signoff-rev2 NUM_CORES=4 ECO1_SIGNOFF_ARGS=--record``), from placement.
 
+The third start
+---------------
+
+Placement kept every start cell in place and legalized 1,566 new cells (largest displacement
+281.63 um); the second repair pass added 3 cells, and the placement estimate read -0.03 ns, on a
+start path. The route converged:
+
+.. code-block:: text
+
+    14,215  3,722  3,569  263  16  10  10  2  2  0
+
+but laid 4,316 mm of wire, 840 mm over the release's, and its routed extraction read -21.98 ns
+at slow, on the incremental route's detours. The repair added one buffer, resized 191 new cells
+and listed 718 nets to route again, 251 of them detoured over twice their half perimeter. Its
+route then stopped on the database that the repair step had written:
+
+.. code-block:: text
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(443.52, 748.57) end=(444.48, 735.84), layer Metal2 on net net1169
+
+The extraction in the repair's own session had ordered the start nets' wires again. Commit
+090141d extracts in a session of its own that writes no database. The physical half was then
+resumed by hand from the repair step, in the same clone (``flow/eco1/place_route_finish.sh
+... 8 repair``, at 00:03). Its route gave 477 of the 718 nets the whole-design guides and cut
+the wire to 3,910 mm, but went 12,479, 4,451, 4,154 and 2,563 violations in four iterations, at
+about ten minutes each (934 Metal2 shorts of 2,563), and was stopped by hand at 00:45, since the
+stream could no longer reach sign-off within the session.
+
+So run r29 made no revision 2 layout. Release 1.2 stays run r28's layout. What the third start
+showed: the free sites let the router converge on the incremental route's guides, but those
+guides cost 840 mm and -22 ns, and the whole-design guides that remove the detours lead through
+the crowded start wiring, where the router converges slowly. A route that keeps both, such as
+whole-design guides for the detoured nets with wider free sites round their cells, or a repair
+that buffers long nets on the routed extraction, which the present repair step does not do
+(one buffer in both runs), is the next step.
+
 Timing at the global route
 --------------------------
 
@@ -162,11 +198,12 @@ it margin. The leaf nets that took the new registers break the fanout limit on 8
 What was not done
 -----------------
 
-The figures below are those of the first two starts. The ECO layout of revision 2 was not built by them, so none of the ECO's figures, its
+The ECO layout of revision 2 was not built by the run, so none of the ECO's figures, its
 sign-off, its project checks, its TAP and BIST tests or its views exist for it; release 1.2 stays
 the layout of run r28 (``runs/r28_release_1_2.rst``). The repair step on the routed extraction,
 the routing of its changes and the later steps of the new ECO scripts have not run on a routed
-ECO database; only the repair's edit ran once on run r28's routed database (22 buffers added, 25
-new cells resized). ``check-rtl-rev2`` passed on run r28's final netlist (5,636 registers
+ECO database; the repair's edit ran on run r28's routed database (22 buffers added, 25 new cells
+resized), on trial t31's and on the run's third start (one buffer, 191 cells resized), whose
+route was stopped. ``check-rtl-rev2`` passed on run r28's final netlist (5,636 registers
 compared, 5,636 equal, none unpaired, 69 s) and caught the patched RTL with ``lead_high``'s
 compare turned into an equality (the 16 ``lead_high`` registers differ).

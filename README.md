@@ -34,9 +34,10 @@ Since release 1.2 the ECO scripts have changed (design plan, section Revision 2 
 are drawn together, split buffers sit beside the start pins and keep the fanout limit, far
 detoured nets take the guides of a global route of the whole design, and a repair step runs on
 the routed extraction. Run r29 (`runs/r29_release_1_2.rst`) rebuilt release 1.1 to the digit
-again (`record` 21 of 21) and made the ECO with them, but its detailed route did not converge
-round the new cells (1,329 router violations after ten iterations) and was stopped, so it made
-no revision 2 layout. Release 1.2 stays the layout of run r28. Sign-off's `rtl` item now stands
+again (`record` 21 of 21) and made the ECO with them, but its detailed routes either did not
+converge round the new cells or, with free sites beside them, converged on detours that cost
+-21.98 ns at slow, and the stream was stopped in its repair's route, so it made no revision 2
+layout. Release 1.2 stays the layout of run r28. Sign-off's `rtl` item now stands
 as a `tool:` row for the revision: it fails on the patched RTL against its own plain synthesis,
 with no ECO involved, and `make check-rtl-rev2` stands in (an independent synthesis of the
 patched RTL proved equal, register by register, to the ECO's final netlist; it passes on run
@@ -371,12 +372,12 @@ Revision 2 (release 1.2):
   route step's first marker written back to the router report by hand (`runs/r28_release_1_2.rst`).
   The scripts now keep the route step's report and clear its markers, but no run has yet gone
   through them unattended.
-- The present ECO scripts have not made a layout: run r29's detailed route stood at 1,329
-  violations after ten iterations, mostly Metal2 shorts where the new cells' pins crowd the start
-  wiring, and was stopped. The repair on the routed extraction, the routing of its changes and
-  every later step have not run on them. On run r29's placement a global route of the whole
-  design reads -2.145 ns at slow, on two long nets of the readback word's bit 26 that the
-  placement estimate does not see.
+- The present ECO scripts have not made a layout. In run r29 the route with free sites beside
+  the new cells converged, but its detours cost 840 mm of wire and -21.98 ns at slow; the
+  repair's second route, with the detoured nets on the whole-design guides, stood at 2,563
+  violations after four iterations and was stopped. The clear, antenna, fill, GDS and timing
+  steps have not run on them, and the repair step added one buffer where the extraction needs
+  many. On run r29's placement a global route of the whole design reads -2.145 ns at slow.
 - The ECO's detailed router tears up clock nets near its markers, trunk nets among them, and
   rerouted wires couple onto others; that, not the new sinks, moved run r28's two SRAM leads.
   Release 1.1 leaves `u_out_fifo` 0.3 ps inside its lead window, so any ECO that lays wire along
