@@ -249,7 +249,12 @@ foreach record $records {
 # followed their inputs' drivers, which lie 270 um apart, and alternated
 # between them: in run r28 each X1 stage drove 0.25 to 0.3 pF (-12 ns at slow).
 # Drawn together, the cones' own nets total 31 mm for 88 mm, and their long
-# inputs come from the split buffers of the place step.
+# inputs come from the split buffers of the place step. A start load of a new
+# cell's output, such as the readback word's register, counts sixteen times as
+# well: counted once, the last gate of the readback cone followed the stale
+# flag's gates 325 um away from its register, and in run r29 its X1 output and
+# that of the gate before it took 0.15 and 0.10 pF (-2.145 ns at slow on a
+# global route of the whole design).
 set movable {}
 foreach inst $added {
   if { ![dict exists $tie_of $inst] } { lappend movable $inst }
@@ -262,11 +267,11 @@ foreach inst $movable {
     if { $net == "NULL" || [$net getSigType] != "SIGNAL" } { continue }
     if { [$iterm isOutputSignal] } {
       foreach other [$net getITerms] {
-        if { [$other isInputSignal] } { lappend points [$other getInst] }
+        if { [$other isInputSignal] } { lappend points [list [$other getInst] 16] }
       }
     } else {
       set source [driver $net]
-      if { $source != "NULL" } { lappend points [$source getInst] }
+      if { $source != "NULL" } { lappend points [list [$source getInst] 1] }
     }
   }
   dict set anchors $inst $points
@@ -274,7 +279,8 @@ foreach inst $movable {
 set fixed_x {}
 set fixed_y {}
 foreach inst $movable {
-  foreach other [dict get $anchors $inst] {
+  foreach anchor [dict get $anchors $inst] {
+    set other [lindex $anchor 0]
     if { [lsearch -exact $added $other] < 0 } {
       lassign [center $other] x y
       lappend fixed_x $x
@@ -294,13 +300,15 @@ foreach inst $movable {
   set fixed_sum [list 0 0]
   set fixed_count 0
   set linked {}
-  foreach other [dict get $anchors $inst] {
+  foreach anchor [dict get $anchors $inst] {
+    lassign $anchor other weight
     if { [dict exists $positions $other] } {
       lappend linked $other
     } else {
       lassign [center $other] x y
-      set fixed_sum [list [expr { [lindex $fixed_sum 0] + $x }] [expr { [lindex $fixed_sum 1] + $y }]]
-      incr fixed_count
+      set fixed_sum [list [expr { [lindex $fixed_sum 0] + $weight * $x }] \
+        [expr { [lindex $fixed_sum 1] + $weight * $y }]]
+      incr fixed_count $weight
     }
   }
   dict set pull $inst [list $fixed_sum $fixed_count $linked]
