@@ -15,7 +15,11 @@ threads=$4
 first=${5:-place}
 here=$(dirname "$(realpath "$0")")
 root=$(dirname "$(dirname "$here")")
-start=${ECO_START:-/var/cache/armyworm/r27_build/flow/orfs/results/ihp-sg13g2/armyworm/base/6_final.odb}
+if [ -z "${ECO_START:-}" ]; then
+  echo "eco: FAIL: set ECO_START to the release database" >&2
+  exit 2
+fi
+start=$ECO_START
 steps="place guides route repair clear antenna fill finish gds timing picture"
 case " $steps " in
   *" $first "*) ;;
@@ -48,6 +52,7 @@ set +a
 export SCRIPTS_DIR=$FLOW_HOME/scripts
 export ECO_START=$start ECO_EDITED=$edited ECO_NETS=$nets ECO_OUT=$out
 openroad_command="openroad -exit -no_init -threads $threads"
+openroad_python="openroad -python -exit"
 cp "${start%.odb}.sdc" "$out/6_final.sdc"
 echo "run of $(date -u +%FT%TZ) from $first" >> "$out/reports/eco1_times.txt"
 
@@ -84,8 +89,11 @@ for pass in 1 2; do
     CHECK_ODB=$out/eco1_placed.odb run_step frozen_placed $openroad_command "$here/place_frozen.tcl"
   fi
   if after guides; then
+    ECO_WIRES_ODB=$out/eco1_placed.odb ECO_WIRES_OUT=$out/eco1_route_wires.txt \
+      run_step wires $openroad_python "$here/route_wires.py"
     ECO_GUIDE_MODE=route ECO_GUIDE_ODB=$out/eco1_placed.odb ECO_GUIDE_NETS=$out/eco1_routed_nets.txt \
-      ECO_GUIDE_FILE=$out/eco1_route_guides.txt run_step guides $openroad_command "$here/route_guides.tcl"
+      ECO_GUIDE_WIRES=$out/eco1_route_wires.txt ECO_GUIDE_FILE=$out/eco1_route_guides.txt \
+      run_step guides $openroad_command "$here/route_guides.tcl"
   fi
   if after route; then
     ECO_FROM=route run_step route $openroad_command "$here/route_eco.tcl"
@@ -100,9 +108,12 @@ for pass in 1 2; do
     cp "$out/eco1_repair_edit.odb" "$out/eco1_repaired.odb"
     cp "$out/reports/eco1_route_drc.rpt" "$out/reports/eco1_repair_drc.rpt"
   elif after repair; then
+    ECO_WIRES_ODB=$out/eco1_repair_edit.odb ECO_WIRES_OUT=$out/eco1_repair_wires.txt \
+      run_step repair_wires $openroad_python "$here/route_wires.py"
     ECO_GUIDE_MODE=list ECO_GUIDE_ODB=$out/eco1_repair_edit.odb ECO_GUIDE_NETS=$out/eco1_repair_nets.txt \
-      ECO_GUIDE_FILE=$out/eco1_repair_guides.txt run_step repair_guides $openroad_command "$here/route_guides.tcl"
-    ECO_FROM=route ECO_DETOUR_FACTOR=2 ECO_DETOUR_MARGIN=20 \
+      ECO_GUIDE_WIRES=$out/eco1_repair_wires.txt ECO_GUIDE_FILE=$out/eco1_repair_guides.txt \
+      run_step repair_guides $openroad_command "$here/route_guides.tcl"
+    ECO_FROM=route \
       ECO_DETAIL_IN=$out/eco1_repair_edit.odb ECO_DETAIL_NETS=$out/eco1_repair_nets.txt \
       ECO_DETAIL_GUIDES=$out/eco1_repair_guides.txt ECO_DETAIL_OUT=$out/eco1_repaired.odb \
       ECO_DETAIL_REPORT=eco1_repair_drc.rpt run_step repair_route $openroad_command "$here/route_eco.tcl"

@@ -3,6 +3,13 @@
 set out $::env(ECO_OUT)
 set from [expr { [info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route" }]
 set drc_report $::env(REPORTS_DIR)/eco1_drc.rpt
+# The clear step's incremental route
+# That route counts the start wires as blockages (route_guides.tcl), and the
+# release's layer adjustments on top of them leave the few nets of the clear
+# step little room: with 0.2 on Metal2 and Metal3 and 0.1 above, the r29
+# placement's 2,071 nets took 1,084 mm of guides (176 nets over four times
+# their half perimeter), and with no adjustment 794 mm (82 nets).
+set adjust [expr { [info exists ::env(ECO_GR_ADJUST)] ? $::env(ECO_GR_ADJUST) : "Metal2 0 Metal3 0 Metal4 0 Metal5 0" }]
 set route_args [list -output_drc $drc_report -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 
 proc read_names { path } {
@@ -31,7 +38,7 @@ foreach name [read_names $out/eco1_new_cells.txt] { dict set new_cells $name 1 }
 
 # Route the listed nets again
 # The route step works on the placed database, and the repair step on its own
-# edit, each with the nets and the whole-design guides of its guide step.
+# edit, each with the nets and the guides of its guide step.
 if { $from eq "route" } {
   set source_odb [expr { [info exists ::env(ECO_DETAIL_IN)] ? $::env(ECO_DETAIL_IN) : "$out/eco1_placed.odb" }]
   set nets_file [expr { [info exists ::env(ECO_DETAIL_NETS)] ? $::env(ECO_DETAIL_NETS) : "$out/eco1_routed_nets.txt" }]
@@ -41,10 +48,6 @@ if { $from eq "route" } {
   read_db $source_odb
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
-  source $::env(FASTROUTE_TCL)
-  foreach {layer adjustment} { Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1 } {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
   set guides [dict create]
   if { ![file exists $guide_file] } { utl::error FLW 317 "$guide_file does not exist" }
   set channel [open $guide_file]
@@ -54,71 +57,35 @@ if { $from eq "route" } {
   }
   close $channel
 
-  # Route the listed nets incrementally
-  # The incremental route takes up only nets made after it starts, so every
-  # net to route is made again under its own name, as a buffer's new net would
-  # be.
-  global_route -start_incremental
-  set nets [dict create]
+  # Give every listed net the guides of the guide step
+  # The guide step routed the listed nets globally past the start wires'
+  # tracks (route_guides.tcl). An incremental route in this session would
+  # count the start wires as blockages and send nets far round. Each listed
+  # net's wire and guides are taken out, the guide step's guides are put in,
+  # and the detailed router routes the nets that have no wire.
+  set gcell 7200
+  set length 0
+  set span 0
+  set listed 0
   foreach name [read_names $nets_file] {
     set net [$block findNet $name]
     if { $net == "NULL" } { utl::error FLW 319 "listed net $name is not in [file tail $source_odb]" }
-    set fresh [odb::dbNet_create $block "${name}.eco1_route"]
-    $fresh setSigType [$net getSigType]
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $fresh
-    }
-    foreach bterm [$net getBTerms] {
-      $bterm disconnect
-      $bterm connect $fresh
-    }
-    odb::dbNet_destroy $net
-    $fresh rename $name
-    dict set nets $name $fresh
-  }
-  global_route -end_incremental -allow_congestion
-  puts "route: [dict size $nets] nets routed again"
-
-  # Give each far detoured net its whole-design guides
-  # The incremental route counts every start wire as a blockage, and where the
-  # new cells crowd the start wiring it sent nets up to 6 mm round. A net whose
-  # guides run over sixteen times its half perimeter and 80 gcells more takes
-  # the guides that the whole design's global route gave it, with no wire in
-  # the way. The repair step routes the rest of the detoured nets again with a
-  # bound of twice and 20 gcells (ECO_DETOUR_FACTOR, ECO_DETOUR_MARGIN). Those guides
-  # lead through the crowded start wiring: given them, all 2,068 listed nets
-  # kept the detailed router at 9,745 violations after four iterations in a
-  # trial, and the 179 nets over four times and 40 gcells more at 3,762 after
-  # five. A box round each detoured net's pins, which run r28 used, crossed an
-  # SRAM.
-  set factor [expr { [info exists ::env(ECO_DETOUR_FACTOR)] ? $::env(ECO_DETOUR_FACTOR) : 16 }]
-  set margin [expr { [info exists ::env(ECO_DETOUR_MARGIN)] ? $::env(ECO_DETOUR_MARGIN) : 80 }]
-  set gcell 7200
-  set replaced 0
-  dict for {name net} $nets {
-    set length 0
-    foreach guide [$net getGuides] {
-      if { [$guide getLayer] ne [$guide getViaLayer] } { continue }
-      set box [$guide getBox]
-      incr length [expr { ([$box dx] + [$box dy]) / $gcell }]
-    }
-    set pins [$net getTermBBox]
-    set span [expr { ([$pins dx] + [$pins dy]) / $gcell }]
-    if { $length <= $factor * $span + $margin } { continue }
-    if { ![dict exists $guides $name] } { utl::error FLW 322 "detoured net $name has no whole-design guide" }
+    if { ![dict exists $guides $name] } { utl::error FLW 322 "listed net $name has no guide of the guide step" }
+    if { [$net getWire] != "NULL" } { odb::dbWire_destroy [$net getWire] }
     foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
     foreach guide [dict get $guides $name] {
       lassign $guide layer via_layer x0 y0 x1 y1 to_term
       set made [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] \
         [odb::new_Rect $x0 $y0 $x1 $y1] 0]
       $made setIsConnectedToTerm $to_term
+      if { $layer eq $via_layer } { incr length [expr { ($x1 - $x0 + $y1 - $y0) / $gcell }] }
     }
-    puts [format "route: %s takes its whole-design guides, %d gcells of guide for a half perimeter of %d" \
-      $name $length $span]
-    incr replaced
+    set pins [$net getTermBBox]
+    incr span [expr { ([$pins dx] + [$pins dy]) / $gcell }]
+    incr listed
   }
-  puts "route: $replaced detoured nets take their whole-design guides"
+  puts "route: $listed nets to route again on the guide step's guides,\
+ $length gcells of guide for $span of half perimeter"
 
   detailed_route {*}$route_args
   puts "route: [violations $drc_report] router violations after the detailed route"
@@ -233,7 +200,7 @@ if { $from eq "clear" } {
   read_db $out/eco1_repaired.odb
   set block [ord::get_db_block]
   source $::env(FASTROUTE_TCL)
-  foreach {layer adjustment} { Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1 } {
+  foreach {layer adjustment} $adjust {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   # Start from the repair step's own report, which later steps overwrite

@@ -56,12 +56,44 @@ if { $::env(ECO_GUIDE_MODE) eq "route" } {
 }
 set names [read_names $nets_file]
 
-# Route every net globally with no wire in the way
-# The incremental route counts each start wire as a blockage, so where the new
-# cells crowd the start wiring it found no room and sent new nets up to 6 mm
-# round (175 of 2,061 nets in a trial). The whole design is routed globally
-# here, with the release's settings and every wire taken out in this session,
-# and the listed nets' guides are kept for the nets that it detours.
+# Route the listed nets globally past the start wires' tracks
+# The incremental route counts every start wire as a blockage of the gcell
+# edge beside it, a pin's via and stub as much as a wire that crosses it, so
+# where the new cells sit among start pins it found no room on Metal2 and
+# Metal3 and sent new nets up to 6 mm round (1,084 mm of guides for the 2,071
+# nets of the r29 placement, 176 of them over four times their half
+# perimeter). A global route of the whole design with no wire in the way gave
+# short guides, but through start wiring that the router then had to tear up
+# (1,329 violations after ten iterations). Here each start wire segment that
+# crosses a gcell boundary in its layer's direction, which route_wires.py
+# lists, blocks its own track, the wires themselves are taken out in this
+# session, and the listed nets are routed incrementally. The layer
+# adjustments are the release's but on Metal2, which keeps half its tracks
+# here: with the release's 0.2, 77% of the router's violations in the crowded
+# patch of a trial were on Metal2, while the start wires use 6% of Metal4.
+if { ![file exists $::env(ECO_GUIDE_WIRES)] } { utl::error FLW 353 "$::env(ECO_GUIDE_WIRES) does not exist" }
+set tech [[ord::get_db] getTech]
+set layers [dict create]
+set blocked 0
+set rerouted [dict create]
+foreach name $names { dict set rerouted $name 1 }
+set channel [open $::env(ECO_GUIDE_WIRES)]
+while { [gets $channel line] >= 0 } {
+  # Split at spaces, since a net name keeps its escapes as odb spells it
+  set fields [split $line " "]
+  if { [llength $fields] != 6 } { utl::error FLW 354 "unparsed line in [file tail $::env(ECO_GUIDE_WIRES)]: $line" }
+  lassign $fields net_name layer_name x0 y0 x1 y1
+  if { [dict exists $rerouted $net_name] } { continue }
+  if { ![dict exists $layers $layer_name] } {
+    set layer [$tech findLayer $layer_name]
+    if { $layer == "NULL" } { utl::error FLW 355 "no layer $layer_name" }
+    dict set layers $layer_name $layer
+  }
+  odb::dbObstruction_create $block [dict get $layers $layer_name] $x0 $y0 $x1 $y1
+  incr blocked
+}
+close $channel
+if { $blocked == 0 } { utl::error FLW 356 "no start wire segment in [file tail $::env(ECO_GUIDE_WIRES)]" }
 set destroyed 0
 foreach net [$block getNets] {
   if { [$net getSigType] in { POWER GROUND } || [$net isSpecial] } { continue }
@@ -70,13 +102,33 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-puts "guides: wires of $destroyed nets taken out"
+puts "guides: $blocked start wire segments block their tracks, wires of $destroyed nets taken out"
 source $::env(FASTROUTE_TCL)
-set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco1_[file rootname [file tail $guide_file]]_congestion.rpt
+# The incremental route takes up only nets made after it starts, so every
+# listed net is made again under its own name
+global_route -start_incremental
+foreach name $names {
+  set net [$block findNet $name]
+  if { $net == "NULL" } { utl::error FLW 352 "listed net $name is not in the database" }
+  set fresh [odb::dbNet_create $block "${name}.eco1_guide"]
+  $fresh setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh rename $name
+}
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/eco1_[file rootname [file tail $guide_file]]_congestion.rpt
 
 # Write the listed nets' guides
 set tech [[ord::get_db] getTech]

@@ -146,10 +146,11 @@ foreach net [$block getNets] {
   }
 }
 # Route the detoured nets again
-# A changed net whose guides run over twice its half perimeter and 20 gcells
-# more was sent round by the incremental route, and the route step after the
-# repair gives it the whole-design guides. In trial t31 such nets, kept, drove
-# up to 1.2 pF from X1 gates (-20.4 ns at slow).
+# A listed net whose guides run over twice its half perimeter and 20 gcells
+# more goes round, and it is routed again on the guides of the repair's own
+# guide step. In trial t31, whose guides came from an incremental route that
+# counted the start wires as blockages, such nets drove up to 1.2 pF from X1
+# gates (-20.4 ns at slow).
 set detoured 0
 foreach name [read_names $out/eco1_routed_nets.txt] {
   set net [$block findNet $name]
