@@ -5,7 +5,7 @@ set -u
 set -o pipefail
 if [ $# -lt 4 ]; then
   echo "usage: $0 EDITED_ODB NETS_CHANGED OUT_DIR THREADS [FIRST_STEP]" >&2
-  echo "steps: place guides route repair clear antenna fill finish gds timing picture" >&2
+  echo "steps: place guides grepair route repair clear antenna fill finish gds timing picture" >&2
   exit 2
 fi
 edited=$(realpath "$1")
@@ -20,7 +20,7 @@ if [ -z "${ECO_START:-}" ]; then
   exit 2
 fi
 start=$ECO_START
-steps="place guides route repair clear antenna fill finish gds timing picture"
+steps="place guides grepair route repair clear antenna fill finish gds timing picture"
 case " $steps " in
   *" $first "*) ;;
   *) echo "eco: FAIL: unknown step $first" >&2; exit 2 ;;
@@ -95,8 +95,20 @@ for pass in 1 2; do
       ECO_GUIDE_WIRES=$out/eco1_route_wires.txt ECO_GUIDE_FILE=$out/eco1_route_guides.txt \
       run_step guides $openroad_command "$here/route_guides.tcl"
   fi
+  # Repair the new nets on the guides, give the nets that it changed guides of
+  # their own, and route every listed net
+  if after grepair; then
+    run_step grepair $openroad_command "$here/route_grepair.tcl"
+    ECO_WIRES_ODB=$out/eco1_grepaired.odb ECO_WIRES_OUT=$out/eco1_grepair_wires.txt \
+      run_step grepair_wires $openroad_python "$here/route_wires.py"
+    ECO_GUIDE_MODE=list ECO_GUIDE_ODB=$out/eco1_grepaired.odb ECO_GUIDE_NETS=$out/eco1_grepair_nets.txt \
+      ECO_GUIDE_WIRES=$out/eco1_grepair_wires.txt ECO_GUIDE_FILE=$out/eco1_grepair_guides.txt \
+      run_step grepair_guides $openroad_command "$here/route_guides.tcl"
+  fi
   if after route; then
-    ECO_FROM=route run_step route $openroad_command "$here/route_eco.tcl"
+    ECO_FROM=route ECO_DETAIL_IN=$out/eco1_grepaired.odb ECO_DETAIL_NETS=$out/eco1_grepair_all_nets.txt \
+      ECO_DETAIL_GUIDES="$out/eco1_route_guides.txt $out/eco1_grepair_guides.txt" \
+      run_step route $openroad_command "$here/route_eco.tcl"
   fi
   # Repair the new nets on the routed extraction, then route the nets it changed
   if after repair; then

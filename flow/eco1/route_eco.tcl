@@ -48,14 +48,19 @@ if { $from eq "route" } {
   read_db $source_odb
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
+  # A net in a later guide file takes that file's guides
   set guides [dict create]
-  if { ![file exists $guide_file] } { utl::error FLW 317 "$guide_file does not exist" }
-  set channel [open $guide_file]
-  while { [gets $channel line] >= 0 } {
-    if { [llength $line] != 8 } { utl::error FLW 318 "unparsed line in [file tail $guide_file]: $line" }
-    dict lappend guides [lindex $line 0] [lrange $line 1 end]
+  foreach path $guide_file {
+    if { ![file exists $path] } { utl::error FLW 317 "$path does not exist" }
+    set read [dict create]
+    set channel [open $path]
+    while { [gets $channel line] >= 0 } {
+      if { [llength $line] != 8 } { utl::error FLW 318 "unparsed line in [file tail $path]: $line" }
+      dict lappend read [lindex $line 0] [lrange $line 1 end]
+    }
+    close $channel
+    set guides [dict merge $guides $read]
   }
-  close $channel
 
   # Give every listed net the guides of the guide step
   # The guide step routed the listed nets globally past the start wires'

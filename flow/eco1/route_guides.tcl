@@ -67,10 +67,14 @@ set names [read_names $nets_file]
 # (1,329 violations after ten iterations). Here each start wire segment that
 # crosses a gcell boundary in its layer's direction, which route_wires.py
 # lists, blocks its own track, the wires themselves are taken out in this
-# session, and the listed nets are routed incrementally. The layer
-# adjustments are the release's but on Metal2, which keeps half its tracks
-# here: with the release's 0.2, 77% of the router's violations in the crowded
-# patch of a trial were on Metal2, while the start wires use 6% of Metal4.
+# session, and the listed nets are routed incrementally with the layer
+# adjustments of placement (FASTROUTE_TCL: 0.65 on Metal2, 0.5 on Metal3,
+# 0.15 above), which keep room for the detailed router beside the start
+# wiring. With 0.5 on Metal2 and the release's global-route adjustments above
+# it (0.2, 0.1, 0.1) the guides ran 1.65 times the half perimeter and the
+# router stood at 2,082 violations after six iterations (trial t38); with
+# these, 2.1 times and 499 (trial t39). The new nets that go round are repaired on these guides before
+# the detailed route (route_grepair.tcl).
 if { ![file exists $::env(ECO_GUIDE_WIRES)] } { utl::error FLW 353 "$::env(ECO_GUIDE_WIRES) does not exist" }
 set tech [[ord::get_db] getTech]
 set layers [dict create]
@@ -104,10 +108,6 @@ foreach net [$block getNets] {
 }
 puts "guides: $blocked start wire segments block their tracks, wires of $destroyed nets taken out"
 source $::env(FASTROUTE_TCL)
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
 # The incremental route takes up only nets made after it starts, so every
 # listed net is made again under its own name
 global_route -start_incremental

@@ -2,13 +2,6 @@
 
 set out $::env(ECO_OUT)
 
-proc read_names { path } {
-  if { ![file exists $path] } { utl::error FLW 333 "$path does not exist" }
-  set channel [open $path]
-  set names [lsearch -all -inline -not [split [read $channel] \n] ""]
-  close $channel
-  return $names
-}
 set sdc_file [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] constraints func.sdc]
 
 foreach library $::env(SLOW_LIB_FILES) {
@@ -145,29 +138,6 @@ foreach net [$block getNets] {
     dict set nets [$net getName] 1
   }
 }
-# Route the detoured nets again
-# A listed net whose guides run over twice its half perimeter and 20 gcells
-# more goes round, and it is routed again on the guides of the repair's own
-# guide step. In trial t31, whose guides came from an incremental route that
-# counted the start wires as blockages, such nets drove up to 1.2 pF from X1
-# gates (-20.4 ns at slow).
-set detoured 0
-foreach name [read_names $out/eco1_routed_nets.txt] {
-  set net [$block findNet $name]
-  if { $net == "NULL" || [dict exists $nets $name] } { continue }
-  set length 0
-  foreach guide [$net getGuides] {
-    if { [$guide getLayer] ne [$guide getViaLayer] } { continue }
-    set box [$guide getBox]
-    incr length [expr { ([$box dx] + [$box dy]) / 7200 }]
-  }
-  set pins [$net getTermBBox]
-  if { $length > 2 * ([$pins dx] + [$pins dy]) / 7200 + 20 } {
-    dict set nets $name 1
-    incr detoured
-  }
-}
-puts "repair: $detoured detoured nets to route again"
 set channel [open $out/eco1_repair_nets.txt w]
 foreach name [lsort [dict keys $nets]] {
   puts $channel $name
