@@ -95,20 +95,23 @@ for pass in 1 2; do
       ECO_GUIDE_WIRES=$out/eco1_route_wires.txt ECO_GUIDE_FILE=$out/eco1_route_guides.txt \
       run_step guides $openroad_command "$here/route_guides.tcl"
   fi
-  # Repair the new nets on the guides, give the nets that it changed guides of
-  # their own, and route every listed net
+  # Repair the new nets on the guides, route every listed net and the repair's
+  # nets globally again together, and route them in detail
+  # With guides of their own for the repair's nets alone, made while the other
+  # listed nets had no wire and no guide in the way, the router stood at 4,798
+  # violations after four iterations (run r31); with every net routed
+  # globally together, at 1,034 (trial t42).
   if after grepair; then
     run_step grepair $openroad_command "$here/route_grepair.tcl"
     ECO_WIRES_ODB=$out/eco1_grepaired.odb ECO_WIRES_OUT=$out/eco1_grepair_wires.txt \
       run_step grepair_wires $openroad_python "$here/route_wires.py"
-    ECO_GUIDE_MODE=list ECO_GUIDE_ODB=$out/eco1_grepaired.odb ECO_GUIDE_NETS=$out/eco1_grepair_nets.txt \
+    ECO_GUIDE_MODE=list ECO_GUIDE_ODB=$out/eco1_grepaired.odb ECO_GUIDE_NETS=$out/eco1_grepair_all_nets.txt \
       ECO_GUIDE_WIRES=$out/eco1_grepair_wires.txt ECO_GUIDE_FILE=$out/eco1_grepair_guides.txt \
       run_step grepair_guides $openroad_command "$here/route_guides.tcl"
   fi
   if after route; then
     ECO_FROM=route ECO_DETAIL_IN=$out/eco1_grepaired.odb ECO_DETAIL_NETS=$out/eco1_grepair_all_nets.txt \
-      ECO_DETAIL_GUIDES="$out/eco1_route_guides.txt $out/eco1_grepair_guides.txt" \
-      run_step route $openroad_command "$here/route_eco.tcl"
+      ECO_DETAIL_GUIDES=$out/eco1_grepair_guides.txt run_step route $openroad_command "$here/route_eco.tcl"
   fi
   # Repair the new nets on the routed extraction, then route the nets it changed
   if after repair; then

@@ -172,7 +172,7 @@ foreach name [dict keys $moving] { dpl::set_padding_inst [$block findInst $name]
 check_placement -verbose
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# List the nets whose pins the repair changed, for a guide step of their own
+# List the nets whose pins the repair changed
 set nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -200,7 +200,8 @@ foreach name [lsort [dict keys $nets]] {
 close $channel
 puts "grepair: [dict size $nets] nets whose pins the repair changed"
 
-# Every net to route: the listed nets that remain and the repair's nets
+# Every net to route, globally again and in detail: the listed nets that
+# remain and the repair's nets
 set all [dict create]
 foreach name $listed {
   if { [$block findNet $name] != "NULL" } { dict set all $name 1 }
