@@ -12,17 +12,7 @@ set drc_report $::env(REPORTS_DIR)/eco1_drc.rpt
 set adjust [expr { [info exists ::env(ECO_GR_ADJUST)] ? $::env(ECO_GR_ADJUST) : "Metal2 0 Metal3 0 Metal4 0 Metal5 0" }]
 set route_args [list -output_drc $drc_report -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 
-proc read_names { path } {
-  if { ![file exists $path] } { utl::error FLW 310 "$path does not exist" }
-  set channel [open $path]
-  set names {}
-  foreach line [split [read $channel] \n] {
-    set line [string trim $line]
-    if { $line ne "" && ![string match #* $line] } { lappend names $line }
-  }
-  close $channel
-  return $names
-}
+source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
 
 # Count the router's markers
 proc violations { path } {
@@ -34,7 +24,7 @@ proc violations { path } {
 }
 
 set new_cells [dict create]
-foreach name [read_names $out/eco1_new_cells.txt] { dict set new_cells $name 1 }
+foreach name [eco_read_names $out/eco1_new_cells.txt] { dict set new_cells $name 1 }
 
 # Route the listed nets again
 # The route step works on the placed database, and the repair step on its own
@@ -48,19 +38,7 @@ if { $from eq "route" } {
   read_db $source_odb
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
-  # A net in a later guide file takes that file's guides
-  set guides [dict create]
-  foreach path $guide_file {
-    if { ![file exists $path] } { utl::error FLW 317 "$path does not exist" }
-    set read [dict create]
-    set channel [open $path]
-    while { [gets $channel line] >= 0 } {
-      if { [llength $line] != 8 } { utl::error FLW 318 "unparsed line in [file tail $path]: $line" }
-      dict lappend read [lindex $line 0] [lrange $line 1 end]
-    }
-    close $channel
-    set guides [dict merge $guides $read]
-  }
+  set guides [eco_read_guides $guide_file]
 
   # Give every listed net the guides of the guide step
   # The guide step routed the listed nets globally past the start wires'
@@ -72,17 +50,13 @@ if { $from eq "route" } {
   set length 0
   set span 0
   set listed 0
-  foreach name [read_names $nets_file] {
+  foreach name [eco_read_names $nets_file] {
     set net [$block findNet $name]
     if { $net == "NULL" } { utl::error FLW 319 "listed net $name is not in [file tail $source_odb]" }
     if { ![dict exists $guides $name] } { utl::error FLW 322 "listed net $name has no guide of the guide step" }
-    if { [$net getWire] != "NULL" } { odb::dbWire_destroy [$net getWire] }
-    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+    eco_put_guides $net [dict get $guides $name]
     foreach guide [dict get $guides $name] {
-      lassign $guide layer via_layer x0 y0 x1 y1 to_term
-      set made [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] \
-        [odb::new_Rect $x0 $y0 $x1 $y1] 0]
-      $made setIsConnectedToTerm $to_term
+      lassign $guide layer via_layer x0 y0 x1 y1
       if { $layer eq $via_layer } { incr length [expr { ($x1 - $x0 + $y1 - $y0) / $gcell }] }
     }
     set pins [$net getTermBBox]
@@ -178,24 +152,14 @@ proc clear_markers { block route_args new_cells drc_report } {
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
   foreach name [dict keys $cells] { dpl::set_padding_inst [$block findInst $name] 0 0 }
-  set rerouted 0
+  set rerouted {}
   foreach name [dict keys $nets] {
     set net [$block findNet $name]
     if { $net == "NULL" || [$net getSigType] in { POWER GROUND } || [$net isSpecial] } { continue }
-    set fresh [odb::dbNet_create $block "${name}.eco1_clear"]
-    $fresh setSigType [$net getSigType]
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $fresh
-    }
-    foreach bterm [$net getBTerms] {
-      $bterm disconnect
-      $bterm connect $fresh
-    }
-    odb::dbNet_destroy $net
-    $fresh rename $name
-    incr rerouted
+    lappend rerouted $name
   }
+  eco_remake_nets $block $rerouted eco1_clear
+  set rerouted [llength $rerouted]
   global_route -end_incremental -allow_congestion
   puts "route: $rerouted nets in or under the markers routed again"
   detailed_route {*}$route_args

@@ -6,17 +6,7 @@ set guide_file $::env(ECO_GUIDE_FILE)
 read_db $::env(ECO_GUIDE_ODB)
 set block [ord::get_db_block]
 
-proc read_names { path } {
-  if { ![file exists $path] } { utl::error FLW 350 "$path does not exist" }
-  set channel [open $path]
-  set names {}
-  foreach line [split [read $channel] \n] {
-    set line [string trim $line]
-    if { $line ne "" } { lappend names $line }
-  }
-  close $channel
-  return $names
-}
+source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
 
 # List the nets to route again
 # In route mode these are the edit's changed nets and every net of a new
@@ -25,7 +15,7 @@ proc read_names { path } {
 if { $::env(ECO_GUIDE_MODE) eq "route" } {
   set nets [dict create]
   set missing 0
-  foreach name [read_names $::env(ECO_NETS)] {
+  foreach name [eco_read_names $::env(ECO_NETS)] {
     set net [$block findNet $name]
     if { $net == "NULL" } { set net [$block findNet [string map {\[ \\\[ \] \\\]} $name]] }
     if { $net == "NULL" } { set net [$block findNet [string map {\\ {}} $name]] }
@@ -36,7 +26,7 @@ if { $::env(ECO_GUIDE_MODE) eq "route" } {
     dict set nets [$net getName] 1
   }
   set listed [dict size $nets]
-  foreach name [read_names $out/eco1_new_cells.txt] {
+  foreach name [eco_read_names $out/eco1_new_cells.txt] {
     set inst [$block findInst $name]
     if { $inst == "NULL" } { utl::error FLW 351 "new cell $name is not in the placed database" }
     foreach iterm [$inst getITerms] {
@@ -54,7 +44,7 @@ if { $::env(ECO_GUIDE_MODE) eq "route" } {
   puts "guides: [expr { $listed + $missing }] nets listed, $missing of them gone,\
  [expr { [dict size $nets] - $listed }] more on the new cells"
 }
-set names [read_names $nets_file]
+set names [eco_read_names $nets_file]
 
 # Route the listed nets globally past the start wires' tracks
 # The incremental route counts every start wire as a blockage of the gcell
@@ -111,22 +101,7 @@ source $::env(FASTROUTE_TCL)
 # The incremental route takes up only nets made after it starts, so every
 # listed net is made again under its own name
 global_route -start_incremental
-foreach name $names {
-  set net [$block findNet $name]
-  if { $net == "NULL" } { utl::error FLW 352 "listed net $name is not in the database" }
-  set fresh [odb::dbNet_create $block "${name}.eco1_guide"]
-  $fresh setSigType [$net getSigType]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $fresh
-  }
-  foreach bterm [$net getBTerms] {
-    $bterm disconnect
-    $bterm connect $fresh
-  }
-  odb::dbNet_destroy $net
-  $fresh rename $name
-}
+eco_remake_nets $block $names eco1_guide
 global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/eco1_[file rootname [file tail $guide_file]]_congestion.rpt
 

@@ -73,7 +73,7 @@ for file in 1_edited.odb changed_nets.txt armyworm.chains summary.txt; do
 done
 
 # Place the new cells, route their nets and write the final database and GDS
-phys_scripts=$(ls "$here"/place_* "$here"/route_* "$here"/finish_* "$here"/timing_*)
+phys_scripts=$(ls "$here"/eco_* "$here"/place_* "$here"/route_* "$here"/finish_* "$here"/timing_*)
 step phys "$edited $phys_scripts flow/seal_fill.py flow/config.mk constraints" \
   env ECO_START="$start/6_final.odb" bash "$here/place_route_finish.sh" "$edited/1_edited.odb" \
   "$edited/changed_nets.txt" "$out" "$threads"
