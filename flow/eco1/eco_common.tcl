@@ -1,5 +1,21 @@
 # Armyworm ECO: procedures that the route and repair steps share
 
+set eco_sdc_file [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] \
+  constraints func.sdc]
+
+# Open a database for timing at the slow corner, func mode, clocks propagated
+proc eco_open_slow { odb } {
+  foreach library $::env(SLOW_LIB_FILES) {
+    read_liberty $library
+  }
+  read_db $odb
+  set ::clock_tree_built 1
+  read_sdc $::eco_sdc_file
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+  return [ord::get_db_block]
+}
+
 # Read a list of names, one to a line, with no comment line
 proc eco_read_names { path } {
   if { ![file exists $path] } { utl::error FLW 340 "$path does not exist" }
@@ -116,8 +132,14 @@ proc eco_repair_new_nets { block new_cells } {
   return $masters
 }
 
-# The cells that the repair added and the new cells that it resized
-proc eco_repair_changes { block masters } {
+# Repair the new nets and legalize the repair's cells
+# Drops the new cells that the repair removed from the dictionary named by
+# new_cells_name, reports the figures under the label, and returns the cells
+# that the repair added, and a dictionary of the added and resized cells'
+# names.
+proc eco_repair_and_legalize { block new_cells_name label } {
+  upvar 1 $new_cells_name new_cells
+  set masters [eco_repair_new_nets $block $new_cells]
   set added {}
   set resized {}
   foreach inst [$block getInsts] {
@@ -128,7 +150,18 @@ proc eco_repair_changes { block masters } {
       lappend resized $inst
     }
   }
-  return [list $added $resized]
+  set removed 0
+  foreach name [dict keys $new_cells] {
+    if { [$block findInst $name] == "NULL" } {
+      dict unset new_cells $name
+      incr removed
+    }
+  }
+  puts "$label: [llength $added] cells added, [llength $resized] new cells resized, $removed new cells removed"
+  eco_legalize $block [concat $added $resized]
+  set moving [dict create]
+  foreach inst [concat $added $resized] { dict set moving [$inst getName] 1 }
+  return [list $added $moving]
 }
 
 # Legalize the given cells with every other cell locked

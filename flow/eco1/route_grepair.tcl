@@ -11,18 +11,8 @@
 # in the guide step's own session read +0.112 ns after it).
 
 set out $::env(ECO_OUT)
-set sdc_file [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] constraints func.sdc]
 source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
-
-foreach library $::env(SLOW_LIB_FILES) {
-  read_liberty $library
-}
-read_db $out/eco1_placed.odb
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $sdc_file
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
+set block [eco_open_slow $out/eco1_placed.odb]
 source $::env(FASTROUTE_TCL)
 
 # Put the guide step's guides on the listed nets and take out their wires
@@ -61,21 +51,9 @@ foreach inst [$block getInsts] {
   }
   dict set nets_of [$inst getName] $pins
 }
-set masters [eco_repair_new_nets $block $new_cells]
-lassign [eco_repair_changes $block $masters] added resized
-set removed 0
-foreach name [dict keys $new_cells] {
-  if { [$block findInst $name] == "NULL" } {
-    dict unset new_cells $name
-    incr removed
-  }
-}
-puts "grepair: [llength $added] cells added, [llength $resized] new cells resized, $removed new cells removed"
-eco_legalize $block [concat $added $resized]
+lassign [eco_repair_and_legalize $block new_cells grepair] added moving
 
 # List the nets whose pins the repair changed
-set moving [dict create]
-foreach inst [concat $added $resized] { dict set moving [$inst getName] 1 }
 set nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -1,19 +1,8 @@
 # Armyworm ECO repair on the routed wires
 
 set out $::env(ECO_OUT)
-
-set sdc_file [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] constraints func.sdc]
 source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
-
-foreach library $::env(SLOW_LIB_FILES) {
-  read_liberty $library
-}
-read_db $out/eco1_routed.odb
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $sdc_file
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
+set block [eco_open_slow $out/eco1_routed.odb]
 
 # Read the new cells of the place step
 # A list left by an earlier run of this step may name repair cells that this
@@ -34,19 +23,7 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Repair the new nets and legalize the repair's cells
-set masters [eco_repair_new_nets $block $new_cells]
-lassign [eco_repair_changes $block $masters] added resized
-set removed 0
-foreach name [dict keys $new_cells] {
-  if { [$block findInst $name] == "NULL" } {
-    dict unset new_cells $name
-    incr removed
-  }
-}
-puts "repair: [llength $added] cells added, [llength $resized] new cells resized, $removed new cells removed"
-eco_legalize $block [concat $added $resized]
-set moving [dict create]
-foreach inst [concat $added $resized] { dict set moving [$inst getName] 1 }
+lassign [eco_repair_and_legalize $block new_cells repair] added moving
 
 # List every net whose pins changed for the guide and route steps
 set nets [dict create]
