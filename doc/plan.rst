@@ -717,9 +717,10 @@ are. The patches in ``eco/`` apply to a copy of the sources in the build folder,
    revision's, register by register.
 4. The new registers are scan flip-flops on the clock and reset leaf nets of their nearest
    registers, each stitched into the nearest chain that keeps the chains within 2% of each other.
-5. Each new cell starts at the centroid of the cells it connects to, and a pin of another new
-   cell counts sixteen times, so that the cones stay together and their long inputs come from
-   the start nets.
+5. Each new cell starts at the centroid of the cells it connects to. A pin of another new cell
+   counts sixteen times, and so does a start load of a new cell's output, so that the cones stay
+   together, their long inputs come from the start nets and their last gates lie by the start
+   registers that they drive.
 6. A start net that the cones join gives its new loads to a buffer beside its start pin nearest
    to them, so that its start wiring keeps its load, unless a single new load joins within
    100 um. Where the start loads and the new ones would pass the fanout limit of 8, the buffer
@@ -727,16 +728,20 @@ are. The patches in ``eco/`` apply to a copy of the sources in the build folder,
    repaired for slew, capacitance and setup at the placement estimate, with every other net and
    cell held.
 7. The new cells go into free sites near their logic with every start cell locked, each with two
-   free sites kept on either side so that their pins do not crowd Metal2, and the new nets are
-   repaired again at the legal places. The nets
-   whose pins changed are routed again, incrementally. The incremental global route counts every
-   start wire as a blockage and sends some new nets far round, so a net whose guides run over
-   sixteen times its half perimeter takes the guides of a global route of the whole design with
-   no wire in the way, made in a session of its own. The new nets are then repaired for slew,
-   capacitance, fanout and setup on the routed extraction, and the nets that the repair changed,
-   with every changed net still detoured over twice its half perimeter, are routed again, the
-   detoured ones on the whole-design guides. Antennas are repaired, and fill, seal ring and GDS
-   are written again.
+   free sites kept on either side so that their pins do not crowd Metal2, and none in a 50 um
+   square that start cells cover over 60%. The new nets are repaired again at the legal places.
+8. The nets whose pins changed are routed again. The incremental global route of the routed
+   database counts each start wire, a pin's via and stub as well, as a blockage of the whole
+   gcell edge beside it, and sends new nets up to 6 mm round, so those nets are routed globally in
+   a session of their own: the wires are taken out, each start wire segment that crosses a gcell
+   boundary blocks its own track, and placement's layer adjustments keep room on Metal2 and
+   Metal3 for the detailed router. On those guides some new nets still go round crowded
+   patches, so the new nets are repaired for slew, capacitance, fanout and setup on the guides'
+   parasitics, the listed nets and those that the repair changed are routed globally again
+   together in the same way, and the detailed router routes them on those guides.
+9. The new nets are repaired once more on the routed extraction, and the nets that this repair
+   changed are routed again the same way. Antennas are repaired, and fill, seal ring and GDS are
+   written again.
 
 The bounds on the ECO's size, which its sign-off configuration holds as goals, follow from the
 patch's synthesized size:
@@ -782,6 +787,23 @@ and the repair's second route, with 477 nets on the whole-design guides, stood a
 violations after four iterations when it was stopped. No ECO layout came from the run. The
 clock wires that the ECO does not change are still within the router's reach, and its rip-up of
 trunk nets moved two SRAM leads in run r28.
+
+Runs r30 and r31 made the ECO with steps 7 and 8 in their present forms, and neither made a
+layout (``runs/r30_r31_release_1_2.rst``). The incremental route's detours came from its view of
+the start wires: with each start wire blocking only its own track, the r29 placement's nets take
+79,694 gcells of guide for 49,318 of half perimeter instead of 124,762 to 171,399. On such short
+guides the detailed router converges slowly where the new logic crowds the start wiring, one
+patch east of a delay memory with 60 to 70% of its area covered by start cells: run r30, with
+the new cells kept out of such squares and half of Metal2 kept for the guides, stood at 1,216
+violations after eight iterations of up to ten minutes. Placement's layer adjustments (0.65 on
+Metal2, 0.5 on Metal3) let it converge faster, 499 violations after six iterations, but 62 nets
+went over four times round and the routed extraction read -16.44 ns at slow; the repair on the
+guides' parasitics mends them on the estimate (-8.37 to -0.01 ns at slow). In run r31 the nets
+that this repair changed took guides of a global route that did not see the other listed nets,
+and the router stood at 4,798 violations after four iterations when the run was stopped. With
+every net routed globally again together after the repair (trial t42) it stood at 1,034 after
+four iterations and at 20 after fourteen, but that route moved some repaired nets: its guides
+time at -0.826 ns at slow, so the repair on the guides is to run again on them.
 
 Test
 ----

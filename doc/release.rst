@@ -401,8 +401,9 @@ The two rows of release 1.1 stand as they were.
 Since the release, the ``armyworm_eco1:rtl`` row is a ``tool:`` row. The item fails on the
 patched RTL against its own plain synthesis, with no ECO involved, and ``make check-rtl-rev2``
 stands in for it. That check passes on run r28's final netlist: 5,636 registers compared and
-equal. Run r29 made the ECO again with the changed scripts and stopped in its detailed route,
-so no later layout of revision 2 exists (``runs/r29_release_1_2.rst``).
+equal. Runs r29, r30 and r31 made the ECO again with changed scripts and were stopped in their
+detailed routes, so no later layout of revision 2 exists (``runs/r29_release_1_2.rst``,
+``runs/r30_r31_release_1_2.rst``).
 
 Deliverables
 ~~~~~~~~~~~~

@@ -363,3 +363,26 @@ did not produce that figure.
      - 2,563 router violations (stopped)
      - -
      - ``r29_release_1_2.rst``
+   * - r30
+     - 4dadc5a (in run r29's clone; release 1.1 stages unchanged, not run)
+     - revision 2 ECO on guides past the start wires' tracks, new cells out of crowded squares;
+       detailed route stopped at 1,216 router violations after eight iterations; no ECO layout
+     - -0.03 (placement estimate)
+     - -
+     - -
+     - 0 (guide step's global route)
+     - 1,216 router violations (stopped)
+     - -
+     - ``r30_r31_release_1_2.rst``
+   * - r31
+     - 20a5f58 (in run r29's clone)
+     - revision 2 ECO with placement's layer adjustments for the guides and a repair on the
+       guides' parasitics; detailed route stopped at 4,798 router violations after four
+       iterations; no ECO layout
+     - -0.01 (guide estimate after the repair; -8.37 before it)
+     - -
+     - -
+     - 0 (guide step's global route)
+     - 4,798 router violations (stopped)
+     - -
+     - ``r30_r31_release_1_2.rst``

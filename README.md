@@ -31,13 +31,18 @@ are patches in `eco/` that `make` applies to a copy in the build folder; the com
 constraints and flow of release 1.1 are as they were, and `make` rebuilds release 1.1 from them.
 
 Since release 1.2 the ECO scripts have changed (design plan, section Revision 2 ECO): the cones
-are drawn together, split buffers sit beside the start pins and keep the fanout limit, far
-detoured nets take the guides of a global route of the whole design, and a repair step runs on
-the routed extraction. Run r29 (`runs/r29_release_1_2.rst`) rebuilt release 1.1 to the digit
-again (`record` 21 of 21) and made the ECO with them, but its detailed routes either did not
-converge round the new cells or, with free sites beside them, converged on detours that cost
--21.98 ns at slow, and the stream was stopped in its repair's route, so it made no revision 2
-layout. Release 1.2 stays the layout of run r28. Sign-off's `rtl` item now stands
+are drawn together and their last gates held by the start registers they drive, split buffers
+sit beside the start pins and keep the fanout limit, the new cells keep out of the most crowded
+squares, the changed nets are routed on guides of a global route in which each start wire
+blocks only its own track, the new nets are repaired on those guides' parasitics before the
+detailed route, and again on the routed extraction. Run r29 (`runs/r29_release_1_2.rst`) rebuilt
+release 1.1 to the digit again (`record` 21 of 21). Runs r29, r30 and r31
+(`runs/r30_r31_release_1_2.rst`) made the ECO with successive forms of these scripts, and none
+made a revision 2 layout: the detailed route either converged on detours that cost -16 to
+-22 ns at slow on the routed extraction, or, on short guides, did not converge within a session
+(r30 stood at 1,216 violations after eight iterations, r31 at 4,798 after four). With the
+present scripts (trial t42) the route came down to 20 violations after fourteen iterations, on
+guides that time at -0.826 ns at slow. Release 1.2 stays the layout of run r28. Sign-off's `rtl` item stands
 as a `tool:` row for the revision: it fails on the patched RTL against its own plain synthesis,
 with no ECO involved, and `make check-rtl-rev2` stands in (an independent synthesis of the
 patched RTL proved equal, register by register, to the ECO's final netlist; it passes on run
@@ -98,11 +103,12 @@ of its own, and `flow/eco1/run.sh` makes the layout from the rebuilt release 1.1
 4. placement of the new cells in free sites with every start cell locked, each cone drawn
    together, a buffer beside the start pin for the new loads of a start net (with start loads
    where the fanout limit would break), repair of the new nets, incremental route of the changed
-   nets with whole-design guides for the far detoured ones, repair on the routed extraction, a
-   clear step for the router's last markers, antenna repair, fill, GDS with seal ring and fill,
-   and timing at slow and fast. Run r28 used the first forms of the placement and route (cells
-   at their pins' centroids, buffers only for far loads, box guides, no repair after the
-   route); run r29 stopped in the new route.
+   nets on guides of a global route in which each start wire blocks only its own track, repair
+   of the new nets on those guides' parasitics, repair on the routed extraction, a clear step
+   for the router's last markers, antenna repair, fill, GDS with seal ring and fill, and timing
+   at slow and fast. Run r28 used the first forms of the placement and route (cells at their
+   pins' centroids, buffers only for far loads, box guides, no repair after the route); runs
+   r29 to r31 stopped in later forms of the route.
 
 Its sign-off configuration, `signoff/armyworm_eco1.toml` (name `armyworm_eco1`), includes the
 same locked limits, points at the patched copy and the ECO's databases, and holds placement,
@@ -372,12 +378,20 @@ Revision 2 (release 1.2):
   route step's first marker written back to the router report by hand (`runs/r28_release_1_2.rst`).
   The scripts now keep the route step's report and clear its markers, but no run has yet gone
   through them unattended.
-- The present ECO scripts have not made a layout. In run r29 the route with free sites beside
-  the new cells converged, but its detours cost 840 mm of wire and -21.98 ns at slow; the
-  repair's second route, with the detoured nets on the whole-design guides, stood at 2,563
-  violations after four iterations and was stopped. The clear, antenna, fill, GDS and timing
-  steps have not run on them, and the repair step added one buffer where the extraction needs
-  many. On run r29's placement a global route of the whole design reads -2.145 ns at slow.
+- The present ECO scripts have not made a layout. The incremental global route of the routed
+  database blocks the whole gcell edge beside each start wire, so its guides go round (runs r29
+  and trial t32: -20.99 to -21.98 ns at slow, routed). Guides on which each start wire blocks
+  only its own track are short, but the detailed router then converges slowly where the new
+  logic crowds the start wiring (run r30: 1,216 violations after eight iterations of up to ten
+  minutes); with placement's layer adjustments it converges faster but 62 nets go round
+  (-16.44 ns, trial t39). The repair on the routed extraction does not buffer and cannot size
+  the X1 complex gates on those nets up; the repair on the guides' parasitics does (-8.37 to
+  -0.01 ns), and its changed nets took guides that did not see the other listed nets, so run
+  r31's route stood at 4,798 violations after four iterations. Routed globally again together
+  with the other listed nets (the present scripts, trial t42), they came down to 20 violations
+  after fourteen iterations, but on guides that time at -0.826 ns at slow, so the repair on the
+  guides is to run again. The clear, antenna, fill, GDS and timing steps have not run on any of
+  these (`runs/r30_r31_release_1_2.rst`).
 - The ECO's detailed router tears up clock nets near its markers, trunk nets among them, and
   rerouted wires couple onto others; that, not the new sinks, moved run r28's two SRAM leads.
   Release 1.1 leaves `u_out_fifo` 0.3 ps inside its lead window, so any ECO that lays wire along
