@@ -52,6 +52,11 @@ What the runs found
   iterations (run r31), and with one route for all 2,223 nets it came down to 20 after fourteen
   (trial ``t42``). That route moves some repaired nets, and the guides then time at -0.826 ns at
   slow, so the repair has to run again on them.
+- The ECO's cells-added goal is at most 1,691 (design plan, section Revision 2 ECO: 10% of the
+  patch's cells and split buffers for the repair). The place step of runs r30 and r31 left
+  1,572 new cells and the repair on the guides added 133 and removed one, 1,704 in all before
+  the repair on the routed extraction, so a layout of the present scripts would miss that goal
+  unless the bound's derivation takes in the repair on the guides.
 - No layout of the present scripts exists, and none of them has run the clear, antenna, fill,
   GDS, timing, clock-tree or sign-off steps of the revision. The commits after run r31 are
   d4cae64 (one global route for every net after the repair) and 7d19460 and 3a4017d (shared

@@ -391,7 +391,8 @@ Revision 2 (release 1.2):
   with the other listed nets (the present scripts, trial t42), they came down to 20 violations
   after fourteen iterations, but on guides that time at -0.826 ns at slow, so the repair on the
   guides is to run again. The clear, antenna, fill, GDS and timing steps have not run on any of
-  these (`runs/r30_r31_release_1_2.rst`).
+  these (`runs/r30_r31_release_1_2.rst`). The place step and the repair on the guides already
+  add 1,704 cells, over the ECO's own bound of 1,691, whose 10% for repair predates that step.
 - The ECO's detailed router tears up clock nets near its markers, trunk nets among them, and
   rerouted wires couple onto others; that, not the new sinks, moved run r28's two SRAM leads.
   Release 1.1 leaves `u_out_fifo` 0.3 ps inside its lead window, so any ECO that lays wire along
