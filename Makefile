@@ -15,7 +15,7 @@ all: place
 -include signoff.mk
 -include flow/handoff.mk
 -include tests/final_netlist.mk
--include flow/eco1.mk
+-include tests/memory_inputs.mk
 
 # Unit benches of the RTL and the coefficient table
 unit:
@@ -40,7 +40,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
 # Everything that CI runs
-ci: unit proofs signoff-function signoff-function-rev2 place early
+ci: unit proofs signoff-function place early
 
 clean:
 	rm -rf build/flow build/signoff build/verif

@@ -82,7 +82,10 @@
       "+test=tap",
       "+test=config",
       "+test=range",
-      "+test=reset"
+      "+test=reset",
+      "+test=stale",
+      "+test=stale_edge",
+      "+test=sticky"
     ]
   },
   "spec": "doc/interface.rst",

@@ -15,17 +15,18 @@ CHECK_TIMING = CHECK_SPEF_DIR=$(CURDIR)/$(SIGNOFF_OUT)/parasitics CHECK_WORK=$(C
 CHECK_TARGETS = check-final-floorplan check-hold-buffers check-fire-window check-clock-tree \
   check-tm2-spacing check-clock-slew check-reset-x check-tdo-load
 
-.PHONY: signoff signoff-run signoff-scan checks $(CHECK_TARGETS) checks-bad-inputs checks-fail-demo
+.PHONY: signoff check-rtl signoff-run signoff-scan checks $(CHECK_TARGETS) checks-bad-inputs checks-fail-demo
 
-# Build both layouts, then run the sign-off, the scan test and every check on each
-# Release 1.1 and revision 2 run side by side, each one step at a time, and
-# each step runs even when an earlier one fails. The target fails if any does.
+# Build the layout, then run the sign-off, the scan test and every check on it
+# Each step runs even when an earlier one fails, and the target fails if any does.
 signoff: gds
-	$(MAKE) --no-print-directory -j2 -k signoff-release signoff-rev2
-
-signoff-release:
-	$(MAKE) --no-print-directory -j1 -k handoff-chains signoff-run signoff-scan checks bscan-netlist \
+	$(MAKE) --no-print-directory -j1 -k handoff-chains signoff-run signoff-scan checks check-rtl bscan-netlist \
 	  bist-netlist handoff-release
+
+# Prove the RTL equal to the final netlist through a synthesis of its own
+# It stands in for sign-off's rtl item (signoff/pending).
+check-rtl:
+	python3 tests/rtl_rev2/run.py --src $(CURDIR) --netlist $(FLOW_RESULTS)/6_final.v --work $(CHECKS_BUILD)/rtl
 
 signoff-run:
 	signoff run signoff/armyworm.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)

@@ -21,10 +21,9 @@ HANDOFF_VIEW = HANDOFF_ODB=$(FINAL_ODB) $(HANDOFF_OPENROAD) $(CURDIR)/flow/hando
 .PHONY: handoff handoff-release handoff-gds handoff-netlist handoff-sdc handoff-spef handoff-models handoff-chains \
   handoff-fail-demo
 
-# Build the views of both layouts
+# Build the views of the layout
 handoff:
 	$(MAKE) --no-print-directory -j1 handoff-release
-	$(MAKE) --no-print-directory -j1 handoff-rev2
 
 # Build every view, one step at a time, then list them
 handoff-release:

@@ -31,6 +31,9 @@ PHASE_HALF_ADC_RESET = 205
 ZONE_LEN_RESET = 15
 OFFSET_RESET = 512
 
+HISTORY = 256
+STATUS_STALE = 1 << 26
+
 
 # Interpolation coefficients
 
@@ -267,9 +270,9 @@ class ChipMemory:
         return [zone_fields(self.zone[zone_address(law, zone)]) for zone in range(ZONES)]
 
 
-def status_word(shots, refused, bad_packets, ready, busy):
+def status_word(shots, refused, bad_packets, ready, busy, stale=0):
     return ((shots & 0xFF) | ((refused & 0xFF) << 8) | ((bad_packets & 0xFF) << 16)
-            | (ready << 24) | (busy << 25))
+            | (ready << 24) | (busy << 25) | (stale << 26))
 
 
 def next_law(current, first, last):
@@ -293,41 +296,111 @@ def saturate16(value):
     return np.clip(value, -32768, 32767)
 
 
-def shot_records(law, zones, offsets, zone_len, origins, codes, taps):
-    """Output samples of one shot for each origin O = 16 s + phase.
+def oldest_word(taps):
+    """Offset below m of the oldest memory word that a read of word m uses."""
+    return 3 if taps >= 4 else 0
+
+
+def read_times(newest, origins, slow=False):
+    """Bounds of n, the newest sample at the core, for every read of a shot.
+
+    newest is (origins, record length, channels). The channels are read in
+    groups of three, in the order channel 0 to 15 of each output sample. A
+    group whose newest sample lies beyond every earlier read waits for it, and
+    is read with n from that sample up to two more at the specified ADC rate,
+    or exactly that sample when samples come ten or more core cycles apart
+    (slow). Any other group is read with n from the newest sample needed so
+    far up to two more, or one more when slow.
+    """
+    wait_spread, other_spread = (0, 1) if slow else (2, 2)
+    count, length, channels = newest.shape
+    flat = newest.reshape(count, length * channels)
+    pad = (-flat.shape[1]) % 3
+    if pad:
+        flat = np.concatenate([flat, np.repeat(flat[:, -1:], pad, axis=1)], axis=1)
+    group = flat.reshape(count, -1, 3).max(axis=2)
+    origins = np.asarray(origins, dtype=np.int64)
+    seen = (origins - 127) >> 4
+    previous_high = origins >> 4
+    low = np.empty_like(group)
+    high = np.empty_like(group)
+    for index in range(group.shape[1]):
+        sample = group[:, index]
+        waits = sample > previous_high
+        seen = np.maximum(seen, sample)
+        low[:, index] = seen
+        high[:, index] = np.where(waits, sample + wait_spread, seen + other_spread)
+        previous_high = high[:, index]
+    spread = lambda bound: np.repeat(bound, 3, axis=1)[:, :length * channels].reshape(count, length, channels)
+    return spread(low), spread(high)
+
+
+def shot_reads(law, zones, offsets, zone_len, origins, codes, taps, history=HISTORY, slow=False):
+    """Output samples of one shot for each origin O = 16 s + phase, with their stale reads.
 
     codes is an array (samples, channels) of raw codes, read cyclically.
-    Returns (values, need), both (len(origins), record length): need is the
-    newest sample that output sample j reads, over every channel.
+    Returns a dict of arrays, each (len(origins), record length):
+    values, need (the newest sample that output sample j reads, over every
+    channel), stale (an aperture channel reads a sample no longer held, at
+    any read time the interface allows), unsure (it does at some read times
+    only) and undefined (such a channel has a nonzero weight, so the output
+    sample is undefined). values take every code from its own sample, which
+    the chip gives only where the output sample is defined.
+    history None gives delay memories of unlimited depth.
     """
     table = np.array(coefficient_table(taps), dtype=np.int64)
     origins = np.asarray(origins, dtype=np.int64)
     period = codes.shape[0]
     length = record_length(zone_len)
     zone_size = max(zone_len, 3) + 1
-    channel_index = np.arange(CHANNELS)
+    zone_of = np.arange(length) // zone_size
+    channel_index = np.arange(CHANNELS)[None, None, :]
     x = codes.astype(np.int64) - np.asarray(offsets, dtype=np.int64)[None, :]
     weight = np.asarray(law.weight, dtype=np.int64)
+    aperture = np.array([zones[zone][0] for zone in range(ZONES)], dtype=bool)[zone_of]
+    increment = np.array([zones[zone][1] for zone in range(ZONES)], dtype=np.int64)[zone_of]
+    gain = np.asarray(law.gain, dtype=np.int64)[zone_of]
 
-    position = origins[:, None] + np.asarray(law.rx_start, dtype=np.int64)[None, :]
-    values = np.zeros((len(origins), length), dtype=np.int64)
-    need = np.zeros((len(origins), length), dtype=np.int64)
-    for j in range(length):
-        zone = j // zone_size
-        aperture, increment = zones[zone]
-        newest = position >> 4
-        phase = position & 15
-        accumulator = np.zeros_like(position)
-        for tap in range(taps):
-            sample = x[(newest - tap) % period, channel_index[None, :]]
-            accumulator += table[phase, tap] * sample
-        y = (accumulator + 128) >> 8
-        w = np.where(np.asarray(aperture, dtype=bool)[None, :], y * weight[None, :], 0)
-        total = w.sum(axis=1)
-        values[:, j] = saturate16((total * law.gain[zone] + 2048) >> 12)
-        need[:, j] = newest.max(axis=1)
-        position = position + 16 + np.asarray(increment, dtype=np.int64)[None, :]
-    return values, need
+    # Read positions of every output sample
+    step = 16 + increment
+    advance = np.concatenate([np.zeros((1, CHANNELS), dtype=np.int64), np.cumsum(step, axis=0)[:-1]])
+    position = (origins[:, None, None] + np.asarray(law.rx_start, dtype=np.int64)[None, None, :]
+                + advance[None, :, :])
+    newest = position >> 4
+    phase = position & 15
+
+    # Interpolate and sum
+    accumulator = np.zeros_like(position)
+    for tap in range(taps):
+        accumulator += table[phase, tap] * x[(newest - tap) % period, channel_index]
+    y = (accumulator + 128) >> 8
+    w = np.where(aperture[None, :, :], y * weight[None, None, :], 0)
+    total = w.sum(axis=2)
+    values = saturate16((total * gain[None, :] + 2048) >> 12)
+
+    # Stale reads of aperture channels
+    oldest = newest - oldest_word(taps)
+    if history is None:
+        stale = np.zeros(position.shape, dtype=bool)
+        maybe = stale
+    else:
+        low, high = read_times(newest, origins, slow)
+        stale = (oldest <= low - history) & aperture[None, :, :]
+        maybe = (oldest <= high - history) & aperture[None, :, :]
+    weighted = (weight != 0)[None, None, :]
+    return {
+        "values": values,
+        "need": newest.max(axis=2),
+        "stale": stale.any(axis=2),
+        "unsure": (maybe & ~stale).any(axis=2),
+        "undefined": (maybe & weighted).any(axis=2),
+    }
+
+
+def shot_records(law, zones, offsets, zone_len, origins, codes, taps):
+    """Output samples of one shot for each origin, and the newest sample each one reads."""
+    reads = shot_reads(law, zones, offsets, zone_len, origins, codes, taps)
+    return reads["values"], reads["need"]
 
 
 # Output stream

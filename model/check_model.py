@@ -80,5 +80,49 @@ check(int(values[0, 0]) == 32767, "positive saturation")
 values, _ = model.shot_records(loud, zones, [1023] * 16, 3, [64], np.zeros((8, 16), dtype=np.int64), 3)
 check(int(values[0, 0]) == -32768, "negative saturation")
 
+# Stale reads behind channel 2, which paces 262 samples after the trigger
+def behind_shot(reader, behind, taps=3, aperture=1, reader_weight=128, slow=True):
+    rx_start = [16 * 262 - 16 * 3] * 16
+    rx_start[2] = 16 * 262
+    rx_start[reader] = 16 * 262 - behind
+    weight = [reader_weight if c == reader else 128 for c in range(16)]
+    law = model.Law([0] * 16, [0] * 16, rx_start, weight, [32] * 32)
+    open_zones = [([aperture if c == reader else 1 for c in range(16)], [0] * 16)] * 32
+    data = np.random.default_rng(9).integers(0, 1024, (700, 16))
+    return model.shot_reads(law, open_zones, [512] * 16, 3, [16 * 100], data, taps, slow=slow)
+
+
+reads = behind_shot(0, 16 * 255)
+check(not reads["stale"][0, 0] and not reads["unsure"][0, 0],
+      "slow TAPS 3 read at m = n-255 in the waiting group is held")
+reads = behind_shot(0, 16 * 256)
+check(reads["stale"][0, 0] and not reads["unsure"][0, 0],
+      "slow TAPS 3 read at m = n-256 in the waiting group is stale")
+reads = behind_shot(0, 16 * 255, slow=False)
+check(reads["unsure"][0, 0] and not reads["stale"][0, 0],
+      "TAPS 3 read at m = n-255 at the ADC rate may set the flag")
+reads = behind_shot(0, 16 * 256, slow=False)
+check(reads["stale"][0, 0] and (reads["stale"] | reads["unsure"]).all(),
+      "TAPS 3 read at m = n-256 at the ADC rate is stale in the waiting group")
+reads = behind_shot(0, 16 * 253, slow=False)
+check(not reads["stale"].any() and not reads["unsure"].any(),
+      "TAPS 3 read at m = n-253 at the ADC rate is held")
+reads = behind_shot(0, 16 * 252, taps=6)
+check(not reads["stale"][0, 0] and not reads["unsure"][0, 0], "slow TAPS 6 read at m = n-252 is held")
+reads = behind_shot(0, 16 * 253, taps=6)
+check(reads["stale"][0, 0], "slow TAPS 6 read at m = n-253 is stale")
+reads = behind_shot(0, 16 * 300, aperture=0, slow=False)
+check(not reads["stale"].any() and not reads["unsure"].any() and not reads["undefined"].any(),
+      "aperture 0 never reads stale")
+reads = behind_shot(5, 16 * 255)
+check(reads["unsure"][0, 0] and not reads["stale"][0, 0],
+      "read at m = n-255 outside the waiting group depends on its read time")
+reads = behind_shot(0, 16 * 256)
+check(reads["undefined"].all(), "stale read of a weighted channel leaves the output sample undefined")
+reads = behind_shot(0, 16 * 256, reader_weight=0)
+check(reads["stale"][0, 0] and not reads["undefined"].any(),
+      "stale read of a channel with weight 0 sets the flag and leaves the sum exact")
+check(model.status_word(0, 0, 0, 1, 0, 1) == (1 << 24) | model.STATUS_STALE, "STATUS.stale is bit 26")
+
 print(f"check_model: {len(failures)} failed" if failures else "check_model: all passed")
 sys.exit(1 if failures else 0)

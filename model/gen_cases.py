@@ -13,7 +13,7 @@ import armyworm_model as model
 GENERATOR = "model/gen_cases.py"
 
 OP_END, OP_WRITE, OP_READ, OP_RAW, OP_SYNC, OP_TRIG, OP_WAIT_SHOT = range(7)
-OP_WAIT_NS, OP_TRIAL, OP_CHECK_IDLE, OP_MARK, OP_STORM, OP_BIST, OP_WRITE_AT = range(8, 15)
+OP_WAIT_NS, OP_TRIAL, OP_CHECK_IDLE, OP_MARK, OP_STORM, OP_BIST, OP_WRITE_AT, OP_RESET = range(8, 16)
 
 TRIG_SHOT, TRIG_REFUSED, TRIG_SILENT = range(3)
 
@@ -21,6 +21,11 @@ FLAG_ORIGIN = 1
 FLAG_CAPACITY = 2
 FLAG_POWER_UP = 4
 FLAG_POWER = 8
+FLAG_STALE = 16
+FLAG_STALE_LAST = 32
+
+# ADC clock period from which samples come ten core cycles apart or more
+SLOW_ADC_PS = 43000
 
 PARAM_NAMES = [
     "adc_half_ps", "adc_delay_ps", "adc_offset_ps", "adc_start_ps", "adc_polarity",
@@ -172,6 +177,14 @@ class Run:
     def check_idle(self):
         self.op(OP_CHECK_IDLE)
 
+    def chip_reset(self, ns=200):
+        """rst_n pulse once every readback has arrived; a shot in progress ends without its end word."""
+        self.op(OP_RESET, 0, ns)
+        self.memory.reset_registers()
+        self.now = max(self.now, self.host_free) + 1000 * (ns + 500) / self.sample_ps()
+        self.host_free = self.now
+        self.shot_end = self.now
+
     def mark(self):
         """Start of the shot schedule: later sample numbers count from here."""
         self.sync(200)
@@ -223,8 +236,12 @@ class Run:
                max(zone_len, 3), low % (16 * self.period), count)
         if key not in self.exp_sets:
             origins = np.arange(low, high + 1)
-            values, need = model.shot_records(law, zones, offsets, zone_len, origins, self.data,
-                                              self.taps)
+            slow = 2 * self.params["adc_half_ps"] >= SLOW_ADC_PS
+            reads = model.shot_reads(law, zones, offsets, zone_len, origins, self.data, self.taps, slow=slow)
+            values, need = reads["values"], reads["need"]
+            if reads["undefined"].any():
+                raise ValueError(f"{self.name}: a weighted aperture channel may read stale, "
+                                 f"so {int(reads['undefined'].sum())} output samples are undefined")
             length = values.shape[1]
             base = len(self.expected)
             for index, origin in enumerate(origins):
@@ -232,9 +249,10 @@ class Run:
                     relative = int(need[index, j]) - (int(origin) >> 4) - j + 2048
                     if not 0 <= relative < 4096:
                         raise ValueError(f"{self.name}: read position out of the stored range")
-                    self.expected.append((relative << 16) | (int(values[index, j]) & 0xFFFF))
+                    flags = (int(reads["stale"][index, j]) << 28) | (int(reads["unsure"][index, j]) << 29)
+                    self.expected.append(flags | (relative << 16) | (int(values[index, j]) & 0xFFFF))
             reach = int((need - (origins[:, None] >> 4)).max())
-            self.exp_sets[key] = (base, values, reach)
+            self.exp_sets[key] = (base, values, reach, reads)
         return self.exp_sets[key][0], low - 16 * sample, count
 
     def entry(self, sample, law_number=None, offset_low_ps=10000, offset_high_ps=10000,
@@ -276,12 +294,15 @@ class Run:
         return int(math.ceil((max(ends, default=0) + 8) * CLK_PS / self.sample_ps()))
 
     def record_values(self, base):
-        return next(v for b, v, _ in self.exp_sets.values() if b == base)
+        return next(v for b, v, _, _ in self.exp_sets.values() if b == base)
+
+    def record_reads(self, base):
+        return next(r for b, _, _, r in self.exp_sets.values() if b == base)
 
     def shot_span(self, index):
         """Samples from the trigger sample to the newest sample that the record reads."""
         entry = self.entries[index]
-        reach = next(r for b, _, r in self.exp_sets.values() if b == entry["base"])
+        reach = next(r for b, _, r, _ in self.exp_sets.values() if b == entry["base"])
         return reach + (entry["o_rel"] + entry["count"]) // 16 + 1
 
     # Files
@@ -773,6 +794,348 @@ def build_reset(taps):
     return run
 
 
+def paced_law(run, pacing, lead_samples, apart, silent=()):
+    """Law in which channel pacing reads newest; apart gives other channels' distance behind it, in steps.
+    Channels in silent get weight 0, so that a stale read of theirs leaves the sum exact."""
+    rx_pacing = 16 * lead_samples + int(run.rng.integers(0, 16))
+    rx_start = []
+    for channel in range(model.CHANNELS):
+        if channel == pacing:
+            rx_start.append(rx_pacing)
+        elif channel in apart:
+            rx_start.append(rx_pacing - apart[channel])
+        else:
+            rx_start.append(rx_pacing - 16 * int(run.rng.integers(2, 6)) - int(run.rng.integers(0, 16)))
+    weight = [int(v) for v in run.rng.integers(90, 200, model.CHANNELS)]
+    for channel in silent:
+        weight[channel] = 0
+    gain = [int(v) for v in run.rng.integers(36, 60, model.ZONES)]
+    tx_delay = [4 + 3 * element for element in range(model.ELEMENTS)]
+    tx_width = [6 + element % 4 for element in range(model.ELEMENTS)]
+    return model.Law(tx_delay, tx_width, rx_start, weight, gain)
+
+
+def paced_zones(stale, first_zone, last_zone, stale_increment=0, other_increment=0):
+    """Full aperture and equal increments, except that channel stale is in the aperture only in
+    zones first_zone to last_zone, and moves by its own increment in the last of them."""
+    zones = []
+    for zone in range(model.ZONES):
+        aperture = [1] * model.CHANNELS
+        increment = [0] * model.CHANNELS
+        if not first_zone <= zone <= last_zone:
+            aperture[stale] = 0
+        if zone == last_zone:
+            increment = [other_increment] * model.CHANNELS
+            increment[stale] = stale_increment
+        zones.append((aperture, increment))
+    return zones
+
+
+def stale_flags(run, index):
+    """STATUS.stale after the shot of an entry, for every origin of its window, and whether any is unsure."""
+    reads = run.record_reads(run.entries[index]["base"])
+    return set(bool(v) for v in reads["stale"].any(axis=1)), bool(reads["unsure"].any())
+
+
+def boundary_laws(run, taps, first_law):
+    """Store the held and the stale law of the boundary, the reader in the group of the pacing channel."""
+    held = model.HISTORY - 1 - model.oldest_word(taps)
+
+    # Channel 0 reads the oldest held word, and gains on the pacing channel later on
+    law = paced_law(run, 2, held + 8, {0: 16 * held}, silent=(0,))
+    store_law(run, first_law, law, paced_zones(0, 0, 0, stale_increment=3, other_increment=-3))
+
+    # Channel 1 reads the first stale word, and falls further behind
+    law = paced_law(run, 0, held + 9, {1: 16 * (held + 1)}, silent=(1,))
+    zones = paced_zones(1, 0, model.ZONES - 1)
+    zones[0][1][1] = -4
+    store_law(run, first_law + 1, law, zones)
+
+
+def boundary_shots(run, pairs, held_open):
+    """Alternate held and stale shots over a sweep of trigger phases, reading STATUS after each.
+    With held_open the held law may set the flag, and its readbacks leave STATUS.stale to the bench."""
+    # Space the shots one data period apart, so that each law keeps one set of records
+    first = run.next_sample()
+    entries = [run.entry(first + law_number * run.period, law_number, offset_low_ps=0,
+                         offset_high_ps=run.sample_ps()) for law_number in (0, 1)]
+    flags, unsure = stale_flags(run, entries[0])
+    if (unsure and not held_open) or (not unsure and (held_open or flags != {False})):
+        raise ValueError(f"{run.name} run: held law gives STATUS.stale {flags}, unsure {unsure}")
+    flags, unsure = stale_flags(run, entries[1])
+    if (flags, unsure) != ({True}, False):
+        raise ValueError(f"{run.name} run: stale law gives STATUS.stale {flags}, unsure {unsure}")
+
+    for number in range(2 * pairs):
+        law_number = number % 2
+        sample = first + number * run.period
+        run.trig(TRIG_SHOT, sample, int((number // 2 + 0.5) * run.sample_ps() / pairs), entries[law_number])
+        run.memory.shot_played()
+        run.shot_end = sample + run.shot_span(entries[law_number]) + 2
+        run.wait_shot(200)
+        if held_open and law_number == 0:
+            run.read(model.ADDR_STATUS, status=True, expect=model.status_word(0, 0, 0, 1, 0),
+                     mask=~model.STATUS_STALE & ((1 << 64) - 1))
+        else:
+            run.read(model.ADDR_STATUS, status=True, expect=model.status_word(0, 0, 0, 1, 0, law_number))
+        run.sync(300)
+
+
+def end_law(run, law_number, held, behind):
+    """Store a law whose channel 1 opens its aperture in the last zone, and falls behind there
+    while the pacing channel runs ahead."""
+    store_law(run, law_number, paced_law(run, 0, held + 10, {1: behind}, silent=(1,)),
+              paced_zones(1, model.ZONES - 1, model.ZONES - 1, stale_increment=-4, other_increment=3))
+
+
+def end_sweep(run, held, shots, strict):
+    """Shots over a sweep of trigger phases with stale reads in the last zone, reading STATUS
+    before the last zone and after the shot end. With strict, some phases must read stale in the
+    last output sample alone and nowhere else open."""
+    # The flag after each shot depends on its origin, which only the bench knows, so the
+    # bench takes the expected value from the record that the origin selects.
+    first = run.next_sample()
+    spacing = 2 * run.period
+    sweep = run.entry(first, offset_low_ps=0, offset_high_ps=run.sample_ps())
+    reads = run.record_reads(run.entries[sweep]["base"])
+    length = reads["stale"].shape[1]
+    if strict:
+        late = (reads["stale"][:, -1] & ~reads["stale"][:, :-1].any(axis=1) & ~reads["unsure"].any(axis=1))
+    else:
+        late = reads["stale"][:, -1]
+    if reads["stale"][:, :length - 8].any() or reads["unsure"][:, :length - 8].any() or late.sum() < 3:
+        raise ValueError(f"{run.name} run: the sweep law gives {late.sum()} origins that read stale "
+                         "in the last output sample")
+    print(f"gen_cases: {run.name}: {late.sum()} of {len(late)} origins read stale in the last output sample"
+          + (" alone" if strict else ""), flush=True)
+    sample_ns = run.sample_ps() / 1000
+    for number in range(shots):
+        sample = first + number * spacing
+        run.trig(TRIG_SHOT, sample, int((number + 0.5) * run.sample_ps() / shots), sweep)
+        run.memory.shot_played()
+        run.shot_end = sample + run.shot_span(sweep) + 2
+        run.wait_ns(int((held + 70) * sample_ns))
+        run.read(model.ADDR_STATUS, status=True, expect=model.status_word(0, 0, 0, 0, 1, 0))
+        run.sync()
+        run.wait_shot(200)
+        run.read(model.ADDR_STATUS, status=True, expect=model.status_word(0, 0, 0, 1, 0),
+                 mask=~model.STATUS_STALE & ((1 << 64) - 1))
+        run.sync()
+
+
+def group_pacing(channel):
+    """Channels read in one group with channel in output sample 0, with the output sample of
+    their read there."""
+    if channel == model.CHANNELS - 1:
+        return [(0, 1), (1, 1)]
+    first = channel - channel % 3
+    return [(other, 0) for other in range(first, first + 3) if other != channel]
+
+
+def channel_law(run, channel, pacing, later, behind, held):
+    """Law in which channel reads behind samples back from the pacing channel of its group in
+    output sample 0, with its aperture open in zone 0 alone. A held reader gains 7/16 sample on
+    the pacing channel in each later output sample of zone 0, a stale one falls further behind."""
+    stale_increment, other_increment = (3, -4) if behind <= held else (-4, 0)
+    apart = 16 * behind - later * (16 + other_increment)
+    law = paced_law(run, pacing, held + 9, {channel: apart}, silent=(channel,))
+    return law, paced_zones(channel, 0, 0, stale_increment, other_increment)
+
+
+def window_flags(run, law, zones, window_ps, margin):
+    """STATUS.stale over the origins of a window, and whether any read leaves it open."""
+    sample_ps = run.sample_ps()
+    origins = np.arange((16 * window_ps) // sample_ps - margin, -(-16 * window_ps // sample_ps) + margin + 1)
+    reads = model.shot_reads(law, zones, list(run.memory.reg.offset), run.memory.reg.zone_len, origins,
+                             run.data, run.taps, slow=2 * run.params["adc_half_ps"] >= SLOW_ADC_PS)
+    return set(bool(v) for v in reads["stale"].any(axis=1)), bool(reads["unsure"].any())
+
+
+def channel_sweep(run, held, margin=7):
+    """A stale and, where one clears the flag for sure, a held shot for every channel, each in a
+    law of its own, reading STATUS after each."""
+    # A later read of a channel can see one more sample than the group needs, so a held law is
+    # kept only where every origin of its window leaves the flag clear
+    shots = []
+    for channel in range(model.CHANNELS):
+        # Centre the window 6/16 sample after the trigger, where the reported origin falls
+        # because PHASE.ratio is left at its value for 50 ns samples
+        offset_ps = 8000 + 400 * channel
+        window_ps = offset_ps + 6 * run.sample_ps() // 16
+        for behind in (held, held + 1):
+            stale = behind > held
+            for pacing, later in group_pacing(channel):
+                law, zones = channel_law(run, channel, pacing, later, behind, held)
+                flags, unsure = window_flags(run, law, zones, window_ps, margin)
+                if flags == {stale} and (stale or not unsure):
+                    shots.append((channel, pacing, behind, law, zones, offset_ps, window_ps))
+                    break
+            else:
+                if stale:
+                    raise ValueError(f"{run.name} run: no stale law found for channel {channel}")
+    for law_number, (_, _, _, law, zones, _, _) in enumerate(shots):
+        store_law(run, law_number, law, zones)
+        run.sync()
+    run.write(model.ADDR_LAW_SEQ, (len(shots) - 1) << 8)
+    run.sync(300)
+
+    for channel, pacing, behind, _, _, offset_ps, window_ps in shots:
+        stale = behind > held
+        sample = run.next_sample()
+        index = run.entry(sample, offset_low_ps=window_ps, offset_high_ps=window_ps, margin=margin)
+        run.trig(TRIG_SHOT, sample, offset_ps, index)
+        run.shot_end = sample + max(run.shot_span(index), run.firing_span(index)) + 2
+        run.memory.shot_played()
+        flags, unsure = stale_flags(run, index)
+        if flags != {stale} or (unsure and not stale):
+            raise ValueError(f"{run.name} run: channel {channel} read {behind} samples behind gives "
+                             f"STATUS.stale {flags}, unsure {unsure}")
+        print(f"gen_cases: {run.name}: channel {channel} read {behind} behind channel {pacing}", flush=True)
+        run.wait_shot(200)
+        run.read(model.ADDR_STATUS, status=True, expect=model.status_word(0, 0, 0, 1, 0, int(stale)))
+        run.sync(100)
+    print(f"gen_cases: {run.name}: {len(shots)} boundary shots over {model.CHANNELS} channels", flush=True)
+
+
+def build_stale_edge(taps):
+    # Boundary of the history with samples 100 and 150 ns apart, where n is the newest sample of
+    # the waiting group
+    run = Run("stale_edge", taps, seed=97, period=600, adc_half_ps=25000)
+    run.params.update(adc_delay_ps=1700, host_delay_ps=7000, flags=FLAG_STALE | FLAG_STALE_LAST,
+                      adc_offset_ps=6113, host_offset_ps=9120, clk_offset_ps=3307)
+    dc = run.rng.integers(-8, 9, model.CHANNELS)
+    run.data = echo_data(run.rng, run.period, events_for(run, 40), dc)
+    held = model.HISTORY - 1 - model.oldest_word(taps)
+    boundary_laws(run, taps, 0)
+    end_law(run, 2, held, 16 * (held + 1) - 31)
+    setup_registers(run, zone_len=3, first=0, last=1, offsets=[512 + int(v) for v in dc])
+    run.sync(300)
+    run.mark()
+    boundary_shots(run, 6, False)
+
+    # Sweep the trigger phase with a stale read in the last output sample alone
+    run.write(model.ADDR_LAW_SEQ, 2 | (2 << 8))
+    run.sync(300)
+    end_sweep(run, held, 12, strict=True)
+    run.sync(300)
+
+    # Read every channel at the boundary in the group of its pacing channel
+    channel_sweep(run, held)
+    run.check_idle()
+    return run
+
+
+def build_stale(taps):
+    # At 20 ns the held law may set the flag, because a read can come after one or two further
+    # samples, so its readbacks are not judged there
+    run = Run("stale", taps, seed=97, period=600)
+    run.params.update(adc_delay_ps=1700, host_delay_ps=7000, flags=FLAG_STALE, adc_offset_ps=6113,
+                      host_offset_ps=9120, clk_offset_ps=3307)
+    dc = run.rng.integers(-8, 9, model.CHANNELS)
+    run.data = echo_data(run.rng, run.period, events_for(run, 40), dc)
+    held = model.HISTORY - 1 - model.oldest_word(taps)
+    boundary_laws(run, taps, 0)
+
+    # Law 2: channel 9 reads far beyond the history with its aperture closed
+    law = paced_law(run, 0, held + 48, {9: 16 * (held + 40)})
+    zones = [([0 if channel == 9 else 1 for channel in range(model.CHANNELS)], [0] * model.CHANNELS)
+             for _ in range(model.ZONES)]
+    store_law(run, 2, law, zones)
+
+    setup_registers(run, zone_len=3, first=0, last=1, offsets=[512 + int(v) for v in dc])
+    run.sync(300)
+    run.mark()
+    boundary_shots(run, 3, True)
+
+    # Read two shots with the closed channel far behind
+    run.write(model.ADDR_LAW_SEQ, 2 | (2 << 8))
+    run.sync(300)
+    for _ in range(2):
+        index = run.shot(run.next_sample())
+        if stale_flags(run, index) != ({False}, False):
+            raise ValueError("stale run: law 2 reads stale")
+        run.wait_shot(200)
+        run.read(model.ADDR_STATUS, status=True, expect=model.status_word(0, 0, 0, 1, 0, 0))
+        run.sync(300)
+    run.check_idle()
+    return run
+
+
+def build_sticky(taps):
+    run = Run("sticky", taps, seed=101, period=model.HISTORY)
+    run.params.update(adc_delay_ps=2400, host_delay_ps=5000, flags=FLAG_STALE,
+                      adc_offset_ps=1907, host_offset_ps=13377, clk_offset_ps=5521)
+    dc = run.rng.integers(-8, 9, model.CHANNELS)
+    run.data = echo_data(run.rng, run.period, events_for(run, 16), dc)
+    held = model.HISTORY - 1 - model.oldest_word(taps)
+    far = held + 45
+
+    # Law 0 reads stale from the first output sample, law 1 is clean
+    store_law(run, 0, paced_law(run, 0, far + 10, {5: 16 * far}, silent=(5,)),
+              paced_zones(5, 0, model.ZONES - 1))
+    store_law(run, 1, paced_law(run, 0, 12, {}), paced_zones(5, 0, model.ZONES - 1))
+
+    end_law(run, 2, held, 16 * (held + 1) - 21)
+
+    setup_registers(run, zone_len=3, first=0, last=1, offsets=[512 + int(v) for v in dc])
+    run.sync(300)
+    run.mark()
+    sample_ns = run.sample_ps() / 1000
+
+    # Set during a shot, kept across a refused trigger, the shot end and readbacks
+    index = run.shot(run.next_sample())
+    if stale_flags(run, index) != ({True}, False):
+        raise ValueError("sticky run: law 0 does not read stale for sure")
+    run.wait_ns(int((far + 40) * sample_ns))
+    run.read(model.ADDR_STATUS, status=True, expect=model.status_word(0, 0, 0, 0, 1, 1))
+    run.sync()
+    run.trig(TRIG_REFUSED, int(run.now) + 4)
+    run.sync(200)
+    run.read(model.ADDR_STATUS, status=True, expect=model.status_word(0, 0, 0, 0, 1, 1))
+    run.sync()
+    run.wait_shot(200)
+    run.read(model.ADDR_STATUS, status=True, expect=model.status_word(0, 0, 0, 1, 0, 1))
+    run.read(model.ADDR_STATUS, status=True, expect=model.status_word(0, 0, 0, 1, 0, 1))
+
+    # A trigger with CTRL.enable at 0 is refused silently and keeps the flag too
+    run.write(model.ADDR_CTRL, 0)
+    run.sync(100)
+    run.trig(TRIG_SILENT, run.next_sample(2))
+    run.sync(200)
+    run.read(model.ADDR_STATUS, status=True, expect=model.status_word(0, 0, 0, 1, 0, 1))
+    run.write(model.ADDR_CTRL, 1)
+    run.sync(300)
+
+    # The next accepted trigger clears it, and a clean shot leaves it clear
+    index = run.shot(run.next_sample())
+    if stale_flags(run, index) != ({False}, False):
+        raise ValueError("sticky run: law 1 is not clean")
+    run.wait_ns(2000)
+    run.read(model.ADDR_STATUS, status=True, expect=model.status_word(0, 0, 0, 0, 1, 0))
+    run.sync()
+    run.wait_shot(200)
+    run.read(model.ADDR_STATUS, status=True, expect=model.status_word(0, 0, 0, 1, 0, 0))
+
+    # Sweep the trigger phase with stale reads at the end of the record
+    run.write(model.ADDR_LAW_SEQ, 2 | (2 << 8))
+    run.sync(300)
+    end_sweep(run, held, 16, strict=False)
+
+    # rst_n in the middle of a stale shot clears the flag
+    run.write(model.ADDR_LAW_SEQ, 0)
+    run.sync(300)
+    index = run.shot(run.next_sample())
+    run.wait_ns(int((far + 40) * sample_ns))
+    run.read(model.ADDR_STATUS, status=True, expect=model.status_word(0, 0, 0, 0, 1, 1))
+    run.sync(500)
+    run.chip_reset()
+    run.sync(300)
+    run.read(model.ADDR_STATUS, status=True, expect=model.status_word(0, 0, 0, 1, 0, 0))
+    run.sync(300)
+    run.check_idle()
+    return run
+
+
 BUILDERS = {
     "workload": build_workload,
     "capacity": build_capacity,
@@ -782,6 +1145,9 @@ BUILDERS = {
     "tap": build_tap,
     "bist": build_bist,
     "reset": build_reset,
+    "stale": build_stale,
+    "stale_edge": build_stale_edge,
+    "sticky": build_sticky,
 }
 
 

@@ -51,7 +51,7 @@ module armyworm_core #(
     wire         reg_write;
     wire [4:0]   reg_addr;
     wire [15:0]  reg_wdata;
-    wire [25:0]  reg_rdata;
+    wire [26:0]  reg_rdata;
     wire         bad_packet;
 
     wire         cfg_enable;
@@ -99,6 +99,7 @@ module armyworm_core #(
     wire [7:0]   stat_refused;
     wire         stat_ready;
     wire         stat_busy;
+    wire         stat_stale;
 
     wire         head_valid;
     wire         head_tag;
@@ -247,6 +248,7 @@ module armyworm_core #(
         .stat_refused  (stat_refused),
         .stat_ready    (stat_ready),
         .stat_busy     (stat_busy),
+        .stat_stale    (stat_stale),
         .cfg_enable    (cfg_enable),
         .cfg_law_first (cfg_law_first),
         .cfg_law_last  (cfg_law_last),
@@ -336,6 +338,7 @@ module armyworm_core #(
         .stat_refused     (stat_refused),
         .stat_ready       (stat_ready),
         .stat_busy        (stat_busy),
+        .stat_stale       (stat_stale),
         .bist_en          (bist_en),
         .bist_a_en        (bist_a_en),
         .bist_a_write     (bist_a_write),

@@ -46,6 +46,7 @@ module beam_engine #(
     output wire [7:0]   stat_refused,
     output wire         stat_ready,
     output wire         stat_busy,
+    output wire         stat_stale,
 
     input  wire         bist_en,
     input  wire         bist_a_en,
@@ -63,6 +64,7 @@ module beam_engine #(
     reg  [15:0]  write_pointer;
     reg  [7:0]   delay_load;
     reg  [31:0]  delay_start;
+    reg          stale_flag;
     integer      pair;
 
     wire [7:0]   write_busy;
@@ -88,6 +90,7 @@ module beam_engine #(
     wire [15:0]  aperture;
     wire [15:0]  step;
     wire [15:0]  zone_advance;
+    wire [15:0]  stale_read;
 
     wire [2:0]   slot_valid;
     wire [11:0]  slot_channel;
@@ -167,6 +170,20 @@ module beam_engine #(
         end
     end
 
+    // Hold a stale read until the next accepted trigger.
+    // A read in the clear cycle still sets the flag.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stale_flag <= 1'b0;
+        end else if (|stale_read) begin
+            stale_flag <= 1'b1;
+        end else if (fire_start) begin
+            stale_flag <= 1'b0;
+        end
+    end
+
+    assign stat_stale = stale_flag;
+
     // Load the receive delays a cycle after their law word.
     // Word 4 + k holds the delays of trackers 2k and 2k+1. Registering the
     // word decode keeps it off the position inputs of the 16 trackers.
@@ -234,7 +251,9 @@ module beam_engine #(
         end
 
         for (index = 0; index < 16; index = index + 1) begin : u_track
-            delay_tracker u_tracker (
+            delay_tracker #(
+                .TAPS (TAPS)
+            ) u_tracker (
                 .clk           (clk),
                 .rx_load       (delay_load[index/2]),
                 .rx_start      (delay_start[16*(index%2) +: 16]),
@@ -246,10 +265,12 @@ module beam_engine #(
                 .zone_preload  (zone_preload),
                 .zone_field    (zone_rd_data[4*index +: 4]),
                 .write_pointer (write_pointer),
+                .arrival       (arrival_count),
                 .sample        (sample[8*index +: 8]),
                 .phase         (phase[4*index +: 4]),
                 .aperture      (aperture[index]),
-                .ready         (ready[index])
+                .ready         (ready[index]),
+                .stale_read    (stale_read[index])
             );
         end
     endgenerate

@@ -13,7 +13,7 @@ module cfg_decode (
     output wire        reg_write,
     output wire [4:0]  reg_addr,
     output wire [15:0] reg_wdata,
-    input  wire [25:0] reg_rdata,
+    input  wire [26:0] reg_rdata,
     output wire        bad_packet,
 
     output wire        law_en,
@@ -171,7 +171,7 @@ module cfg_decode (
         end else if (entry_pop && !first_word) begin
             data <= {data[47:0], entry_word};
         end else if ((state == STATE_ACCESS) && !is_write && access_done) begin
-            data <= in_regs ? {38'd0, reg_rdata} : 64'd0;
+            data <= in_regs ? {37'd0, reg_rdata} : 64'd0;
         end else if ((state == STATE_WAIT) && read_pipe[1]) begin
             data <= in_law ? law_rdata : zone_rd_data;
         end else if ((state == STATE_SEND) && rb_ready && (sent != 3'd0)) begin

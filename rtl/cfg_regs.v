@@ -8,13 +8,14 @@ module cfg_regs (
     input  wire         reg_write,
     input  wire [4:0]   reg_addr,
     input  wire [15:0]  reg_wdata,
-    output reg  [25:0]  reg_rdata,
+    output reg  [26:0]  reg_rdata,
     input  wire         bad_packet,
 
     input  wire [7:0]   stat_shots,
     input  wire [7:0]   stat_refused,
     input  wire         stat_ready,
     input  wire         stat_busy,
+    input  wire         stat_stale,
 
     output reg          cfg_enable,
     output reg  [4:0]   cfg_law_first,
@@ -133,15 +134,15 @@ module cfg_regs (
     // Read back
     always @(*) begin
         if (reg_addr[4])
-            reg_rdata = {16'd0, cfg_offset[10*reg_addr[3:0] +: 10]};
+            reg_rdata = {17'd0, cfg_offset[10*reg_addr[3:0] +: 10]};
         else begin
             case (reg_addr)
-                ADDR_CTRL:     reg_rdata = {25'd0, cfg_enable};
-                ADDR_LAW_SEQ:  reg_rdata = {13'd0, cfg_law_last, 3'd0, cfg_law_first};
-                ADDR_ZONE_LEN: reg_rdata = {18'd0, cfg_zone_len};
-                ADDR_PHASE:    reg_rdata = {10'd0, cfg_half_adc, cfg_ratio};
-                ADDR_STATUS:   reg_rdata = {stat_busy, stat_ready, bad_packets, stat_refused, stat_shots};
-                default:       reg_rdata = 26'd0;
+                ADDR_CTRL:     reg_rdata = {26'd0, cfg_enable};
+                ADDR_LAW_SEQ:  reg_rdata = {14'd0, cfg_law_last, 3'd0, cfg_law_first};
+                ADDR_ZONE_LEN: reg_rdata = {19'd0, cfg_zone_len};
+                ADDR_PHASE:    reg_rdata = {11'd0, cfg_half_adc, cfg_ratio};
+                ADDR_STATUS:   reg_rdata = {stat_stale, stat_busy, stat_ready, bad_packets, stat_refused, stat_shots};
+                default:       reg_rdata = 27'd0;
             endcase
         end
     end

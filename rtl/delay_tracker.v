@@ -1,6 +1,8 @@
 // Receive delay tracker
 
-module delay_tracker (
+module delay_tracker #(
+    parameter TAPS = 3
+) (
     input  wire        clk,
 
     input  wire        rx_load,
@@ -15,11 +17,13 @@ module delay_tracker (
     input  wire [3:0]  zone_field,
 
     input  wire [15:0] write_pointer,
+    input  wire [15:0] arrival,
 
     output wire [7:0]  sample,
     output wire [3:0]  phase,
     output wire        aperture,
-    output reg         ready
+    output reg         ready,
+    output reg         stale_read
 );
 
     reg  [9:0]  position_low;
@@ -30,9 +34,14 @@ module delay_tracker (
     reg  [4:0]  advance;
     reg         next_aperture;
     reg  [4:0]  next_advance;
+    reg         lead_borrow;
+    reg         lead_high;
+    reg         lead_high_borrowed;
 
     wire [4:0]  field_advance = 5'd16 + {{2{zone_field[2]}}, zone_field[2:0]};
     wire [15:0] lead          = write_pointer - {position_high, position_low[9:4]};
+    wire [15:0] read_position = {position_high, position_low[9:4]};
+    wire [15:0] reach         = (TAPS > 3) ? arrival + 16'd3 : arrival;
 
     // Step the read position, or add the time origin at the start.
     // The origin input is zero outside the start cycle and one step short in it,
@@ -87,6 +96,24 @@ module delay_tracker (
     always @(posedge clk) begin
         started <= start;
         ready   <= !lead[15] && !started;
+    end
+
+    // Compare the arrival count with the position a cycle ahead of the read.
+    // The lead is over the limit when its high byte is not zero. The high bytes
+    // are compared with and without the low bytes' borrow, and the borrow picks
+    // one in the read cycle, so no cycle holds the whole subtraction. With more
+    // than three taps the far word m-3 is the oldest one taken, hence the 3.
+    always @(posedge clk) begin
+        lead_borrow        <= reach[7:0] < read_position[7:0];
+        lead_high          <= reach[15:8] != read_position[15:8];
+        lead_high_borrowed <= reach[15:8] != read_position[15:8] + 8'd1;
+    end
+
+    // Flag a read of a word the memory no longer holds.
+    // The position of the step cycle is still that of the cycle before, since
+    // a channel steps at most every fifth cycle.
+    always @(posedge clk) begin
+        stale_read <= step && zone_aperture && (lead_borrow ? lead_high_borrowed : lead_high);
     end
 
     assign sample   = {position_high[1:0], position_low[9:4]};

@@ -49,7 +49,7 @@ module tap_ctrl (
     localparam [3:0] INSTR_MBIST_STATUS = 4'b0110;
     localparam [3:0] INSTR_BYPASS       = 4'b1111;
 
-    localparam [31:0] IDCODE = 32'h1A3B1001;
+    localparam [31:0] IDCODE = 32'h2A3B1001;
 
     reg  [3:0]  state;
     reg  [3:0]  next_state;

@@ -16,6 +16,19 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
+# Bench figures of the stale-read flag and IDCODE, on the RTL and on the netlists in gate simulation
+[[goal]]
+figure = "bench_stale_checks"
+min = 50
+
+[[goal]]
+figure = "bench_sticky_checks"
+min = 41
+
+[[goal]]
+figure = "bench_idcode_checks"
+min = 4
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

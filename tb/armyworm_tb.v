@@ -12,9 +12,10 @@ module armyworm_tb;
     localparam OP_END = 0, OP_WRITE = 1, OP_READ = 2, OP_RAW = 3, OP_SYNC = 4, OP_TRIG = 5,
                OP_WAIT_SHOT = 6, OP_WAIT_NS = 8, OP_TRIAL = 9,
                OP_CHECK_IDLE = 10, OP_MARK = 11, OP_STORM = 12, OP_BIST = 13,
-               OP_WRITE_AT = 14;
+               OP_WRITE_AT = 14, OP_RESET = 15;
     localparam TRIG_SHOT = 0, TRIG_REFUSED = 1, TRIG_SILENT = 2, TRIG_TRIAL = 3;
-    localparam FLAG_ORIGIN = 1, FLAG_CAPACITY = 2, FLAG_POWER_UP = 4, FLAG_POWER = 8;
+    localparam FLAG_ORIGIN = 1, FLAG_CAPACITY = 2, FLAG_POWER_UP = 4, FLAG_POWER = 8, FLAG_STALE = 16,
+               FLAG_STALE_LAST = 32;
 
     localparam TLR = 0, RTI = 1, SELDR = 2, CAPDR = 3, SHDR = 4, EX1DR = 5, PAUDR = 6,
                EX2DR = 7, UPDDR = 8, SELIR = 9, CAPIR = 10, SHIR = 11, EX1IR = 12, PAUIR = 13,
@@ -23,7 +24,7 @@ module armyworm_tb;
     localparam [3:0] IR_EXTEST = 4'b0000, IR_IDCODE = 4'b0001, IR_SAMPLE = 4'b0010,
                      IR_SCAN = 4'b0100, IR_MBIST = 4'b0101, IR_MBIST_STATUS = 4'b0110,
                      IR_BYPASS = 4'b1111;
-    localparam [31:0] IDCODE = 32'h1A3B1001;
+    localparam [31:0] IDCODE = 32'h2A3B1001;
 
     // Pads
     reg         clk = 1'b0;
@@ -79,7 +80,7 @@ module armyworm_tb;
     reg [159:0] adc_samples [0:RING-1];
     reg [207:0] steps [0:OPS-1];
     reg [423:0] shot_table [0:ENTRIES-1];
-    reg [27:0]  expected_words [0:EXP_WORDS-1];
+    reg [29:0]  expected_words [0:EXP_WORDS-1];
 
     reg        setup_done = 1'b0;
     real       adc_half_ns = 10.0;
@@ -535,6 +536,21 @@ module armyworm_tb;
     realtime last_sample_time = 0.0;
     real     latency_worst = 0.0;
 
+    // Expected STATUS.stale: 0, 1, or 2 where the read times leave it open
+    // A readback within STALE_GUARD output samples of the first stale read of its shot is not
+    // judged, because its place in the stream does not fix the cycle that took the register.
+    localparam STALE_GUARD = 8;
+    integer  shot_stale_first = -1;
+    integer  shot_unsure_first = -1;
+    integer  stale_after = 0;
+    integer  readback_stale = 2;
+    reg      last_only_due = 1'b0;
+    integer  stale_set_checks = 0;
+    integer  stale_clear_checks = 0;
+    integer  stale_unchecked = 0;
+    integer  last_only_shots = 0;
+    integer  last_only_checked = 0;
+
     function automatic integer entry_field(input integer index, input integer low, input integer width);
         reg [423:0] word;
         begin
@@ -548,6 +564,39 @@ module armyworm_tb;
         begin
             raw = shot_table[index][287:256];
             entry_rel = $signed(raw);
+        end
+    endfunction
+
+    // Find the first stale and the first possibly stale output sample of the record
+    task automatic stale_scan;
+        integer j;
+        reg [29:0] word;
+        begin
+            shot_stale_first = -1;
+            shot_unsure_first = -1;
+            for (j = shot_length - 1; j >= 0; j = j - 1) begin
+                word = expected_words[shot_base + j];
+                if (word[28]) shot_stale_first = j;
+                if (word[29]) shot_unsure_first = j;
+            end
+        end
+    endtask
+
+    function automatic integer stale_expected();
+        integer first;
+        begin
+            first = shot_stale_first;
+            if (shot_unsure_first >= 0 && (first < 0 || shot_unsure_first < first)) first = shot_unsure_first;
+            if (decode_state == 0)
+                stale_expected = (pending_entry >= 0) ? 2 : stale_after;
+            else if (decode_state == 1)
+                stale_expected = 2;
+            else if (shot_stale_first >= 0 && shot_stale_first + STALE_GUARD <= shot_index)
+                stale_expected = 1;
+            else if (first < 0 || first >= shot_index + STALE_GUARD)
+                stale_expected = 0;
+            else
+                stale_expected = 2;
         end
     endfunction
 
@@ -566,6 +615,22 @@ module armyworm_tb;
                 expect_data[15:8] = refused_seen[7:0];
                 expect_data[23:16] = bad_sent[7:0];
                 mask[23:0] = 24'hFFFFFF;
+
+                // Take STATUS.stale from the records where the case leaves it to them
+                if (mask[26] && readback_stale != 2 && readback_stale != expect_data[26])
+                    fail($sformatf("case expects STATUS.stale %0d where the shot records give %0d",
+                                   expect_data[26], readback_stale));
+                if (!mask[26] && readback_stale != 2) begin
+                    expect_data[26] = readback_stale[0];
+                    mask[26] = 1'b1;
+                end
+                if (!mask[26]) stale_unchecked = stale_unchecked + 1;
+                else if (expect_data[26]) stale_set_checks = stale_set_checks + 1;
+                else stale_clear_checks = stale_clear_checks + 1;
+                if (mask[26] && expect_data[26] && last_only_due) begin
+                    last_only_checked = last_only_checked + 1;
+                    last_only_due = 1'b0;
+                end
             end
             if (readback_addr !== expected_address[slot])
                 fail($sformatf("readback address 0x%03h, expected 0x%03h", readback_addr, expected_address[slot]));
@@ -600,6 +665,7 @@ module armyworm_tb;
                                origin, full, phase, low, low + count - 1));
             shot_origin = origin;
             shot_base = entry_field(shot_entry, 288, 32) + index * shot_length;
+            stale_scan;
             shot_other = shot_table[shot_entry][351:320] == 32'hFFFFFFFF ? -1
                       : entry_field(shot_entry, 320, 32) + index * shot_length;
             truth = 16.0 * shot_true + 16.0 * (shot_time - shot_true_end) / (5.0 * adc_half_ns);
@@ -618,14 +684,14 @@ module armyworm_tb;
     endtask
 
     task automatic sample_check(input [15:0] value);
-        reg [27:0] main_word, alt_word;
+        reg [29:0] main_word, alt_word;
         integer need;
         real need_end, latency;
         begin
             if (shot_index >= shot_length)
                 fail($sformatf("shot sends more than %0d output samples", shot_length));
             main_word = expected_words[shot_base + shot_index];
-            if (main_word === {28{1'b1}}) fail("exp.hex missing or incomplete");
+            if (main_word === {30{1'b1}}) fail("exp.hex missing or incomplete");
             need = shot_origin / 16 + shot_index + $signed({1'b0, main_word[27:16]}) - 2048;
             need_end = sample_end_ns(need);
             latency = $realtime - need_end;
@@ -675,7 +741,7 @@ module armyworm_tb;
 
     task automatic diagnose_set(input integer set_base, input string name, output integer reported_hits);
         integer index, count, best, best_count, hits, j, low, base;
-        reg [27:0] word;
+        reg [29:0] word;
         begin
             low = 16 * shot_sample + entry_rel(shot_entry);
             count = entry_field(shot_entry, 352, 16);
@@ -781,6 +847,13 @@ module armyworm_tb;
                         decode_state = 0;
                         shots_done = shots_done + 1;
                         last_shot_end_time = $realtime;
+                        stale_after = (shot_stale_first >= 0) ? 1 : (shot_unsure_first >= 0) ? 2 : 0;
+                        last_only_due = (shot_stale_first == shot_length - 1 && shot_unsure_first < 0);
+                        if (last_only_due) last_only_shots = last_only_shots + 1;
+                        if (run_flags & FLAG_STALE)
+                            $display("stale: shot %0d origin %0d, first stale read in output sample %0d, first possible %0d, flag %s",
+                                     shots_seen, shot_origin, shot_stale_first, shot_unsure_first,
+                                     stale_after == 2 ? "open" : stale_after ? "set" : "clear");
                     end
                     3: begin
                         // Count the refused words lost to an overflow from the gap in the count
@@ -804,6 +877,7 @@ module armyworm_tb;
                     4: begin
                         readback_addr = word[11:0];
                         readback_left = 4;
+                        readback_stale = stale_expected();
                     end
                     5: begin
                         if (!overflow_allowed) fail($sformatf("output overflow word, %0d words lost", word[11:0]));
@@ -1034,6 +1108,12 @@ module armyworm_tb;
                     OP_BIST: run_bist_tests;
                     OP_WRITE_AT: write_at(op[203:192], op[159:96], op[95:0] * 1.0);
                     OP_WAIT_NS: #(op[191:160] * 1.0);
+                    OP_RESET: begin
+                        wait_readbacks(20000.0);
+                        chip_reset(op[191:160] * 1.0);
+                        derive_zero = 1'b1;
+                        $display("bench: rst_n pulsed at %0.1f ns", $realtime);
+                    end
                     OP_TRIAL: run_trial(op);
                     OP_CHECK_IDLE: check_idle;
                     default: fail($sformatf("unknown program step %0d at %0d", code, pc));
@@ -1055,6 +1135,8 @@ module armyworm_tb;
             refused_seen = 0;
             refused_expected = 0;
             bad_sent = 0;
+            stale_after = 0;
+            last_only_due = 1'b0;
             if (expected_head != expected_tail) fail("bench reset with readbacks outstanding");
         end
     endtask
@@ -1231,12 +1313,15 @@ module armyworm_tb;
         end
     endtask
 
+    integer idcode_checks = 0;
+
     task automatic check_idcode(input string when);
         reg [127:0] captured;
         begin
             tap_dr(32, 128'd0, captured);
             if (captured[31:0] !== IDCODE)
                 fail($sformatf("IDCODE %08h %s, expected %08h", captured[31:0], when, IDCODE));
+            idcode_checks = idcode_checks + 1;
         end
     endtask
 
@@ -1841,7 +1926,7 @@ module armyworm_tb;
         for (i = 0; i < RING; i = i + 1) adc_samples[i] = {160{1'b1}};
         for (i = 0; i < OPS; i = i + 1) steps[i] = {208{1'b1}};
         for (i = 0; i < ENTRIES; i = i + 1) shot_table[i] = {424{1'b1}};
-        for (i = 0; i < EXP_WORDS; i = i + 1) expected_words[i] = {28{1'b1}};
+        for (i = 0; i < EXP_WORDS; i = i + 1) expected_words[i] = {30{1'b1}};
         $readmemh({folder, "/params.hex"}, param);
         $readmemh({folder, "/adc.hex"}, adc_samples);
         $readmemh({folder, "/ops.hex"}, steps);
@@ -1910,6 +1995,18 @@ module armyworm_tb;
         if (test_name == "reset") run_reset_tests;
         if (run_flags & FLAG_CAPACITY) report_capacity;
         if (run_flags & FLAG_ORIGIN) report_origin;
+        if (run_flags & FLAG_STALE) begin
+            $display("stale: STATUS.stale checked set in %0d readbacks and clear in %0d, %0d readbacks left open",
+                     stale_set_checks, stale_clear_checks, stale_unchecked);
+            if (stale_set_checks == 0 || stale_clear_checks == 0)
+                fail("the run did not read STATUS.stale both set and clear");
+        end
+        if (run_flags & FLAG_STALE_LAST) begin
+            $display("stale: %0d shots read stale in their last output sample only, %0d of them read back",
+                     last_only_shots, last_only_checked);
+            if (last_only_checked == 0)
+                fail("no shot read stale in its last output sample alone and read the flag back");
+        end
         if (readback_split > 0)
             $display("bench: %0d output samples fell inside readback groups", readback_split);
         if (latency_max_ns > 0)
@@ -1917,6 +2014,11 @@ module armyworm_tb;
 
         #2000.0;
         check_idle;
+
+        // Print the run's figures once it has passed
+        if (test_name == "stale_edge") $display("FIGURE stale_checks %0d", stale_set_checks + stale_clear_checks);
+        if (test_name == "sticky") $display("FIGURE sticky_checks %0d", stale_set_checks + stale_clear_checks);
+        if (test_name == "tap") $display("FIGURE idcode_checks %0d", idcode_checks);
         $display("BENCH PASS");
         $finish;
     end

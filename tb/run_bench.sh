@@ -10,7 +10,7 @@ rtl=${4:?rtl folder}
 shift 4
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-    runs=(workload capacity trigger bist tap config range reset)
+    runs=(workload capacity trigger bist tap config range reset stale stale_edge sticky)
 fi
 
 period_ns=8.474
@@ -18,7 +18,7 @@ kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 threads=${BENCH_THREADS:-4}
 
 # Collect sources and the kit's models
-sources=(tb/armyworm_tb.v "$rtl"/*.v)
+sources=("$(dirname "$0")/armyworm_tb.v" "$rtl"/*.v)
 sram=(
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"

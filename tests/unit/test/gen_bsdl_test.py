@@ -78,8 +78,8 @@ def main():
            and cells[34] == ("34", "BC_4", "clk", "observe_only", "X")
            and cells[37] == ("37", "BC_1", "fire(0)", "output2", "0")
            and cells[68] == ("68", "BC_1", "out_clk", "output2", "X"), "cell kinds and ports")
-    report('"0001" &' in fresh and '"1010001110110001" &' in fresh and '"00000000000" &' in fresh,
-           "IDCODE 1A3B1001")
+    report('"0010" &' in fresh and '"1010001110110001" &' in fresh and '"00000000000" &' in fresh,
+           "IDCODE 2A3B1001")
     report('INSTRUCTION_CAPTURE of armyworm : entity is "0001"' in fresh, "instruction capture 0001")
 
     # The board's pull resistors stand in the comments as a deviation, and the check sees them go

@@ -262,7 +262,7 @@ module tap_tb;
         clock_tap(1'b0, 1'b1);
         scan_dr(32, 69'd0, bsr_out);
         $display("  IDCODE %08h", bsr_out[31:0]);
-        check(bsr_out[31:0] == 32'h1A3B1001, "IDCODE value");
+        check(bsr_out[31:0] == 32'h2A3B1001, "IDCODE value");
 
         // Random state walk against the reference
         $display("tap_tb: state walk");
