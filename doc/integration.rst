@@ -709,8 +709,8 @@ Reset
      - ``fire`` and ``out_valid`` are 0, ``out_clk`` is stopped low and the TAP runs
    * - ``trst_n`` low
      - 200 ns (two ``tck`` periods), no clock needed
-     - the TAP (Test-Logic-Reset, IDCODE selected), the boundary-scan update stage, test mode and
-       the BIST start
+     - the TAP (Test-Logic-Reset, IDCODE selected), the boundary-scan update stage, test mode, the
+       self-test arming and the BIST start
      - the core beamforms normally, and a running BIST stops
 
 Bring the chip up in this order:
@@ -720,9 +720,12 @@ Bring the chip up in this order:
    test mode ``rst_n`` would reach the registers directly.
 2. Start ``clk``, ``adc_clk`` and ``host_clk``, and hold ``rst_n`` low for at least 200 ns.
 3. Release ``rst_n``. Each domain leaves reset within three cycles of its own clock. Nibbles, ADC
-   edges and triggers that arrive before their domain leaves reset are ignored.
+   edges and triggers that arrive before their domain leaves reset are ignored. The later nibbles
+   of a packet cut by the reset are taken as a packet of their own, usually a bad one, so start no
+   packet until the host domain has left reset.
 4. Send a frame edge on the ADC link, which the chip needs before the first sample. The chip loads
-   law ``LAW_SEQ.first`` and is ready about 25 core cycles after the core leaves reset.
+   law ``LAW_SEQ.first``, and ``STATUS.ready`` is 1 from the 19th core cycle after the core leaves
+   reset.
 5. Load the laws and zone rows over the host link and set ``CTRL.enable`` before the first
    trigger.
 
@@ -847,7 +850,8 @@ A good run ends with ``done`` at 1 and ``fail`` at 0. It takes 5,124 core cycles
 run r05). A new run starts only when MBIST becomes the current instruction. To repeat a run, load
 another instruction first. To test the BIST itself, shift MBIST_STATUS with bit 13 set and then run
 MBIST. That run compares bit 0 of each read of delay memory 0 against the wrong value, and
-``fail[0]`` must come back 1.
+``fail[0]`` must come back 1. The arming holds for every later run until MBIST_STATUS is shifted
+with bit 13 at 0 or the TAP is reset.
 
 Boundary scan
 -------------

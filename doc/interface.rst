@@ -155,12 +155,13 @@ takes five edges of ``adc_clk``, two bits an edge, most significant pair first:
 
 Because a sample lasts 2.5 clock periods, samples start alternately on a rising and on a falling
 edge. The chip takes the first sample after reset at the first edge with ``adc_frame`` high, and
-re-aligns at every edge with ``adc_frame`` high. A frame edge that arrives before the fifth edge of
-the current sample discards that sample.
+re-aligns at every edge with ``adc_frame`` high. A frame edge that arrives before, or in place of,
+the fifth edge of the current sample discards that sample.
 
 The 16 codes of a sample reach the core together. The chip counts samples from 0 after reset. A
-sample whose last edge was a falling edge reaches the core half an ADC clock later than one that
-ended on a rising edge, and the trigger phase (see `Shot sequence`_) corrects for that.
+sample reaches the core one ``adc_clk`` period and two to three core cycles after the edge that
+takes its last bit pair, and half a period later when that edge is a falling edge. The trigger
+phase (see `Time origin`_) corrects for the half period.
 
 Host link
 ---------
@@ -183,8 +184,11 @@ The host sends packets of 16-bit words, four nibbles a word, most significant ni
      - ``{4'h2, addr[11:0]}``
 
 A packet whose length does not match its opcode (a packet that ends inside a word included), or
-whose opcode is neither 1 nor 2, is discarded and counts in ``STATUS.bad_packets``. Packets take effect in the order they were sent. The chip
-accepts one packet every 5 words of ``host_clk`` time and never stalls the host.
+whose opcode is neither 1 nor 2, is discarded and counts in ``STATUS.bad_packets``. Packets take
+effect in the order they were sent. The chip takes packets back to back, with the one idle cycle
+between them, and never stalls the host. A write takes effect within four ``host_clk`` cycles
+(160 ns) of its last nibble, and a read's readback enters the output FIFO within four ``host_clk``
+cycles and 20 core cycles.
 
 Address map
 -----------
@@ -302,9 +306,10 @@ Beamforming
 Shot sequence
 ~~~~~~~~~~~~~
 
-After reset, and after each shot, the chip loads the next law of the sequence (the first law after
-reset) from the law memory into its shadow registers, which takes about 20 core cycles. ``STATUS.ready``
-is then 1.
+After reset, and after each shot once its firing has ended, the chip loads the next law of the
+sequence (the first law after reset) from the law memory into its shadow registers. The load takes
+18 core cycles, one more for each host access to the law memory that meets it, and a write to the
+law being loaded starts it again (see `Requests that meet`_). ``STATUS.ready`` is then 1.
 
 ``trig`` must stay high and low for at least 20 ns each. A rising edge on ``trig`` starts a shot
 when ``CTRL.enable`` is 1, the law is loaded and no shot is
@@ -315,11 +320,11 @@ in progress. The chip then:
 2. takes the time origin of the receive record from the trigger (below), and sends the shot word
    and the shot sample word;
 3. sends ``32 x (ZONE_LEN+1)`` output samples, one for each ADC sample once the record has started;
-4. sends the shot-end word, and loads the next law.
+4. sends the shot-end word and, once the firing has ended, loads the next law.
 
 A trigger edge that arrives while a shot is in progress, before the law is loaded, or with
 ``CTRL.enable`` at 0, is refused. A refused trigger counts in ``STATUS.refused`` and sends a refused
-word, except with ``CTRL.enable`` at 0, which is silent.
+word, except with ``CTRL.enable`` at 0, when the trigger is neither counted nor reported.
 
 The time from the trigger edge at the pad to the first rising edge of a ``fire`` pad is at most
 ``tx_delay + 7`` core cycles.
@@ -468,10 +473,11 @@ Tagged words carry their kind in bits 15:12:
      - Bits 11:0
    * - 1
      - Shot
-     - 11:7 law, 6:0 phase
+     - 11:7 law, 6:0 phase modulo 128
    * - 2
      - Shot end
-     - 11:0 number of output samples sent in the shot, modulo 4096
+     - 11:0 the output samples made in the shot, ``32 x (ZONE_LEN+1)``, modulo 4096, dropped ones
+       included
    * - 3
      - Refused trigger
      - 11:8 0, 7:0 ``STATUS.refused`` after the count
@@ -487,9 +493,10 @@ Tagged words carry their kind in bits 15:12:
      - 11:0 the sample number ``s`` of the time origin, modulo 4096; follows the shot word
 
 Words go out in the order the chip makes them. Within a shot, a readback or refused word can fall
-between two output samples; the receiver keeps counting samples across it. The output FIFO holds
-512 words. If it is full, new words are dropped and counted, and an overflow word follows as soon as
-there is room.
+between two output samples; the receiver keeps counting samples across it. A trigger's shot word,
+or its refused word, enters the output FIFO within 7 core cycles of the trigger edge at the pad.
+The output FIFO holds 512 words. If it is full, new words are dropped and counted, and an overflow
+word follows as soon as there is room.
 
 Requests that meet
 ------------------
@@ -637,9 +644,10 @@ MBIST_STATUS reads:
      - 0
 
 Shifting MBIST_STATUS with bit 13 set arms a self-test: the next BIST run compares bit 0 of every
-read of delay memory 0 against the wrong value, so ``fail[0]`` must come back 1. The instruction
-held in the TAP keeps the functional engine stopped while MBIST runs; run it with no shot in
-progress. The memory contents are lost.
+read of delay memory 0 against the wrong value, so ``fail[0]`` must come back 1. The arming holds
+for every later run until MBIST_STATUS is shifted with bit 13 at 0 or the TAP is reset. The
+instruction held in the TAP keeps the functional engine stopped while MBIST runs; run it with no
+shot in progress. The memory contents are lost.
 
 Resets
 ------
@@ -658,8 +666,8 @@ Resets
      - ``fire`` and ``out_valid`` are 0 and ``out_clk`` is stopped low. The TAP runs.
    * - ``trst_n`` low
      - 200 ns (two ``tck`` periods); no clock needed
-     - The TAP (Test-Logic-Reset, IDCODE selected), the boundary-scan update stage, test mode
-       and the BIST start.
+     - The TAP (Test-Logic-Reset, IDCODE selected), the boundary-scan update stage, test mode,
+       the self-test arming and the BIST start.
      - The core beamforms normally. A running BIST stops.
 
 ``rst_n`` asserts at once in all three domains and is released in each domain by its own
@@ -667,9 +675,11 @@ two-stage synchronizer, so the core, ADC and host logic leave reset within three
 clocks after ``rst_n`` rises. No interface accepts a transfer while the logic behind it is in
 reset: nibbles and ADC edges that arrive before their domain leaves reset are ignored, and so is a
 trigger. A packet whose first nibble comes in the first ``host_clk`` cycle after the host domain
-leaves reset is taken. The ADC link needs a frame edge after reset before the first sample. After
-``rst_n``, the chip loads law ``LAW_SEQ.first`` and is ready about 25 core cycles after the core
-leaves reset.
+leaves reset is taken. The nibbles of a packet that come after the host domain leaves reset are
+taken as a packet of their own, usually a bad one, so start no packet until the host domain has
+left reset. The ADC link needs a frame edge after reset before the first sample. After ``rst_n``,
+the chip loads law ``LAW_SEQ.first``, and ``STATUS.ready`` is 1 from the 19th core cycle after the
+core leaves reset.
 
 ``trst_n`` is asynchronous. With ``trst_n`` held low and ``tck`` and ``tms`` toggling, the TAP stays
 in Test-Logic-Reset and the chip works normally.
