@@ -857,10 +857,39 @@ proc ::armyworm::buffer_loads { net loads name master } {
 # Split every clock net above the fanout limit
 # A buffer of the driver's own size drives each group, so the loads see about
 # the edge they had. Branch taps are left where they are.
+# Move the load nearest to a sibling buffer with room onto that buffer's net
+proc ::armyworm::shed_clock_load { net driver parent } {
+  variable fanout_limit
+  set best ""
+  foreach sibling [input_loads $parent] {
+    set inst [$sibling getInst]
+    if { $inst == [$driver getInst] || ![string match sg13g2_buf_* [[$inst getMaster] getName]] } { continue }
+    if { [regexp {^clkbuf_(gate|sram|fire|link|adcfall)_} [$inst getName]] } { continue }
+    set output [[$inst findITerm X] getNet]
+    if { $output == "NULL" || [load_count $output] >= $fanout_limit } { continue }
+    lassign [center [$inst findITerm X]] x0 y0
+    foreach load [input_loads $net] {
+      lassign [center $load] x1 y1
+      set distance [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+      if { $best eq "" || $distance < [lindex $best 0] } {
+        set best [list $distance $load $output]
+      }
+    }
+  }
+  if { $best eq "" } { return 0 }
+  lassign $best distance load output
+  $load disconnect
+  $load connect $output
+  return 1
+}
+
 proc ::armyworm::split_clock_fanout { prefix } {
   variable fanout_limit
   set added 0
-  foreach net [clock_nets] {
+  set pending [clock_nets]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
     set count [load_count $net]
     if { $count <= $fanout_limit } { continue }
     set driver [$net getFirstOutput]
@@ -879,7 +908,27 @@ proc ::armyworm::split_clock_fanout { prefix } {
       }
     }
     set groups [expr { int(ceil([llength $movable] / double($fanout_limit))) }]
+
+    # Find room at the same depth when the branch taps leave none
+    # A load moves to the nearest sibling buffer with room, or half the loads
+    # to a twin of the driver on its own input. Either keeps every load's depth
+    # in the tree, which a buffer in front of the taps would not.
     if { $groups + [llength $taps] > $fanout_limit } {
+      set parent "NULL"
+      if { $driver != "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+        set parent [[[$driver getInst] findITerm A] getNet]
+      }
+      if { $parent != "NULL" && [shed_clock_load $net $driver $parent] } {
+        lappend pending $net
+        continue
+      }
+      if { $parent != "NULL" && [load_count $parent] < $fanout_limit } {
+        set half [lindex [spatial_groups $loads 2] 1]
+        set twin [buffer_loads $parent $half ${prefix}_$added $master]
+        incr added
+        lappend pending $net [[$twin findITerm X] getNet]
+        continue
+      }
       utl::warn FLW 225 "[$net getName] keeps [expr { $groups + [llength $taps] }] loads after the split"
     }
     foreach group [spatial_groups $movable $groups] {
