@@ -85,7 +85,8 @@
       "+test=reset",
       "+test=stale",
       "+test=stale_edge",
-      "+test=sticky"
+      "+test=sticky",
+      "+test=requests"
     ]
   },
   "spec": "doc/interface.rst",

@@ -12,10 +12,12 @@ import armyworm_model as model
 
 GENERATOR = "model/gen_cases.py"
 
-OP_END, OP_WRITE, OP_READ, OP_RAW, OP_SYNC, OP_TRIG, OP_WAIT_SHOT = range(7)
+OP_END, OP_WRITE, OP_READ, OP_RAW, OP_SYNC, OP_TRIG, OP_WAIT_SHOT, OP_RACE = range(8)
 OP_WAIT_NS, OP_TRIAL, OP_CHECK_IDLE, OP_MARK, OP_STORM, OP_BIST, OP_WRITE_AT, OP_RESET = range(8, 16)
 
 TRIG_SHOT, TRIG_REFUSED, TRIG_SILENT = range(3)
+
+RACE_REFUSED, RACE_SHOT, RACE_END, RACE_LAW_WRITE, RACE_ZONE_WRITE = range(5)
 
 FLAG_ORIGIN = 1
 FLAG_CAPACITY = 2
@@ -37,6 +39,11 @@ CLK_PS = 8474
 TRIG_PERIOD_PS = 40000
 ORIGIN_MARGIN = 24
 NO_ALT = 0xFFFFFFFF
+
+# Reported origins lie about nine steps before the trigger time, because of the trigger's and
+# the samples' crossings into the core clock
+ORIGIN_LAG_STEPS = 9
+STORM_ZONE_LEN = 39
 
 
 # Focal laws and echo data
@@ -1136,6 +1143,179 @@ def build_sticky(taps):
     return run
 
 
+def race_op(run, kind, count, data, address, entry, gap_ps, gap_step_ps, offset_ps=10000, offset_step_ps=2100,
+            delay_ns=0):
+    """A sweep that the bench runs: a packet against a trigger, a shot end or a law load."""
+    fields = ((address & 0xFFF) << 84) | ((entry & 0xFFF) << 72) | ((offset_ps & 0xFFFF) << 56) \
+        | ((offset_step_ps & 0xFFFF) << 40) | ((gap_ps & 0xFFFFFF) << 16) | (gap_step_ps & 0xFFFF)
+    run.op(OP_RACE, kind, (delay_ns << 16) | count, data & ((1 << 64) - 1), fields)
+
+
+def start_part(run, number, zone_len=3, law_seq=0):
+    """rst_n and the settings of a part, so that a part can run alone."""
+    run.op(OP_MARK, number)
+    run.chip_reset()
+    run.write(model.ADDR_ZONE_LEN, zone_len)
+    if law_seq:
+        run.write(model.ADDR_LAW_SEQ, law_seq)
+    run.write(model.ADDR_CTRL, 1)
+    run.sync(300)
+    run.mark()
+
+
+def play(run, entries, offset_ps=10000):
+    """Trigger a shot of the law that the sequence gives next, in its entry's sample slot."""
+    entry = entries[run.current_law]
+    sample = run.next_sample()
+    sample += (run.entries[entry]["sample"] - sample) % run.period
+    run.trig(TRIG_SHOT, sample, offset_ps, entry)
+    run.shot_end = sample + max(run.shot_span(entry), run.firing_span(entry)) + 2
+    run.memory.shot_played()
+    return entry
+
+
+def build_requests(taps):
+    run = Run("requests", taps, seed=113, period=37)
+    run.params.update(adc_delay_ps=2100, host_delay_ps=6500, adc_offset_ps=4127, host_offset_ps=7311,
+                      clk_offset_ps=2293)
+    dc = run.rng.integers(-8, 9, model.CHANNELS)
+    run.data = echo_data(run.rng, run.period, events_for(run, 4), dc)
+    sample_ps = run.sample_ps()
+    lag_ps = ORIGIN_LAG_STEPS * sample_ps // 16
+    offsets = [model.OFFSET_RESET] * model.CHANNELS
+
+    # Laws 0 and 2 are short, law 1 fires beyond its record, law 3 has zero gain for the overflow
+    shape = standard_shape(spread_samples=6, base_samples=2, increment_scale=1.5, tx_spread=30)
+    add_law(run, 0, **shape)
+    law, zones = focal_law(run.rng, **shape)
+    law.tx_delay[0], law.tx_width[0] = 1023, 63
+    store_law(run, 1, law, zones)
+    run.sync()
+    add_law(run, 2, **shape)
+    law, zones = focal_law(run.rng, **shape)
+    law.gain = [0] * model.ZONES
+    store_law(run, 3, law, zones)
+    run.sync()
+
+    # Words that the races read back, and rows for the reads of the overflow
+    run.write(0x54F, 0x641A_1F73_F710_F6EE)
+    run.write(0x509, 0x9AD7_38B2_17EB_5C21)
+    run.write(0x598, 0x5555_0000_5555_0000)
+    run.write(0x2A0, 0x0000_AAAA_0000_AAAA)
+    storm_rows = [model.zone_address(8, 0) + number for number in range(80)]
+    for number, address in enumerate(storm_rows):
+        run.write(address, int(run.rng.integers(0, 1 << 62)) | (1 << 63))
+        if number % 40 == 39:
+            run.sync()
+    run.sync(300)
+
+    # Shot entries with the settings that rst_n leaves, trigger offsets 10 to 18.4 ns
+    short = run.entry(5, 0, offset_low_ps=10000 - lag_ps, offset_high_ps=18400 - lag_ps, zone_len=3,
+                      offsets=offsets, margin=5)
+    long = run.entry(5, 1, offset_low_ps=10000 - lag_ps, offset_high_ps=10000 - lag_ps, zone_len=3,
+                     offsets=offsets, margin=5)
+    storm = run.entry(5, 3, offset_low_ps=10000 - lag_ps, offset_high_ps=10000 - lag_ps,
+                      zone_len=STORM_ZONE_LEN, offsets=offsets, margin=5)
+    entries = {0: short, 1: long}
+
+    # A first shot gives the bench the chip's origin offset, which it needs after each rst_n
+    setup_registers(run, zone_len=3)
+    run.sync(300)
+    run.mark()
+    play(run, entries)
+    run.wait_shot(200)
+    run.check_idle()
+
+    # Readbacks against a refused trigger, an accepted one and the shot-end word
+    start_part(run, 1)
+    race_op(run, RACE_REFUSED, 60, run.memory.read(0x54F), 0x54F, short, 60000, 5000)
+    run.check_idle()
+    start_part(run, 2)
+    race_op(run, RACE_SHOT, 40, run.memory.read(0x509), 0x509, short, 40000, 8000)
+    run.check_idle()
+    start_part(run, 3)
+    race_op(run, RACE_END, 40, run.memory.read(0x411), 0x411, short, -340000, 8000)
+    run.check_idle()
+
+    # Reads during an overflow of the output FIFO
+    # Samples, refused words and readbacks outrun the link by up to 12 words a microsecond, so
+    # the FIFO fills within about 60 us and stays full until the storm ends, 3 us before the
+    # record does.
+    start_part(run, 4, zone_len=STORM_ZONE_LEN, law_seq=3 | (3 << 8))
+    sample = run.next_sample()
+    sample += (run.entries[storm]["sample"] - sample) % run.period
+    run.trig(TRIG_SHOT, sample, 10000, storm)
+    run.memory.shot_played()
+    record_end = sample + run.shot_span(storm)
+    storm_samples = record_end - sample - 60
+    reads = int(storm_samples * sample_ps / 800000)
+    if reads + 1 > len(storm_rows):
+        raise ValueError(f"requests run: {reads} reads during the overflow, {len(storm_rows)} rows")
+    for address in storm_rows[:reads]:
+        run.read(address)
+    storm_end = run.storm(sample + 4, int(storm_samples * sample_ps / TRIG_PERIOD_PS))
+    run.read(storm_rows[reads])
+    if record_end < storm_end + 40:
+        raise ValueError("requests run: the overflow storm ends too close to the record end")
+    run.shot_end = record_end + 2
+    run.wait_shot(300)
+    run.check_idle()
+
+    # LAW_SEQ changed and changed back during a record, then during a firing beyond the record
+    start_part(run, 5, law_seq=2 << 8)
+    play(run, entries)
+    run.wait_ns(800)
+    run.write(model.ADDR_LAW_SEQ, 1 | (2 << 8))
+    run.write(model.ADDR_LAW_SEQ, 2 << 8)
+    run.sync()
+    run.wait_shot(200)
+    play(run, entries)
+    run.wait_shot(200)
+    play(run, entries)
+    run.wait_ns(800)
+    run.write(model.ADDR_LAW_SEQ, 2)
+    run.write(model.ADDR_LAW_SEQ, 2 << 8)
+    run.sync()
+    run.wait_shot(200)
+    if run.current_law != 0:
+        raise ValueError("requests run: LAW_SEQ changed back does not restart the sequence in the model")
+    play(run, entries)
+    run.wait_shot(200)
+    run.check_idle()
+
+    start_part(run, 6, law_seq=2 << 8)
+    play(run, entries)
+    run.wait_shot(200)
+    index = play(run, entries)
+    sample_ns = sample_ps / 1000
+    record_end_ns = run.shot_span(index) * sample_ns + 400
+    fire_end_ns = (1023 + 63 + 5) * CLK_PS / 1000
+    first_ns = record_end_ns + 200
+    second_ns = first_ns + 1000
+    if second_ns + 300 > fire_end_ns:
+        raise ValueError("requests run: the firing of law 1 does not outlast its record by 1.5 us")
+    run.write_at(model.ADDR_LAW_SEQ, 1 | (1 << 8), first_ns)
+    run.sync()
+    run.write_at(model.ADDR_LAW_SEQ, 2 << 8, second_ns)
+    run.sync()
+    run.wait_shot(200)
+    play(run, entries)
+    run.wait_shot(200)
+    run.check_idle()
+
+    # Host writes against the law load and the row reads, then rst_n
+    start_part(run, 7)
+    race_op(run, RACE_LAW_WRITE, 16, 0x1234_5678_9ABC_0000, 0x598, short, -360000, 20000, delay_ns=224)
+    run.check_idle()
+    start_part(run, 8)
+    race_op(run, RACE_LAW_WRITE, 31, 0x2345_6789_ABCD_0000, 0x598, short, -360000, 10000, delay_ns=161)
+    run.check_idle()
+    start_part(run, 9)
+    race_op(run, RACE_ZONE_WRITE, 17, 0x3456_789A_BCDE_0000, 0x2A0, short, -160000, 10000, delay_ns=161)
+    run.check_idle()
+    return run
+
+
 BUILDERS = {
     "workload": build_workload,
     "capacity": build_capacity,
@@ -1148,6 +1328,7 @@ BUILDERS = {
     "stale": build_stale,
     "stale_edge": build_stale_edge,
     "sticky": build_sticky,
+    "requests": build_requests,
 }
 
 

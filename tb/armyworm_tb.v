@@ -10,7 +10,7 @@ module armyworm_tb;
     localparam RING = 4096;
 
     localparam OP_END = 0, OP_WRITE = 1, OP_READ = 2, OP_RAW = 3, OP_SYNC = 4, OP_TRIG = 5,
-               OP_WAIT_SHOT = 6, OP_WAIT_NS = 8, OP_TRIAL = 9,
+               OP_WAIT_SHOT = 6, OP_RACE = 7, OP_WAIT_NS = 8, OP_TRIAL = 9,
                OP_CHECK_IDLE = 10, OP_MARK = 11, OP_STORM = 12, OP_BIST = 13,
                OP_WRITE_AT = 14, OP_RESET = 15;
     localparam TRIG_SHOT = 0, TRIG_REFUSED = 1, TRIG_SILENT = 2, TRIG_TRIAL = 3;
@@ -25,6 +25,7 @@ module armyworm_tb;
                      IR_SCAN = 4'b0100, IR_MBIST = 4'b0101, IR_MBIST_STATUS = 4'b0110,
                      IR_BYPASS = 4'b1111;
     localparam [31:0] IDCODE = 32'h2A3B1001;
+    localparam [63:0] ALL_BITS = 64'hFFFF_FFFF_FFFF_FFFF;
 
     // Pads
     reg         clk = 1'b0;
@@ -517,6 +518,27 @@ module armyworm_tb;
     integer  readback_split = 0;
     reg [63:0] readback_data = 64'd0;
     reg [11:0] readback_addr = 12'd0;
+    reg [63:0] readback_expect = 64'd0;
+    reg [63:0] readback_mask = 64'd0;
+    reg [63:0] readback_other = 64'd0;
+    reg        readback_has_other = 1'b0;
+    string     readback_note = "";
+
+    // Tagged words that came right before a readback header or right after its fourth data word
+    // stream_last holds the kind of the last tagged word with only output samples after it, or
+    // 0 after an idle word; 4 marks the end of a readback.
+    integer  stream_last = 0;
+    integer  meet_refused = 0;
+    integer  meet_shot = 0;
+    integer  meet_end = 0;
+    integer  meet_overflow = 0;
+    integer  readbacks_checked = 0;
+    integer  readbacks_lost = 0;
+    integer  shot_readbacks_lost_start = 0;
+    integer  law_checks = 0;
+    integer  write_resets = 0;
+    integer  race_low = 0;
+    integer  race_high = 0;
     integer  shots_seen = 0;
     integer  shots_done = 0;
     integer  refused_seen = 0;
@@ -600,13 +622,27 @@ module armyworm_tb;
         end
     endfunction
 
-    task automatic readback_check;
+    // Take the expected readback at its header
+    // Only an output FIFO overflow may drop a readback, and then every word of it.
+    task automatic readback_open(input [11:0] address);
         reg [63:0] expect_data, mask;
-        integer slot;
+        integer slot, search, skipped;
         begin
             if (expected_head == expected_tail)
-                fail($sformatf("readback of 0x%03h that the bench did not request", readback_addr));
+                fail($sformatf("readback of 0x%03h that the bench did not request", address));
+            if (address !== expected_address[expected_head % 256] && overflow_allowed) begin
+                search = expected_head + 1;
+                while (search < expected_tail && expected_address[search % 256] !== address) search = search + 1;
+                if (search < expected_tail) begin
+                    skipped = search - expected_head;
+                    readbacks_lost = readbacks_lost + skipped;
+                    expected_head = search;
+                    $display("bench: %0d readbacks lost to the overflow before the one of 0x%03h", skipped, address);
+                end
+            end
             slot = expected_head % 256;
+            if (address !== expected_address[slot])
+                fail($sformatf("readback address 0x%03h, expected 0x%03h", address, expected_address[slot]));
             expected_head = expected_head + 1;
             expect_data = expected_data[slot];
             mask = expected_mask[slot];
@@ -632,12 +668,80 @@ module armyworm_tb;
                     last_only_due = 1'b0;
                 end
             end
-            if (readback_addr !== expected_address[slot])
-                fail($sformatf("readback address 0x%03h, expected 0x%03h", readback_addr, expected_address[slot]));
-            if ((readback_data & mask) !== (expect_data & mask)
-                && !(expected_has_other[slot] && (readback_data & mask) === (expected_other[slot] & mask)))
-                fail($sformatf("readback of 0x%03h gave %016h, expected %016h (mask %016h)",
-                               readback_addr, readback_data, expect_data, mask));
+            readback_addr = address;
+            readback_expect = expect_data;
+            readback_mask = mask;
+            readback_other = expected_other[slot];
+            readback_has_other = expected_has_other[slot];
+            readback_left = 4;
+        end
+    endtask
+
+    // Name a tagged word that took the place of a readback data word
+    function automatic string intruder_name(input [15:0] word);
+        integer step;
+        begin
+            step = (word[7:0] - refused_seen[7:0]) & 8'hFF;
+            intruder_name = "";
+            case (word[15:12])
+                4'd1: if (pending_entry >= 0 && decode_state == 0) intruder_name = "shot word";
+                4'd2: if (decode_state == 2 && word[11:0] == shot_length % 4096) intruder_name = "shot-end word";
+                4'd3: if (word[11:8] == 4'd0 && step >= 1 && step <= 1 + lost_since_refused) intruder_name = "refused word";
+                4'd4: if (expected_head != expected_tail) intruder_name = "readback header";
+                4'd5: if (overflow_allowed && word[11:0] != 12'd0) intruder_name = "overflow word";
+                4'd6: if (pending_entry >= 0 || decode_state == 1) intruder_name = "shot sample word";
+                default: ;
+            endcase
+        end
+    endfunction
+
+    // Check each data word as it comes, so that a tagged word in its place is caught there
+    task automatic readback_word(input [15:0] word);
+        integer index;
+        reg [15:0] expect_word, mask, other;
+        string name;
+        begin
+            index = 4 - readback_left;
+            expect_word = readback_expect[63 - 16 * index -: 16];
+            mask = readback_mask[63 - 16 * index -: 16];
+            other = readback_other[63 - 16 * index -: 16];
+            if ((word & mask) !== (expect_word & mask) && !(readback_has_other && (word & mask) === (other & mask))) begin
+                name = intruder_name(word);
+                if (name != "")
+                    fail($sformatf("%s %04h inside the readback of 0x%03h, in place of data word %0d of 4 (only output samples may come between a readback header and its fourth data word)",
+                                   name, word, readback_addr, index + 1));
+                fail($sformatf("readback of 0x%03h data word %0d is %04h, expected %04h (mask %04h)%s",
+                               readback_addr, index + 1, word, expect_word, mask, readback_note));
+            end
+            readback_data = {readback_data[47:0], word};
+            readback_left = readback_left - 1;
+            if (readback_left == 0) begin
+                readback_check;
+                stream_last = 4;
+            end
+        end
+    endtask
+
+    task automatic readback_check;
+        begin
+            if ((readback_data & readback_mask) !== (readback_expect & readback_mask)
+                && !(readback_has_other && (readback_data & readback_mask) === (readback_other & readback_mask)))
+                fail($sformatf("readback of 0x%03h gave %016h, expected %016h (mask %016h)%s",
+                               readback_addr, readback_data, readback_expect, readback_mask, readback_note));
+            readbacks_checked = readbacks_checked + 1;
+        end
+    endtask
+
+    // Count a tagged word that came right next to a readback
+    task automatic readback_meet(input integer kind);
+        begin
+            case (kind)
+                1, 6: meet_shot = meet_shot + 1;
+                2: meet_end = meet_end + 1;
+                3: meet_refused = meet_refused + 1;
+                5: meet_overflow = meet_overflow + 1;
+                default: ;
+            endcase
         end
     endtask
 
@@ -784,15 +888,17 @@ module armyworm_tb;
                 fail("out_valid low at the rising edge and high at the falling edge");
             else if (!valid_rise) begin
                 if (word != 16'd0) fail($sformatf("idle word with out_d not 0 (%04h)", word));
+                stream_last = 0;
             end else if (readback_left > 0 && !valid_fall) begin
-                readback_data = {readback_data[47:0], word};
-                readback_left = readback_left - 1;
-                if (readback_left == 0) readback_check;
+                readback_word(word);
             end else if (valid_fall) begin
                 if (readback_left > 0) readback_split = readback_split + 1;
                 if (decode_state != 2) fail("output sample outside a shot record");
                 sample_check(word);
             end else begin
+                if (kind != 4 && stream_last == 4) readback_meet(kind);
+                if (kind == 4 && stream_last != 4) readback_meet(stream_last);
+                stream_last = kind;
                 case (kind)
                     1: begin
                         if (decode_state != 0) fail("shot word inside a shot");
@@ -806,6 +912,7 @@ module armyworm_tb;
                         pending_entry = -1;
                         pending_trial = 1'b0;
                         shot_law = word[11:7];
+                        law_checks = law_checks + 1;
                         shot_length = entry_field(shot_entry, 368, 16);
                         shot_index = 0;
                         shot_bad_main = 1'b0;
@@ -816,6 +923,7 @@ module armyworm_tb;
                             fail($sformatf("shot plays law %0d, expected %0d", shot_law,
                                            entry_field(shot_entry, 384, 8)));
                         shot_lost_start = lost_words;
+                        shot_readbacks_lost_start = readbacks_lost;
                         shot_gap_start = refused_gap;
                         shots_seen = shots_seen + 1;
                         decode_state = 1;
@@ -829,7 +937,15 @@ module armyworm_tb;
                     2: begin
                         if (decode_state == 1) fail("shot end word right after the shot word");
                         if (decode_state != 2) fail("shot end word outside a shot");
-                        samples_lost = (lost_words - shot_lost_start) - (refused_gap - shot_gap_start);
+
+                        // Refused words of an overflow that no later refused word has counted
+                        // come ahead of the shot-end word unless they were lost.
+                        if (overflow_allowed && refused_seen < refused_expected) begin
+                            refused_gap = refused_gap + refused_expected - refused_seen;
+                            refused_seen = refused_expected;
+                        end
+                        samples_lost = (lost_words - shot_lost_start) - (refused_gap - shot_gap_start)
+                                       - 5 * (readbacks_lost - shot_readbacks_lost_start);
                         if (shot_index + samples_lost != shot_length)
                             fail($sformatf("shot ended after %0d output samples and %0d lost, expected %0d",
                                            shot_index, samples_lost, shot_length));
@@ -875,9 +991,8 @@ module armyworm_tb;
                         if (refused_seen > refused_expected) fail("trigger refused unexpectedly");
                     end
                     4: begin
-                        readback_addr = word[11:0];
-                        readback_left = 4;
                         readback_stale = stale_expected();
+                        readback_open(word[11:0]);
                     end
                     5: begin
                         if (!overflow_allowed) fail($sformatf("output overflow word, %0d words lost", word[11:0]));
@@ -987,7 +1102,7 @@ module armyworm_tb;
         real start;
         begin
             start = $realtime;
-            while (expected_head != expected_tail) begin
+            while (expected_head != expected_tail || readback_left != 0) begin
                 if ($realtime - start > limit_ns) fail("readback words did not arrive");
                 #50.0;
             end
@@ -1075,7 +1190,286 @@ module armyworm_tb;
         end
     endtask
 
+    // Races between a host packet and the engine
+    // A race op gives the kind, the sweep and a readback or write: b[191:176] rst_n delay in ns,
+    // b[175:160] count, c the data, d[95:84] address, d[83:72] shot entry, d[71:56] and d[55:40]
+    // the first trigger offset and its step in ps, d[39:16] the first gap in ps (signed) and
+    // d[15:0] its step.
+    localparam RACE_REFUSED = 0, RACE_SHOT = 1, RACE_END = 2, RACE_LAW_WRITE = 3, RACE_ZONE_WRITE = 4;
+    localparam RACE_OFFSETS = 5;
+
+    function automatic real race_offset(input [207:0] op, input integer index);
+        integer base, step;
+        begin
+            base = op[71:56];
+            step = op[55:40];
+            race_offset = (base + (index % RACE_OFFSETS) * step) / 1000.0;
+        end
+    endfunction
+
+    function automatic real race_gap(input [207:0] op, input integer index);
+        integer first, step;
+        begin
+            first = $signed(op[39:16]);
+            step = op[15:0];
+            race_gap = (first + index * step) / 1000.0;
+        end
+    endfunction
+
+    // Track the span of gaps a sweep reached, in ns
+    task automatic race_note(input real gap);
+        integer rounded;
+        begin
+            rounded = $rtoi($floor(gap + 0.5));
+            if (rounded < race_low) race_low = rounded;
+            if (rounded > race_high) race_high = rounded;
+        end
+    endtask
+
+    // First host edge at which a packet can start at a chosen edge
+    function automatic integer host_free_edge();
+        integer edge_index;
+        begin
+            edge_index = host_edges + 2;
+            if (edge_index < host_last_start + 20) edge_index = host_last_start + 20;
+            if (edge_index < host_last_end + 2) edge_index = host_last_end + 2;
+            if (edge_index < host_ready_edge) edge_index = host_ready_edge;
+            host_free_edge = edge_index;
+        end
+    endfunction
+
+    // Time at which the last nibble of a packet leaves the pins
+    function automatic real nibble_end_ns(input integer start_edge, input integer nibbles);
+        nibble_end_ns = host_edge_ns(start_edge + nibbles - 1) + host_delay_ns;
+    endfunction
+
+    function automatic integer start_for_end(input real when, input integer nibbles);
+        start_for_end = $rtoi($floor((when - host_delay_ns - host_offset_ns) / 40.0 + 0.5)) - nibbles + 1;
+    endfunction
+
+    task automatic wait_record(input real limit_ns);
+        real start;
+        begin
+            start = $realtime;
+            while (decode_state != 2) begin
+                if ($realtime - start > limit_ns) fail("timed out waiting for a shot record");
+                #20.0;
+            end
+        end
+    endtask
+
+    // Wait for the shot, its firing and the next law load
+    task automatic wait_ready;
+        begin
+            wait_shot_end(100000.0);
+            wait_host(0.0);
+            #300.0;
+        end
+    endtask
+
+    // Time from the last edge of the trigger's sample to the shot-end word at the receiver
+    task automatic measure_span(input integer entry, input real offset, output real span);
+        integer sample;
+        begin
+            wait_ready;
+            next_slot(entry, 8, sample);
+            trigger_at(TRIG_SHOT, sample, offset, entry);
+            wait_shots(shots_done + 1, 40000.0);
+            span = last_shot_end_time - sample_end_ns(sample);
+        end
+    endtask
+
+    // A read, then a refused trigger during the shot
+    task automatic race_refused(input [207:0] op);
+        integer index, count, entry, sample, start, shots, meets;
+        real last_end;
+        begin
+            count = op[175:160];
+            entry = op[83:72];
+            meets = meet_refused;
+            index = 0;
+            shots = 0;
+            while (index < count) begin
+                wait_ready;
+                next_slot(entry, 8, sample);
+                trigger_at(TRIG_SHOT, sample, race_offset(op, shots), entry);
+                shots = shots + 1;
+                wait_record(20000.0);
+
+                // Keep two microseconds of record in hand, so that each trigger meets the shot
+                while (index < count && decode_state == 2 && shot_index + 40 < shot_length) begin
+                    wait_host(0.0);
+                    start = host_free_edge();
+                    last_end = nibble_end_ns(start, 4);
+                    host_read(op[95:84], op[159:96], ALL_BITS, 1'b0, 1'b0, 64'd0, start);
+                    #(last_end + race_gap(op, index) - $realtime);
+                    refused_expected = refused_expected + 1;
+                    race_note($realtime - last_end);
+                    pulse_trig;
+                    index = index + 1;
+                    wait_readbacks(5000.0);
+                end
+            end
+            wait_shot_end(100000.0);
+            $display("requests: refused race: %0d reads of 0x%03h in %0d shots, refused trigger %0d to %0d ns after the last nibble, %0d readbacks met a refused word",
+                     count, op[95:84], shots, race_low, race_high, meet_refused - meets);
+            if (meet_refused == meets) fail("refused race: no readback met a refused word");
+        end
+    endtask
+
+    // A read, then an accepted trigger
+    task automatic race_shot(input [207:0] op);
+        integer index, count, entry, sample, start, meets;
+        real when, offset;
+        begin
+            count = op[175:160];
+            entry = op[83:72];
+            meets = meet_shot;
+            for (index = 0; index < count; index = index + 1) begin
+                wait_ready;
+                next_slot(entry, 12, sample);
+                offset = race_offset(op, index);
+                when = sample_end_ns(sample) + offset;
+                start = start_for_end(when - race_gap(op, index), 4);
+                while (start < host_free_edge()) begin
+                    sample = sample + data_period;
+                    when = sample_end_ns(sample) + offset;
+                    start = start_for_end(when - race_gap(op, index), 4);
+                end
+                host_read(op[95:84], op[159:96], ALL_BITS, 1'b0, 1'b0, 64'd0, start);
+                race_note(when - nibble_end_ns(start, 4));
+                trigger_at(TRIG_SHOT, sample, offset, entry);
+                wait_shots(shots_done + 1, 40000.0);
+                wait_readbacks(5000.0);
+            end
+            $display("requests: shot race: %0d reads of 0x%03h, accepted trigger %0d to %0d ns after the last nibble, %0d readbacks met a shot word",
+                     count, op[95:84], race_low, race_high, meet_shot - meets);
+            if (meet_shot == meets) fail("shot race: no readback met a shot word");
+        end
+    endtask
+
+    // A read whose readback meets the shot-end word
+    task automatic race_end(input [207:0] op);
+        integer index, count, entry, sample, start, meets;
+        real span, last_end;
+        begin
+            count = op[175:160];
+            entry = op[83:72];
+            meets = meet_end;
+            measure_span(entry, race_offset(op, 0), span);
+            for (index = 0; index < count; index = index + 1) begin
+                wait_ready;
+                next_slot(entry, 8, sample);
+                trigger_at(TRIG_SHOT, sample, race_offset(op, index), entry);
+                start = start_for_end(sample_end_ns(sample) + span + race_gap(op, index), 4);
+                if (start < host_free_edge()) fail("bench cannot place the read of the shot-end race");
+                host_read(op[95:84], op[159:96], ALL_BITS, 1'b0, 1'b0, 64'd0, start);
+                last_end = nibble_end_ns(start, 4);
+                wait_shots(shots_done + 1, 40000.0);
+                race_note(last_end - last_shot_end_time);
+                wait_readbacks(5000.0);
+            end
+            $display("requests: shot-end race: %0d reads of 0x%03h, last nibble %0d to %0d ns from the shot-end word, %0d readbacks met a shot-end word",
+                     count, op[95:84], race_low, race_high, meet_end - meets);
+            if (meet_end == meets) fail("shot-end race: no readback met a shot-end word");
+        end
+    endtask
+
+    // A write that meets an engine read, then rst_n after the bound for the write to take effect
+    // Law writes meet the law load after the shot, zone writes the row reads at its start.
+    task automatic race_write(input [207:0] op, input bit zone);
+        integer index, count, entry, sample, start, delay;
+        reg [63:0] value;
+        real span, target, last_end, offset, gap;
+        string memory, landmark;
+        begin
+            memory = "law";
+            landmark = "expected shot-end word";
+            if (zone) begin
+                memory = "zone";
+                landmark = "trigger";
+            end
+            count = op[175:160];
+            delay = op[191:176];
+            entry = op[83:72];
+            if (!zone) measure_span(entry, race_offset(op, 0), span);
+            for (index = 0; index < count; index = index + 1) begin
+                // Restore the settings that rst_n clears
+                wait_ready;
+                host_write(12'h602, 64'd3);
+                host_write(12'h600, 64'd1);
+                wait_host(300.0);
+
+                value = op[159:96] + index;
+                offset = race_offset(op, index);
+                next_slot(entry, 8, sample);
+                if (zone) begin
+                    // rst_n may come while the trigger is still high, so the two run side by side
+                    target = sample_end_ns(sample) + offset + race_gap(op, index);
+                    start = start_for_end(target, 20);
+                    while (start < host_free_edge()) begin
+                        sample = sample + data_period;
+                        target = sample_end_ns(sample) + offset + race_gap(op, index);
+                        start = start_for_end(target, 20);
+                    end
+                    host_push({16'h0, 4'h1, op[95:84], value}, 20, start);
+                    last_end = nibble_end_ns(start, 20);
+                    gap = last_end - sample_end_ns(sample) - offset;
+                    if (gap + delay < 0.5) fail("bench would pulse rst_n ahead of the trigger of the row-read race");
+                    fork
+                        trigger_at(TRIG_SHOT, sample, offset, entry);
+                        begin
+                            #(last_end + delay - $realtime);
+                            chip_reset(200.0);
+                        end
+                    join
+                end else begin
+                    trigger_at(TRIG_SHOT, sample, offset, entry);
+                    start = start_for_end(sample_end_ns(sample) + span + race_gap(op, index), 20);
+                    if (start < host_free_edge()) fail("bench cannot place the write of the law-load race");
+                    host_push({16'h0, 4'h1, op[95:84], value}, 20, start);
+                    last_end = nibble_end_ns(start, 20);
+                    gap = last_end - sample_end_ns(sample) - span;
+                    #(last_end + delay - $realtime);
+                    chip_reset(200.0);
+                end
+                race_note(gap);
+                derive_zero = 1'b1;
+                write_resets = write_resets + 1;
+
+                // The write came more than 160 ns before rst_n, so it must have taken effect
+                readback_note = $sformatf("; the last nibble of the write came %0d ns before rst_n and %0.1f ns from the %s",
+                                          delay, gap, landmark);
+                host_read(op[95:84], value, ALL_BITS, 1'b0, 1'b0, 64'd0, 0);
+                wait_readbacks(5000.0);
+                readback_note = "";
+            end
+            $display("requests: %s write race: %0d writes of 0x%03h, rst_n %0d ns after the last nibble, last nibble %0d to %0d ns from the %s",
+                     memory, count, op[95:84], delay, race_low, race_high, landmark);
+        end
+    endtask
+
+    task automatic run_race(input [207:0] op);
+        begin
+            race_low = 1 << 30;
+            race_high = -(1 << 30);
+            case (op[203:192])
+                RACE_REFUSED: race_refused(op);
+                RACE_SHOT: race_shot(op);
+                RACE_END: race_end(op);
+                RACE_LAW_WRITE: race_write(op, 1'b0);
+                RACE_ZONE_WRITE: race_write(op, 1'b1);
+                default: fail($sformatf("unknown race %0d", op[203:192]));
+            endcase
+        end
+    endtask
+
     // Program interpreter
+    // A mark step with a part number starts a part; +part=N runs only that part and the steps
+    // before the first part.
+    integer current_part = 0;
+    integer selected_part = 0;
+
     task automatic run_program;
         integer pc, code, kind;
         reg [207:0] op;
@@ -1083,7 +1477,15 @@ module armyworm_tb;
             for (pc = 0; pc < OPS; pc = pc + 1) begin
                 op = steps[pc];
                 code = op[207:204];
-                case (code)
+                if (code == OP_MARK && op[203:192] != 0) begin
+                    current_part = op[203:192];
+                    if (selected_part != 0 && selected_part != current_part)
+                        $display("bench: part %0d skipped", current_part);
+                    else
+                        $display("bench: part %0d", current_part);
+                end else if (selected_part != 0 && current_part != 0 && current_part != selected_part
+                             && code != OP_END) begin
+                end else case (code)
                     OP_END: pc = OPS;
                     OP_WRITE: host_write(op[203:192], op[159:96]);
                     OP_READ: host_read(op[203:192], op[159:96], op[63:0], op[160], 1'b0, 64'd0, 0);
@@ -1115,6 +1517,7 @@ module armyworm_tb;
                         $display("bench: rst_n pulsed at %0.1f ns", $realtime);
                     end
                     OP_TRIAL: run_trial(op);
+                    OP_RACE: run_race(op);
                     OP_CHECK_IDLE: check_idle;
                     default: fail($sformatf("unknown program step %0d at %0d", code, pc));
                 endcase
@@ -1125,6 +1528,7 @@ module armyworm_tb;
     // Reset pulses
     task automatic reset_state_clear;
         begin
+            if (expected_head != expected_tail || readback_left != 0) fail("bench reset with readbacks outstanding");
             pending_entry = -1;
             pending_trial = 1'b0;
             decode_state = 0;
@@ -1137,7 +1541,7 @@ module armyworm_tb;
             bad_sent = 0;
             stale_after = 0;
             last_only_due = 1'b0;
-            if (expected_head != expected_tail) fail("bench reset with readbacks outstanding");
+            stream_last = 0;
         end
     endtask
 
@@ -1371,6 +1775,19 @@ module armyworm_tb;
         end
     endtask
 
+    task automatic report_requests;
+        begin
+            $display("requests: %0d readbacks checked, %0d lost to the overflow, none with a tagged word inside",
+                     readbacks_checked, readbacks_lost);
+            $display("requests: tagged words right next to a readback: %0d refused, %0d shot, %0d shot-end, %0d overflow",
+                     meet_refused, meet_shot, meet_end, meet_overflow);
+            $display("requests: %0d shot words checked against the law sequence, %0d writes read back after rst_n",
+                     law_checks, write_resets);
+            if ((selected_part == 0 || selected_part == 4) && meet_overflow == 0 && readbacks_lost == 0)
+                fail("no readback met an overflow word or was lost to an overflow");
+        end
+    endtask
+
     // TAP run
     reg tap_toggling = 1'b0;
 
@@ -1598,6 +2015,35 @@ module armyworm_tb;
         end
     endtask
 
+    // rst_n with MBIST current: no new run, and the memories keep what the host writes after it
+    integer bist_reset_checks = 0;
+
+    task automatic bist_reset_check(input string when, input real run_cycles, input [63:0] value);
+        reg [127:0] captured;
+        begin
+            tap_ir(IR_MBIST);
+            #(run_cycles * period_ns);
+            chip_reset(200.0);
+            derive_zero = 1'b1;
+            $display("bist: rst_n %s with MBIST current", when);
+            host_write(12'h4F3, value);
+            host_write(12'h3E1, ~value);
+            #(6000.0 * period_ns);
+            tap_ir(IR_MBIST_STATUS);
+            tap_dr(32, 128'd0, captured);
+            $display("bist: MBIST_STATUS %08h 6,000 core cycles after rst_n", captured[31:0]);
+            if (captured[31:0] !== 32'd0)
+                fail($sformatf("MBIST_STATUS %08h 6,000 core cycles after rst_n %s with MBIST current, expected 00000000: rst_n started a BIST run",
+                               captured[31:0], when));
+            readback_note = $sformatf("; the host wrote it after rst_n %s with MBIST current", when);
+            host_read(12'h4F3, value, ALL_BITS, 1'b0, 1'b0, 64'd0, 0);
+            host_read(12'h3E1, ~value, ALL_BITS, 1'b0, 1'b0, 64'd0, 0);
+            wait_readbacks(5000.0);
+            readback_note = "";
+            bist_reset_checks = bist_reset_checks + 1;
+        end
+    endtask
+
     task automatic run_bist_tests;
         reg [31:0] status;
         reg [127:0] captured;
@@ -1635,6 +2081,16 @@ module armyworm_tb;
             tap_dr(32, 128'd0, captured);
             if (captured[12] !== 1'b0) fail("done rose after a BIST run was stopped");
             $display("bist: a stopped run leaves done at 0");
+
+            // rst_n with MBIST still current, after a whole run and in the middle of one
+            bist_reset_check("after a whole run", 5400.0, 64'hB00C_5A3D_9E21_47F6);
+            bist_reset_check("in the middle of a run", 1000.0, 64'hC1E7_0B94_6D28_F35A);
+
+            // Load MBIST again after rst_n: that starts a run
+            run_bist(1'b0, 5124.0, status);
+            check_bist_status(status, 12'h000, 1'b0, "BIST loaded again after rst_n");
+            bist_reset_checks = bist_reset_checks + 1;
+            $display("bist: %0d checks of rst_n with MBIST current passed", bist_reset_checks);
 
             // Return to Test-Logic-Reset before the program uses every memory again
             tap_reset_tms;
@@ -1916,6 +2372,7 @@ module armyworm_tb;
         end
         if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.474;
         if ($value$plusargs("cases=%s", case_root)) ;
+        if (!$value$plusargs("part=%d", selected_part)) selected_part = 0;
         if ($test$plusargs("trace")) trace = 1'b1;
         if ($test$plusargs("diagnose")) diagnose = 1'b1;
         folder = {case_root, "/", test_name};
@@ -1993,6 +2450,7 @@ module armyworm_tb;
 
         if (test_name == "tap") run_tap_tests;
         if (test_name == "reset") run_reset_tests;
+        if (test_name == "requests") report_requests;
         if (run_flags & FLAG_CAPACITY) report_capacity;
         if (run_flags & FLAG_ORIGIN) report_origin;
         if (run_flags & FLAG_STALE) begin
@@ -2019,6 +2477,11 @@ module armyworm_tb;
         if (test_name == "stale_edge") $display("FIGURE stale_checks %0d", stale_set_checks + stale_clear_checks);
         if (test_name == "sticky") $display("FIGURE sticky_checks %0d", stale_set_checks + stale_clear_checks);
         if (test_name == "tap") $display("FIGURE idcode_checks %0d", idcode_checks);
+        if (test_name == "requests" && selected_part == 0) begin
+            $display("FIGURE readback_meets %0d", meet_refused + meet_shot + meet_end + meet_overflow);
+            $display("FIGURE law_checks %0d", law_checks);
+            $display("FIGURE write_resets %0d", write_resets);
+        end
         $display("BENCH PASS");
         $finish;
     end

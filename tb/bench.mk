@@ -1,7 +1,7 @@
 # Top-level testbench targets
 
 BENCH_BUILD ?= build/verif
-BENCH_RUNS  ?= workload capacity trigger bist tap config range reset stale stale_edge sticky
+BENCH_RUNS  ?= workload capacity trigger bist tap config range reset stale stale_edge sticky requests
 
 .PHONY: bench bench-icarus cases taps6
 

@@ -10,7 +10,7 @@ rtl=${4:?rtl folder}
 shift 4
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-    runs=(workload capacity trigger bist tap config range reset stale stale_edge sticky)
+    runs=(workload capacity trigger bist tap config range reset stale stale_edge sticky requests)
 fi
 
 period_ns=8.474
