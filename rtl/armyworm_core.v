@@ -75,9 +75,11 @@ module armyworm_core #(
 
     wire         law_rd_req;
     wire [8:0]   law_rd_addr;
+    wire         law_rd_wait;
     wire [63:0]  law_rd_data;
     wire         zone_rd_req;
     wire [9:0]   zone_rd_addr;
+    wire         zone_rd_wait;
     wire [63:0]  zone_rd_data;
     wire         law_written;
     wire [8:0]   law_written_addr;
@@ -224,9 +226,11 @@ module armyworm_core #(
         .zone1_rdata      (zone_rdata[127:64]),
         .law_rd_req       (law_rd_req),
         .law_rd_addr      (law_rd_addr),
+        .law_rd_wait      (law_rd_wait),
         .law_rd_data      (law_rd_data),
         .zone_rd_req      (zone_rd_req),
         .zone_rd_addr     (zone_rd_addr),
+        .zone_rd_wait     (zone_rd_wait),
         .zone_rd_data     (zone_rd_data),
         .law_written      (law_written),
         .law_written_addr (law_written_addr),
@@ -320,9 +324,11 @@ module armyworm_core #(
         .cfg_offset       (cfg_offset),
         .law_rd_req       (law_rd_req),
         .law_rd_addr      (law_rd_addr),
+        .law_rd_wait      (law_rd_wait),
         .law_rd_data      (law_rd_data),
         .zone_rd_req      (zone_rd_req),
         .zone_rd_addr     (zone_rd_addr),
+        .zone_rd_wait     (zone_rd_wait),
         .zone_rd_data     (zone_rd_data),
         .law_written      (law_written),
         .law_written_addr (law_written_addr),

@@ -31,9 +31,11 @@ module cfg_decode (
 
     input  wire        law_rd_req,
     input  wire [8:0]  law_rd_addr,
+    output wire        law_rd_wait,
     output wire [63:0] law_rd_data,
     input  wire        zone_rd_req,
     input  wire [9:0]  zone_rd_addr,
+    output wire        zone_rd_wait,
     output wire [63:0] zone_rd_data,
     output reg         law_written,
     output wire [8:0]  law_written_addr,
@@ -56,6 +58,7 @@ module cfg_decode (
     reg  [2:0]  sent;
     reg  [1:0]  zone_bank;
     reg  [1:0]  read_pipe;
+    reg         host_waited;
 
     wire        in_zone;
     wire        in_law;
@@ -70,16 +73,19 @@ module cfg_decode (
     assign bad_packet = entry_pop && entry_end && !entry_good;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             first_word <= 1'b1;
-            is_write   <= 1'b0;
-            address    <= 12'h000;
-        end else if (entry_pop) begin
+        else if (entry_pop)
             first_word <= entry_end;
-            if (first_word) begin
-                is_write <= entry_word[12];
-                address  <= entry_word[11:0];
-            end
+    end
+
+    // The memory ports decode the packet registers, so these have no reset.
+    // A reset between clock edges would move the address and data of a write
+    // that the macro is about to sample.
+    always @(posedge clk) begin
+        if (entry_pop && first_word) begin
+            is_write <= entry_word[12];
+            address  <= entry_word[11:0];
         end
     end
 
@@ -88,20 +94,33 @@ module cfg_decode (
     assign in_law   = (address[11:9] == 3'b010);
     assign in_regs  = (address[11:5] == 7'b0110000);
 
-    // Give the engine the memory first
-    assign zone_granted = (state == STATE_ACCESS) && in_zone && !zone_rd_req;
-    assign law_granted  = (state == STATE_ACCESS) && in_law && !law_rd_req;
-    assign access_done  = (state == STATE_ACCESS) && !(in_zone && zone_rd_req) && !(in_law && law_rd_req);
+    // Give the engine the memory first, and the host the next cycle
+    assign zone_granted = (state == STATE_ACCESS) && in_zone && (!zone_rd_req || host_waited);
+    assign law_granted  = (state == STATE_ACCESS) && in_law && (!law_rd_req || host_waited);
+    assign access_done  = (state == STATE_ACCESS) &&
+                          (host_waited || (!(in_zone && zone_rd_req) && !(in_law && law_rd_req)));
+
+    // Note a refused access
+    always @(posedge clk) begin
+        if (!rst_n)
+            host_waited <= 1'b0;
+        else
+            host_waited <= (state == STATE_ACCESS) && !access_done;
+    end
+
+    // Hold the engine's read while the host has the memory
+    assign law_rd_wait  = law_rd_req && law_granted;
+    assign zone_rd_wait = zone_rd_req && zone_granted;
 
     assign law_en    = law_rd_req || law_granted;
     assign law_write = law_granted && is_write;
-    assign law_addr  = law_rd_req ? law_rd_addr : address[8:0];
+    assign law_addr  = law_granted ? address[8:0] : law_rd_addr;
     assign law_wdata = data;
 
-    assign zone_en[0] = (zone_rd_req && !zone_rd_addr[9]) || (zone_granted && !address[9]);
-    assign zone_en[1] = (zone_rd_req && zone_rd_addr[9]) || (zone_granted && address[9]);
+    assign zone_en[0] = (zone_rd_req && !zone_granted && !zone_rd_addr[9]) || (zone_granted && !address[9]);
+    assign zone_en[1] = (zone_rd_req && !zone_granted && zone_rd_addr[9]) || (zone_granted && address[9]);
     assign zone_write = zone_granted && is_write;
-    assign zone_addr  = zone_rd_req ? zone_rd_addr[8:0] : address[8:0];
+    assign zone_addr  = zone_granted ? address[8:0] : zone_rd_addr[8:0];
     assign zone_wdata = data;
 
     // Steer the zone read data
@@ -109,7 +128,7 @@ module cfg_decode (
         if (!rst_n)
             zone_bank <= 2'b00;
         else
-            zone_bank <= {zone_bank[0], zone_rd_req ? zone_rd_addr[9] : address[9]};
+            zone_bank <= {zone_bank[0], zone_granted ? address[9] : zone_rd_addr[9]};
     end
 
     assign law_rd_data  = law_rdata;
@@ -139,7 +158,9 @@ module cfg_decode (
     assign reg_wdata = data[15:0];
 
     // Sequence the packet
-    always @(posedge clk or negedge rst_n) begin
+    // The state and host_waited drive the memory enables, so the reset clears
+    // them synchronously and a memory input changes only at a clock edge.
+    always @(posedge clk) begin
         if (!rst_n)
             state <= STATE_COLLECT;
         else begin
@@ -165,10 +186,8 @@ module cfg_decode (
     end
 
     // Load and shift the data word
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            data <= 64'd0;
-        end else if (entry_pop && !first_word) begin
+    always @(posedge clk) begin
+        if (entry_pop && !first_word) begin
             data <= {data[47:0], entry_word};
         end else if ((state == STATE_ACCESS) && !is_write && access_done) begin
             data <= in_regs ? {37'd0, reg_rdata} : 64'd0;

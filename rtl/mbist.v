@@ -56,19 +56,19 @@ module mbist (
     wire [8:0] step_addr;
 
     // Bring the run request into the core clock
+    // The request and its edge detector keep following the TAP through rst_n.
+    // Cleared by it, they would see MBIST, still current, as a new request and
+    // start a run that overwrites the memories. The clocks run during rst_n, so
+    // both hold the request's level when the core leaves reset.
     sync_2ff u_run_sync (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (1'b1),
         .d     (run),
         .q     (run_sync)
     );
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            run_seen <= 1'b0;
-        end else begin
-            run_seen <= run_sync;
-        end
+    always @(posedge clk) begin
+        run_seen <= run_sync;
     end
 
     assign start = run_sync && !run_seen;
@@ -135,28 +135,19 @@ module mbist (
     end
 
     // Register the BIST port bundle
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            bist_en      <= 1'b0;
-            bist_a_en    <= 1'b0;
-            bist_a_write <= 1'b0;
-            bist_b_en    <= 1'b0;
-            bist_addr    <= 9'd0;
-            background   <= 1'b0;
-            expect_first <= 1'b0;
-            bist_check_a <= 1'b0;
-            bist_check_b <= 1'b0;
-        end else begin
-            bist_en      <= busy;
-            bist_a_en    <= active;
-            bist_a_write <= active && write_op;
-            bist_b_en    <= active && (element == UP_R0);
-            bist_addr    <= addr;
-            background   <= value;
-            expect_first <= value ^ inject_armed;
-            bist_check_a <= active && !write_op;
-            bist_check_b <= active && (element == UP_R0);
-        end
+    // The bundle drives the memories' BIST pins, so it has no reset of its own,
+    // which would move them between clock edges. It follows the sequencer,
+    // which the reset clears, at the next clock edge.
+    always @(posedge clk) begin
+        bist_en      <= busy;
+        bist_a_en    <= active;
+        bist_a_write <= active && write_op;
+        bist_b_en    <= active && (element == UP_R0);
+        bist_addr    <= addr;
+        background   <= value;
+        expect_first <= value ^ inject_armed;
+        bist_check_a <= active && !write_op;
+        bist_check_b <= active && (element == UP_R0);
     end
 
     // The single-port memories share bist_a_en and bist_check_a, so the last

@@ -35,9 +35,11 @@ module out_fifo (
     reg  [9:0]  count;
     reg  [11:0] lost;
     reg         lost_pending;
+    reg         readback_started;
     reg         in_flight;
 
     wire        full;
+    wire        readback_open;
     wire        report_lost;
     wire        tag_taken;
     wire        rb_taken;
@@ -54,21 +56,36 @@ module out_fifo (
     // The overflow word goes first, so that it marks the gap. A sample
     // that meets it is dropped and counted in that word, because it has no
     // handshake and the FIFO is full again once the word is in.
-    assign full        = count[9];
-    assign report_lost = lost_pending && !full;
-    assign tag_ready   = !report_lost && !samp_valid;
-    assign rb_ready    = !report_lost && !samp_valid && !tag_valid;
-    assign tag_taken   = tag_valid && tag_ready;
-    assign rb_taken    = rb_valid && rb_ready;
+    // The receiver counts the four data words after a readback header, so
+    // only samples may come between them. The readback holds rb_valid from
+    // its header to its last data word, goes ahead of tags, waits rather than
+    // drops on a full FIFO, and holds the overflow word once its header is in.
+    assign full          = count[9];
+    assign readback_open = rb_valid && readback_started;
+    assign report_lost   = lost_pending && !full && !readback_open;
+    assign tag_ready     = !report_lost && !samp_valid && (full || !rb_valid);
+    assign tag_taken     = tag_valid && tag_ready;
+    assign rb_ready      = !full && !report_lost && !samp_valid && !tag_taken;
+    assign rb_taken      = rb_valid && rb_ready;
 
-    assign drop      = (samp_valid && (full || report_lost)) || ((tag_taken || rb_taken) && full);
+    assign drop      = (samp_valid && (full || report_lost)) || (tag_taken && full);
     assign lost_next = (drop && (lost != 12'hFFF)) ? lost + 12'd1 : lost;
     assign write     = report_lost || (!full && (samp_valid || tag_taken || rb_taken));
 
     assign write_entry = report_lost ? {1'b1, 4'h5, lost_next} :
                          samp_valid  ? {1'b0, samp_data} :
-                         tag_valid   ? {1'b1, tag_data} :
+                         tag_taken   ? {1'b1, tag_data} :
                                        {1'b1, rb_data};
+
+    // Mark a readback whose header is in
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            readback_started <= 1'b0;
+        else if (!rb_valid)
+            readback_started <= 1'b0;
+        else if (rb_taken)
+            readback_started <= 1'b1;
+    end
 
     // Count lost words, saturating at 4095
     always @(posedge clk or negedge rst_n) begin

@@ -19,9 +19,11 @@ module shot_ctrl (
 
     output wire         law_rd_req,
     output wire [8:0]   law_rd_addr,
+    input  wire         law_rd_wait,
     input  wire [63:0]  law_rd_data,
     output reg          zone_rd_req,
     output reg  [9:0]   zone_rd_addr,
+    input  wire         zone_rd_wait,
     input  wire         law_written,
     input  wire [8:0]   law_written_addr,
 
@@ -63,8 +65,8 @@ module shot_ctrl (
     reg  [2:0]  state;
     reg  [2:0]  start_step;
     reg  [4:0]  law;
-    reg  [4:0]  sequence_first;
-    reg  [4:0]  sequence_last;
+    reg  [9:0]  sequence_seen;
+    reg         restart_pending;
 
     reg         trig_last;
     reg  [4:0]  since_sample;
@@ -91,7 +93,9 @@ module shot_ctrl (
     wire        trig_rise    = trig_sync && !trig_last;
     wire        idle         = state == INIT || state == LOAD || state == READY;
     wire        law_hit      = law_written && law_written_addr[8:4] == law && idle;
-    wire        sequence_changed = {cfg_law_first, cfg_law_last} != {sequence_first, sequence_last};
+    wire        sequence_moved   = {cfg_law_first, cfg_law_last} != sequence_seen;
+    wire        sequence_changed = restart_pending || sequence_moved;
+    wire        restart_taken    = state == INIT || ((state == LOAD || state == READY) && sequence_changed);
     wire        accept       = trig_rise && cfg_enable && state == READY && !law_hit && !sequence_changed;
     wire        refuse       = trig_rise && cfg_enable && !accept;
     wire        load_done    = law_pipe_valid[1] && law_pipe_word1 == 4'd15 && load_count[4];
@@ -172,32 +176,28 @@ module shot_ctrl (
     // Sequence the shot
     // A new LAW_SEQ restarts the sequence at its first law once no shot is
     // running, so that the next trigger plays the law the host just chose.
-    always @(posedge clk or negedge rst_n) begin
+    // The state, law and load count drive the law memory's enable and address,
+    // so the reset clears them synchronously and never between clock edges.
+    always @(posedge clk) begin
         if (!rst_n) begin
-            state          <= INIT;
-            start_step     <= 3'd0;
-            law            <= 5'd0;
-            load_count     <= 5'd0;
-            sequence_first <= 5'd0;
-            sequence_last  <= 5'd0;
+            state      <= INIT;
+            start_step <= 3'd0;
+            law        <= 5'd0;
+            load_count <= 5'd0;
         end else begin
             case (state)
                 INIT: begin
-                    state          <= LOAD;
-                    law            <= cfg_law_first;
-                    sequence_first <= cfg_law_first;
-                    sequence_last  <= cfg_law_last;
+                    state <= LOAD;
+                    law   <= cfg_law_first;
                 end
                 LOAD: begin
                     if (sequence_changed) begin
-                        load_count     <= 5'd0;
-                        law            <= cfg_law_first;
-                        sequence_first <= cfg_law_first;
-                        sequence_last  <= cfg_law_last;
+                        load_count <= 5'd0;
+                        law        <= cfg_law_first;
                     end else if (law_hit) begin
                         load_count <= 5'd0;
                     end else begin
-                        if (!load_count[4]) begin
+                        if (!load_count[4] && !law_rd_wait) begin
                             load_count <= load_count + 5'd1;
                         end
                         if (load_done) begin
@@ -207,11 +207,9 @@ module shot_ctrl (
                 end
                 READY: begin
                     if (sequence_changed) begin
-                        state          <= LOAD;
-                        load_count     <= 5'd0;
-                        law            <= cfg_law_first;
-                        sequence_first <= cfg_law_first;
-                        sequence_last  <= cfg_law_last;
+                        state      <= LOAD;
+                        load_count <= 5'd0;
+                        law        <= cfg_law_first;
                     end else if (law_hit) begin
                         state      <= LOAD;
                         load_count <= 5'd0;
@@ -236,7 +234,7 @@ module shot_ctrl (
                     if (!fire_busy) begin
                         state      <= LOAD;
                         load_count <= 5'd0;
-                        law        <= (law == sequence_last) ? sequence_first : law + 5'd1;
+                        law        <= (law == cfg_law_last) ? cfg_law_first : law + 5'd1;
                     end
                 end
             endcase
@@ -247,6 +245,19 @@ module shot_ctrl (
     assign stat_busy   = !idle;
     assign sched_start = state == START && start_step == 3'd4 && tags_clear;
 
+    // Remember every change of LAW_SEQ until the restart
+    // A change that a later write undoes while a shot runs must still restart
+    // the sequence, so each change is caught in the cycle it appears.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sequence_seen   <= 10'd0;
+            restart_pending <= 1'b0;
+        end else begin
+            sequence_seen   <= {cfg_law_first, cfg_law_last};
+            restart_pending <= (restart_pending || sequence_moved) && !restart_taken;
+        end
+    end
+
     // Read the 16 words of the law
     assign law_rd_req  = state == LOAD && !load_count[4];
     assign law_rd_addr = {law, load_count[3:0]};
@@ -255,7 +266,7 @@ module shot_ctrl (
         if (!rst_n) begin
             law_pipe_valid <= 2'b00;
         end else begin
-            law_pipe_valid <= {law_pipe_valid[0], law_rd_req};
+            law_pipe_valid <= {law_pipe_valid[0], law_rd_req && !law_rd_wait};
         end
     end
 
@@ -309,15 +320,24 @@ module shot_ctrl (
     endgenerate
 
     // Read zone rows 0 and 1 at the start, then one row per zone crossing
+    // A read that waits for the host is repeated in the next cycle. Only the
+    // second of two back-to-back reads can wait, and no request follows it.
+    // The reset clears the request synchronously, because it drives the zone
+    // memories' enables.
+    always @(posedge clk) begin
+        if (!rst_n)
+            zone_rd_req <= 1'b0;
+        else
+            zone_rd_req <= row_request || zone_rd_wait;
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            zone_rd_req     <= 1'b0;
             zone_pipe_valid <= 1'b0;
             zone_load       <= 1'b0;
             zone_preload    <= 1'b0;
         end else begin
-            zone_rd_req     <= row_request;
-            zone_pipe_valid <= zone_rd_req;
+            zone_pipe_valid <= zone_rd_req && !zone_rd_wait;
             zone_load       <= zone_pipe_valid && zone_pipe_first;
             zone_preload    <= zone_pipe_valid && !zone_pipe_first;
         end
@@ -329,7 +349,9 @@ module shot_ctrl (
         end else if (row_request) begin
             row_count <= row_count + 6'd1;
         end
-        zone_rd_addr    <= {law, row_count[4:0]};
+        if (!zone_rd_wait) begin
+            zone_rd_addr <= {law, row_count[4:0]};
+        end
         zone_pipe_first <= zone_rd_addr[4:0] == 5'd0;
     end
 

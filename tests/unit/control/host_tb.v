@@ -40,9 +40,11 @@ module host_tb;
 
     reg          law_rd_req;
     reg  [8:0]   law_rd_addr;
+    wire         law_rd_wait;
     wire [63:0]  law_rd_data;
     reg          zone_rd_req;
     reg  [9:0]   zone_rd_addr;
+    wire         zone_rd_wait;
     wire [63:0]  zone_rd_data;
     wire         law_written;
     wire [8:0]   law_written_addr;
@@ -88,8 +90,10 @@ module host_tb;
         .law_rdata (law_rdata),
         .zone_en (zone_en), .zone_write (zone_write), .zone_addr (zone_addr), .zone_wdata (zone_wdata),
         .zone0_rdata (zone_rdata[63:0]), .zone1_rdata (zone_rdata[127:64]),
-        .law_rd_req (law_rd_req), .law_rd_addr (law_rd_addr), .law_rd_data (law_rd_data),
-        .zone_rd_req (zone_rd_req), .zone_rd_addr (zone_rd_addr), .zone_rd_data (zone_rd_data),
+        .law_rd_req (law_rd_req), .law_rd_addr (law_rd_addr), .law_rd_wait (law_rd_wait),
+        .law_rd_data (law_rd_data),
+        .zone_rd_req (zone_rd_req), .zone_rd_addr (zone_rd_addr), .zone_rd_wait (zone_rd_wait),
+        .zone_rd_data (zone_rd_data),
         .law_written (law_written), .law_written_addr (law_written_addr),
         .rb_valid (rb_valid), .rb_data (rb_data), .rb_ready (rb_ready)
     );
@@ -170,11 +174,11 @@ module host_tb;
         zone_rd_req  <= (engine_enable != 0) && (($random(seed) & 3) == 0);
         zone_rd_addr <= $random(seed);
 
-        law_pipe             <= {law_pipe[0], law_rd_req};
+        law_pipe             <= {law_pipe[0], law_rd_req && !law_rd_wait};
         law_expect[0]        <= law_memory[law_rd_addr];
         law_expect[1]        <= law_expect[0];
         law_expect_known     <= {law_expect_known[0], law_known[law_rd_addr]};
-        zone_pipe            <= {zone_pipe[0], zone_rd_req};
+        zone_pipe            <= {zone_pipe[0], zone_rd_req && !zone_rd_wait};
         zone_expect[0]       <= zone_memory[zone_rd_addr];
         zone_expect[1]       <= zone_expect[0];
         zone_expect_known    <= {zone_expect_known[0], zone_known[zone_rd_addr]};
@@ -194,12 +198,13 @@ module host_tb;
             end
         end
 
-        // The engine always wins the port
-        if (law_rd_req && (!law_en || law_write || (law_addr !== law_rd_addr))) begin
+        // The engine wins the port unless told to wait
+        if (law_rd_req && !law_rd_wait && (!law_en || law_write || (law_addr !== law_rd_addr))) begin
             $display("FAIL: engine law request not served");
             errors = errors + 1;
         end
-        if (zone_rd_req && (!zone_en[zone_rd_addr[9]] || zone_write || (zone_addr !== zone_rd_addr[8:0]))) begin
+        if (zone_rd_req && !zone_rd_wait
+            && (!zone_en[zone_rd_addr[9]] || zone_write || (zone_addr !== zone_rd_addr[8:0]))) begin
             $display("FAIL: engine zone request not served");
             errors = errors + 1;
         end
@@ -226,7 +231,7 @@ module host_tb;
     always @(posedge clk) begin
         law_wrote      <= law_en && law_write;
         law_wrote_addr <= law_addr;
-        if (law_written !== law_wrote) begin
+        if (core_reset_sync && (law_written !== law_wrote)) begin
             $display("FAIL: law_written is %b one cycle after a law write of %b", law_written, law_wrote);
             errors = errors + 1;
         end
