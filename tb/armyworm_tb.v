@@ -750,12 +750,17 @@ module armyworm_tb;
         real truth, diff;
         begin
             if (derive_zero) begin
+                // Number the samples after rst_n from the trigger time and the chip's origin offset,
+                // which only a shot before the reset can have measured
+                if (origin_count == 0)
+                    fail("bench cannot number the samples after rst_n: no earlier shot gave the chip's origin offset");
                 truth = 16.0 * shot_true + 16.0 * (shot_time - shot_true_end) / (5.0 * adc_half_ns);
                 full = sample_word;
-                diff = truth + (origin_count > 0 ? origin_sum / origin_count : 0.0) - (16.0 * full + phase);
+                diff = truth + origin_sum / origin_count - (16.0 * full + phase);
                 chip_zero = $rtoi($floor(diff / 16.0 + 0.5));
                 if (diff - 16.0 * chip_zero > 4.0 || diff - 16.0 * chip_zero < -4.0)
-                    fail($sformatf("sample number %0d after reset does not fit the trigger time", full));
+                    fail($sformatf("sample number %0d after reset does not fit the trigger time (%0.2f steps off)",
+                                   full, diff - 16.0 * chip_zero));
                 derive_zero = 1'b0;
             end
             estimate = shot_sample - chip_zero;
@@ -1412,6 +1417,9 @@ module armyworm_tb;
                         target = sample_end_ns(sample) + offset + race_gap(op, index);
                         start = start_for_end(target, 20);
                     end
+
+                    // Take the next host edge where the nearest one puts rst_n ahead of the trigger
+                    if (nibble_end_ns(start, 20) + delay - sample_end_ns(sample) - offset < 0.5) start = start + 1;
                     host_push({16'h0, 4'h1, op[95:84], value}, 20, start);
                     last_end = nibble_end_ns(start, 20);
                     gap = last_end - sample_end_ns(sample) - offset;
@@ -2044,10 +2052,13 @@ module armyworm_tb;
         end
     endtask
 
+    reg bist_ran = 1'b0;
+
     task automatic run_bist_tests;
         reg [31:0] status;
         reg [127:0] captured;
         begin
+            bist_ran = 1'b1;
             trst_n = 1'b1;
             tap_state = TLR;
             #200.0;
@@ -2082,7 +2093,17 @@ module armyworm_tb;
             if (captured[12] !== 1'b0) fail("done rose after a BIST run was stopped");
             $display("bist: a stopped run leaves done at 0");
 
-            // rst_n with MBIST still current, after a whole run and in the middle of one
+            // Return to Test-Logic-Reset before the program uses every memory again
+            tap_reset_tms;
+        end
+    endtask
+
+    // These follow the program, because the bench numbers the samples after rst_n with the
+    // origin offset that the program's shot measures.
+    task automatic run_bist_reset_tests;
+        reg [31:0] status;
+        begin
+            // Pulse rst_n with MBIST still current, after a whole run and in the middle of one
             bist_reset_check("after a whole run", 5400.0, 64'hB00C_5A3D_9E21_47F6);
             bist_reset_check("in the middle of a run", 1000.0, 64'hC1E7_0B94_6D28_F35A);
 
@@ -2091,8 +2112,6 @@ module armyworm_tb;
             check_bist_status(status, 12'h000, 1'b0, "BIST loaded again after rst_n");
             bist_reset_checks = bist_reset_checks + 1;
             $display("bist: %0d checks of rst_n with MBIST current passed", bist_reset_checks);
-
-            // Return to Test-Logic-Reset before the program uses every memory again
             tap_reset_tms;
         end
     endtask
@@ -2450,6 +2469,7 @@ module armyworm_tb;
 
         if (test_name == "tap") run_tap_tests;
         if (test_name == "reset") run_reset_tests;
+        if (bist_ran) run_bist_reset_tests;
         if (test_name == "requests") report_requests;
         if (run_flags & FLAG_CAPACITY) report_capacity;
         if (run_flags & FLAG_ORIGIN) report_origin;
