@@ -699,7 +699,12 @@ ECO's own checks had read +0.825 / +0.935 ns and 0.270 ns on its last round.
 Revision 2 ECO
 --------------
 
-Revision 2 (``STATUS.stale`` and IDCODE version 2, interface guide, section Stale reads) is made
+Revision 2 (``STATUS.stale`` and IDCODE version 2, interface guide, section Stale reads) is now
+in the committed sources, and ``make`` builds it from synthesis on like any other RTL. The ECO
+below made release 1.2 and runs at commit 2d9bb0f, where the sources are release 1.1's. Its
+scripts stay in the tree, outside the build.
+
+At that commit revision 2 is made
 as a functional ECO on the rebuilt release 1.1 database, so that the layout outside the change
 stays as release 1.1 built it. The RTL, constraints and flow scripts of release 1.1 stay as they
 are. The patches in ``eco/`` apply to a copy of the sources in the build folder, and

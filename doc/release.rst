@@ -1,7 +1,8 @@
 Armyworm-BF releases
 ====================
 
-Release 1.1, the second section, is the present release.
+Release 1.2, the third section, is the present release. The present sources are revision 2 with
+five defects of release 1.2's RTL mended, and no layout of them has been released.
 
 Release 1.0
 -----------
@@ -404,6 +405,11 @@ stands in for it. That check passes on run r28's final netlist: 5,636 registers 
 equal. Runs r29, r30 and r31 made the ECO again with changed scripts and were stopped in their
 detailed routes, so no later layout of revision 2 exists (``runs/r29_release_1_2.rst``,
 ``runs/r30_r31_release_1_2.rst``).
+
+Release 1.2's RTL has five defects that the present sources mend (a tagged word inside a
+readback, a LAW_SEQ change undone during a shot, a BIST run started again by ``rst_n``, memory
+inputs that the reset moves between clock edges, and a host write that waits out a law load).
+The mends are not in this release's layout.
 
 Deliverables
 ~~~~~~~~~~~~

@@ -386,3 +386,15 @@ did not produce that figure.
      - 4,798 router violations (stopped)
      - -
      - ``r30_r31_release_1_2.rst``
+   * - r32
+     - fe73787, 3cd927c
+     - revision 2 from its own sources before the RTL mends, two passes; the first stopped in the
+       ECO on a clock net with nine loads, the second reached the GDS; SIGNOFF FAIL on rtl,
+       rebuilt and record
+     - 0.159 (sign-off; flow's finish 0.425)
+     - 0.000
+     - 0.053
+     - 0
+     - 0
+     - 865,440
+     - ``r32_revision2_full_run.rst``

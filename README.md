@@ -7,46 +7,35 @@ interpolation lanes, summation with depth gain, and a DDR output link. The host 
 a 4-bit link. The chip has about 30,000 cells, 12 SRAM macros and 90 pads, with full scan, clock
 gating, March C- memory BIST and an IEEE 1149.1 port.
 
-**Release 1.2 is made, and the design is not signed off.** Release 1.2 is revision 2 of the
-part (`STATUS.stale` and IDCODE version 2, interface guide, section Stale reads), made as a
-functional ECO on the rebuilt release 1.1 layout. Its run is r28 (`runs/r28_release_1_2.rst`,
-`doc/release.rst`). The ECO layout's sign-off gave:
+**The design is not signed off, and the present RTL has no layout yet.** The sources are
+revision 2 of the part (`STATUS.stale` and IDCODE version 2, interface guide, section Stale
+reads), with five defects of release 1.2's RTL mended: a readback's four data words now follow
+its header with only output samples between them, every change of LAW_SEQ restarts the sequence,
+MBIST starts a run only when it becomes the current instruction (not again after `rst_n`), the
+law and zone memories' inputs move only at clock edges, and a host access waits at most one
+cycle behind the engine. `make signoff` builds revision 2 from synthesis on, as a full run, and
+no longer as an ECO on the release 1.1 database.
 
-    SIGNOFF FAIL armyworm_eco1 (not signed off): 25 passed; failed: rtl, power, ir, slack, electrical,
-    record; open: routing; not applicable: levels, faults
+Run r32 (`runs/r32_revision2_full_run.rst`) is a trial of that path on the revision 2 RTL before
+the mends. Once a clock net that kept nine loads had been split at its cause (commit 3cd927c),
+it reached the GDS after two ECO rounds, and its sign-off met setup (+0.159 ns) and hold
+(+0.053 ns) in every mode and corner and passed DRC, LVS, IR drop, the bench and the gate
+simulation:
 
-and the release 1.1 layout, rebuilt in the same run, repeated run r27 to the digit:
+    SIGNOFF FAIL armyworm (not signed off): 26 passed; failed: rtl, rebuilt, record; open: routing,
+    electrical; not applicable: frozen, levels, faults
 
-    SIGNOFF OPEN armyworm (not signed off): 29 passed; open: routing, electrical;
-    not applicable: frozen, levels, faults
+`rtl` is now a `tool:` row (Open items), and `rebuilt` and `record` compare with release 1.1's
+chain file and figures. No layout of the present RTL was made, so there is no sign-off verdict
+for it.
 
-Only SIGNOFF PASS signs the design off. The ECO kept every start cell in place, passed every
-frozen item, DRC, LVS, antenna, the revision's bench on the RTL and in gate simulation, and its
-goals, but misses setup at the slow corner by 12.004 ns (and at typical by 2.994 ns) on new nets
-that the ECO's incremental route sent far round, with the slew and fanout pins that come with
-them; sign-off's `rtl` item, the power and IR items (stopped on the workload's run name, and
-passed on a second run with the name corrected) and `record` (no row for the revision yet) fail
-as well. Each miss stands in `signoff/pending` with its figure and cause. The revision's RTL, bench and BSDL changes
-are patches in `eco/` that `make` applies to a copy in the build folder; the committed RTL, bench,
-constraints and flow of release 1.1 are as they were, and `make` rebuilds release 1.1 from them.
-
-Since release 1.2 the ECO scripts have changed (design plan, section Revision 2 ECO): the cones
-are drawn together and their last gates held by the start registers they drive, split buffers
-sit beside the start pins and keep the fanout limit, the new cells keep out of the most crowded
-squares, the changed nets are routed on guides of a global route in which each start wire
-blocks only its own track, the new nets are repaired on those guides' parasitics before the
-detailed route, and again on the routed extraction. Run r29 (`runs/r29_release_1_2.rst`) rebuilt
-release 1.1 to the digit again (`record` 21 of 21). Runs r29, r30 and r31
-(`runs/r30_r31_release_1_2.rst`) made the ECO with successive forms of these scripts, and none
-made a revision 2 layout: the detailed route either converged on detours that cost -16 to
--22 ns at slow on the routed extraction, or, on short guides, did not converge within a session
-(r30 stood at 1,216 violations after eight iterations, r31 at 4,798 after four). With the
-present scripts (trial t42) the route came down to 20 violations after fourteen iterations, on
-guides that time at -0.826 ns at slow. Release 1.2 stays the layout of run r28. Sign-off's `rtl` item stands
-as a `tool:` row for the revision: it fails on the patched RTL against its own plain synthesis,
-with no ECO involved, and `make check-rtl-rev2` stands in (an independent synthesis of the
-patched RTL proved equal, register by register, to the ECO's final netlist; it passes on run
-r28's).
+Release 1.2 is the revision 2 ECO layout of run r28 and release 1.1 the layout of run r27; both
+stand as released (`doc/release.rst`), and the present RTL's mends are not in either. The
+revision 2 ECO's scripts, patches and sign-off configuration (`eco/`, `flow/eco1/`,
+`flow/eco1.mk`, `signoff/armyworm_eco1.toml`, `views/armyworm_rev2.bsd`,
+`views/armyworm_rev2_chains.txt`) stay in the tree, outside the build and CI, except the netlist
+reader and compare of `flow/eco1/` that `check-rtl` uses; they run at commit 2d9bb0f (`make eco1`,
+`make signoff-rev2`), where the sources are release 1.1's.
 
 Release 1.1 is the layout of run r27, one `make signoff` from a clean clone with an empty build
 folder, whose flow is that of commit 4c3d351 (`runs/r27_release_1_1.rst`, `doc/release.rst`). It
@@ -85,60 +74,6 @@ extraction, until no setup, hold, slew, capacitance, fanout or SRAM clock lead m
 
 ![Final layout with seal ring and fill, run r27](runs/layout.png)
 
-## Revision 2 and its ECO
-
-Revision 2 flags reads beyond the delay memories' history in `STATUS.stale` (bit 26) and shifts
-IDCODE `0x2A3B1001` (version 2). It is kept as patches: `eco/rtl.patch` (RTL), `eco/bench.patch`
-(reference model, bench runs `stale`, `stale_edge` and `sticky`, the IDCODE of the bench and unit
-tests, generated bench cases) and `eco/bsdl.patch` (the BSDL header names the revision).
-`eco/make_copy.py` applies them to a copy of the sources in `build/eco1/src`, with a design file
-of its own, and `flow/eco1/run.sh` makes the layout from the rebuilt release 1.1 database
-(design plan, section Revision 2 ECO):
-
-1. synthesis of the patched copy with the release's settings;
-2. the registers whose next state changed, found by proof (3 changed, 65 new);
-3. their fan-in cones built into the database, with 182 nets of the start reused where a proof
-   shows them equal, the dead gates swept (9), the new registers stitched into the nearest scan
-   chains, and the edited netlist proved equal to the revision's;
-4. placement of the new cells in free sites with every start cell locked, each cone drawn
-   together, a buffer beside the start pin for the new loads of a start net (with start loads
-   where the fanout limit would break), repair of the new nets, incremental route of the changed
-   nets on guides of a global route in which each start wire blocks only its own track, repair
-   of the new nets on those guides' parasitics, repair on the routed extraction, a clear step
-   for the router's last markers, antenna repair, fill, GDS with seal ring and fill, and timing
-   at slow and fast. Run r28 used the first forms of the placement and route (cells at their
-   pins' centroids, buffers only for far loads, box guides, no repair after the route); runs
-   r29 to r31 stopped in later forms of the route.
-
-Its sign-off configuration, `signoff/armyworm_eco1.toml` (name `armyworm_eco1`), includes the
-same locked limits, points at the patched copy and the ECO's databases, and holds placement,
-ports, pins, pin order, outline and the clock tree frozen against the rebuilt release 1.1
-database, except the 65 new registers and the 9 swept gates. Its goals are the ECO's own targets:
-no start cell moved, at most 1,691 cells added and 147 removed (bounds derived from the patch's
-synthesized size in the design plan), and the revision's bench figures (`stale_checks` 50,
-`sticky_checks` 41, `idcode_checks` 4), whose runs also pass in gate simulation. The revision's
-views are `views/armyworm_rev2.bsd` and `views/armyworm_rev2_chains.txt`, which sign-off compares
-with the ones the run builds.
-
-| Figure | Release 1.1 layout (rebuilt, run r28) | Revision 2 ECO layout (run r28) |
-|---|---|---|
-| Sign-off verdict | SIGNOFF OPEN (`tool:` rows only) | SIGNOFF FAIL: rtl, power, ir, slack, electrical, record |
-| Setup WNS slow, typical, fast | +0.212, +0.778, +0.780 ns | **miss**: -12.004 ns, -2.994 ns, +0.779 ns |
-| Hold WNS slow, typical, fast | +0.131, +0.085, +0.050 ns | +0.130 ns, +0.083 ns, +0.049 ns |
-| Frozen items (placement, ports, pins, pin order, outline, clock tree) | - | pass |
-| Cells added, removed, resized, moved | - | 1,398, 9, 0, 0 (bounds 1,691, 147, -, 0) |
-| Nets rerouted | - | 2,786 (sign-off); 1,379 start nets and 1,398 new nets (the ECO's count) |
-| Cell area, utilization | 854,020 um2, 56.12% | 872,648 um2, 56.51% |
-| Power, IR drop | 115.08 mW, 0.90% | 115.89 mW, 0.91% (second run, `--only power,ir`) |
-| Slew, capacitance, fanout pins | `tdo` capacitance only | **miss**: 63 slew pins at slow, 71 fanout pins; `tdo` capacitance |
-| DRC, LVS, antenna | pass | pass |
-| Bench on the RTL and in gate simulation | 8 runs pass | 11 runs pass; `stale_checks` 50, `sticky_checks` 41, `idcode_checks` 4 |
-| Scan shift; chains | 16 of 16; 338 or 339 cells | 16 of 16; 338 to 344 cells |
-| Boundary scan (IDCODE), BIST on the final netlist | 11 of 11 (`0x1A3B1001`); 12 of 12 in 5,124 cycles | 11 of 11 (`0x2A3B1001`); 12 of 12 in 5,124 cycles |
-| Project checks | all pass | all pass but the SRAM clock leads: `u_law` 0.816 ns and `u_out_fifo` 0.805 ns against 0.7 to 0.8 |
-
-![Revision 2 ECO around the new cells, run r28](runs/layout_rev2_change.png)
-
 ## RTL freeze and outline
 
 RTL freeze is declared at commit 43dfcc7, the RTL of run r05. The first change after freeze,
@@ -152,8 +87,8 @@ tree, repair and hold buffers), and the die that the pad ring gives, 2904 x 2904
 
 ## Targets and results
 
-Each figure names its run. r27 is release 1.1 and the present layout (`runs/r27_release_1_1.rst`),
-r12 is release 1.0 (commit 16a1b6f).
+Each figure names its run. r27 is release 1.1 (`runs/r27_release_1_1.rst`), whose sign-off left only the `tool:` rows open,
+and r12 is release 1.0 (commit 16a1b6f). The present RTL has no layout.
 
 | Target | Specification | r27, release 1.1 | r12, release 1.0 |
 |---|---|---|---|
@@ -189,23 +124,19 @@ The test command, which CI runs:
     make ci
 
 It runs the unit benches, the formal proofs behind timing exceptions, `signoff run
-signoff/armyworm.toml --only lock,design,bench,coverage,mutants`, `signoff run
-signoff/armyworm_eco1.toml --only lock,design,bench` on the patched copy of revision 2, the flow
-through global placement with its floorplan, placement and scan checks, and `signoff run --early`
-on the placed database. It took 9 min on a fresh clone of commit 957e8d9 with an empty HOME.
+signoff/armyworm.toml --only lock,design,bench,coverage,mutants`, the flow through global
+placement with its floorplan, placement and scan checks, and `signoff run --early` on the placed
+database.
 
-The whole build and sign-off, from a clean checkout (2 h 59 min in run r27):
+The whole build and sign-off, from a clean checkout (2 h 59 min in run r27, release 1.1):
 
     make signoff
 
 It runs synthesis, floorplan, placement with scan stitching, the clock trees, global and detailed
-route, the ECO rounds, the final report, the GDS with seal ring and fill. Then two streams run side
-by side: `signoff run signoff/armyworm.toml` whole, the scan shift test on the final netlist, the
-project checks below, the final-netlist TAP tests and the hand-off views of release 1.1; and the
-revision 2 ECO (`make eco1`), `signoff run signoff/armyworm_eco1.toml` whole and the same tests,
-checks and views on the ECO layout, with `check-rtl-rev2` in place of sign-off's `rtl` item
-(`make signoff-rev2`). The reset check's RTL part reads the
-release's sources, so on the ECO layout it simulates the netlist alone. Each flow stage saves its database and
+route, the ECO rounds, the final report, the GDS with seal ring and fill. Then it runs, one step
+at a time, `signoff run signoff/armyworm.toml` whole, the scan shift test on the final netlist,
+the project checks below, `check-rtl` in place of sign-off's `rtl` item (see Open items), the
+final-netlist TAP tests and the hand-off views. Each flow stage saves its database and
 runs again only when the content of its inputs changes. A stage repeats exactly only at a fixed
 thread count and with its inputs in a fixed order (run r22 found one order that followed memory
 addresses, fixed since), so the counts are pinned by stage (`flow/flow.mk`): `ROUTE_CORES` from synthesis to
@@ -226,8 +157,8 @@ that round's slow and fast extraction and one corner to a session: the `clk_core
 Both were seen to fail on run r26's last ECO round, which missed both at sign-off (`runs/r27_release_1_1.rst`).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds`,
-`eco1-src` (the patched copy), `eco1`, `signoff-rev2`, `signoff-function-rev2`, `check-rtl-rev2`,
-`picture`, `checks` (the project checks on the existing databases), `checks-fail-demo` (each
+`check-rtl`, `memory-inputs` (the law and zone memory input check) and
+`memory-inputs-fail-demo`, `picture`, `checks` (the project checks on the existing databases), `checks-fail-demo` (each
 project check on a doctored input), `handoff`, `bscan-netlist`, `bist-netlist`, `bench`,
 `bench-icarus`, `cases`, `taps6`, `unit`, `proofs`.
 
@@ -249,7 +180,7 @@ also seen to fail on its doctored input. Sign-off's gate simulation passed every
 
 ### Hand-off views
 
-`make handoff` builds them from the final database into `build/handoff/`; none is committed. The release runs r12 and r27 built every one. It builds the revision 2 views too, from the ECO layout, beside them and named for the revision (`armyworm_rev2.gds`, `lib/armyworm_rev2_func_<corner>.lib` and so on, with `armyworm_rev2.bsd`).
+`make handoff` builds them from the final database into `build/handoff/`; none is committed. The release runs r12 and r27 built every one.
 
 | View | File | Target |
 |---|---|---|
@@ -260,7 +191,7 @@ also seen to fail on its doctored input. Sign-off's gate simulation passed every
 | SPEF per corner (sign-off's extraction) | `spef/armyworm_<corner>.spef` | `handoff-spef` |
 | SDC of each mode, sourced files inlined | `sdc/armyworm_<mode>.sdc` | `handoff-sdc` |
 | scan chain definitions | `armyworm_chains.txt`, committed as `views/armyworm_chains.txt` and compared by sign-off | `handoff-chains` |
-| boundary-scan description | `views/armyworm.bsd` (committed, from `scripts/gen_bsdl.py`); revision 2: `views/armyworm_rev2.bsd`, from the patched copy | |
+| boundary-scan description | `views/armyworm.bsd` (committed, from `scripts/gen_bsdl.py`) | |
 
 ## Project checks
 
@@ -281,7 +212,7 @@ its record):
 | clock-path slew | `scripts/checks/clock_slew.tcl` | not applicable: the SDC sets no clock-path limit |
 | `tdo` wire and board load against the three-state pad's tables, every corner | `scripts/checks/tdo_load.tcl` | pass: 10.0 pF against 10.0 pF at slow, typical and fast (no wire on the net) |
 
-Two items stand open because the command cannot serve this chip, and each has a row in
+For release 1.1, two items stand open because the command cannot serve this chip, and each has a row in
 `signoff/pending` whose reason starts with `tool:`, with a project check standing in:
 
 - `routing`: sign-off's `top_layer` item counts ports against the top signal layer (Metal5), and
@@ -308,9 +239,10 @@ attempt a run with its record in `runs/`. Figures are at the slow corner.
 
 | Open item | Best figure | Cause | Attempts (run: change, result) |
 |---|---|---|---|
-| `tdo` capacitance (`armyworm:electrical:capacitance/*`, a `tool:` row) | 10.25 pF against 10 pF at slow, 10.24 pF at typical and fast, every mode (r26, r27) | the timer counts the three-state pad's own pin capacitance on its output (see Project checks); the board load is within the tables | none can pass it; `make check-tdo-load` stands in and passes; tried again with sign-off 1.6d (r26's layout): the same |
-| routing limit (`armyworm:routing`, a `tool:` row) | 74 pad nets on TopMetal2 | the `top_layer` item counts the pad ring's TopMetal2 pins (see Project checks) | none can meet it; the floorplan check stands in and passes; tried again with sign-off 1.6d (r26's layout): the same |
+| `tdo` capacitance (`armyworm:electrical:capacitance/*`, a `tool:` row) | 10.25 pF against 10 pF at slow, 10.24 pF at typical and fast, every mode (r26, r27) | the timer counts the three-state pad's own pin capacitance on its output (see Project checks); the board load is within the tables | none can pass it; `make check-tdo-load` stands in and passes; tried again with sign-off 1.6d (r26's layout, and r32's): the same |
+| routing limit (`armyworm:routing`, a `tool:` row) | 74 pad nets on TopMetal2 | the `top_layer` item counts the pad ring's TopMetal2 pins (see Project checks) | none can meet it; the floorplan check stands in and passes; tried again with sign-off 1.6d (r26's layout, and r32's): the same |
 
+| RTL equivalence (`armyworm:rtl`, a `tool:` row) | 613 of 5,667 registers and 233 of 3,660 macro inputs called different (r32) | the item fails on the revision 2 RTL against the flow's own synthesis of it, with no ECO involved; a tracker register whose next state compares `position_high[9:6]` as a group sets it off, and release 1.1's RTL passed | none can pass it; `make check-rtl` (an independent synthesis proved equal, register by register, to the final netlist) stands in; seen again on r32's layout |
 Closed since release 1.0, each at its cause:
 
 | Item | Release 1.0 (r12) | Now | Change |
@@ -371,44 +303,31 @@ These were found by probes or by reasoning and are not covered by a failing chec
   r09's database the router had not converged when its ECO was stopped. A violation that no move
   clears stays in the database and in sign-off's DRC.
 
-Revision 2 (release 1.2):
+Revision 2 and the present RTL:
 
-- The revision's stream of run r28 did not run once whole: its route was stopped by hand once,
-  and its physical half was resumed by hand at the clear step three times, the last time with the
-  route step's first marker written back to the router report by hand (`runs/r28_release_1_2.rst`).
-  The scripts now keep the route step's report and clear its markers, but no run has yet gone
-  through them unattended.
-- The present ECO scripts have not made a layout. The incremental global route of the routed
-  database blocks the whole gcell edge beside each start wire, so its guides go round (runs r29
-  and trial t32: -20.99 to -21.98 ns at slow, routed). Guides on which each start wire blocks
-  only its own track are short, but the detailed router then converges slowly where the new
-  logic crowds the start wiring (run r30: 1,216 violations after eight iterations of up to ten
-  minutes); with placement's layer adjustments it converges faster but 62 nets go round
-  (-16.44 ns, trial t39). The repair on the routed extraction does not buffer and cannot size
-  the X1 complex gates on those nets up; the repair on the guides' parasitics does (-8.37 to
-  -0.01 ns), and its changed nets took guides that did not see the other listed nets, so run
-  r31's route stood at 4,798 violations after four iterations. Routed globally again together
-  with the other listed nets (the present scripts, trial t42), they came down to 20 violations
-  after fourteen iterations, but on guides that time at -0.826 ns at slow, so the repair on the
-  guides is to run again. The clear, antenna, fill, GDS and timing steps have not run on any of
-  these (`runs/r30_r31_release_1_2.rst`). The place step and the repair on the guides already
-  add 1,704 cells, over the ECO's own bound of 1,691, whose 10% for repair predates that step.
-- The ECO's detailed router tears up clock nets near its markers, trunk nets among them, and
-  rerouted wires couple onto others; that, not the new sinks, moved run r28's two SRAM leads.
-  Release 1.1 leaves `u_out_fifo` 0.3 ps inside its lead window, so any ECO that lays wire along
-  its registers' trunk can move it out.
-- The leaf nets that took the new registers in run r28 break the fanout limit of 8 on 8 of 17
-  (up to 16 loads); the clock tree is frozen, and the ECO does not yet choose a leaf with room.
+- No layout of the present RTL exists. Run r32 laid out the revision 2 RTL before the mends of
+  commit d4fe9d8, so its timing, scan chains and sign-off figures stand for that RTL only. The
+  mends add a synchronous clear to the registers that drive the law and zone memories, which
+  puts the core reset on data paths into those registers.
+- The zone write race of the `requests` run passes on the RTL before the mends as well: the
+  write lands about 115 ns after its last nibble, so the one extra cycle behind the two row reads
+  at a shot's start never carries it past `rst_n` at 161 ns. Only the law write race fails on
+  that RTL, so the zone memory's part of the one-cycle wait has no failing test.
+- The memory input check (`make memory-inputs`) still reports the delay memories and the output
+  FIFO, whose inputs asynchronously reset registers reach; their contents are not promised across
+  `rst_n`, and the check fails only for the law and zone memories.
+- The MBIST run request's synchronizer has no reset, so it relies on the clocks running during
+  `rst_n`, as the interface guide's Resets table requires.
 - The stale flag counts a sample from its arrival in the core cycle before the read. At the
   specified ADC rate the read can come one or two samples after the group's newest sample, so a
   channel 255 samples behind may set the flag (interface guide, section Stale reads); the exact
   boundary holds, and is tested, with samples at least ten core cycles apart.
-- The revision's chip bench runs at `TAPS` = 3 only; `TAPS` 2 and 4 to 6 were covered by the
+- The chip bench runs at `TAPS` = 3 only; `TAPS` 2 and 4 to 6 were covered for revision 2 by the
   design review's scratch bench, which is not in the repository.
-- The reset check's RTL part reads the release's sources, so on the ECO layout only the netlist
-  part runs.
 - `idcode_checks` counts the four explicit IDCODE reads of the `tap` run, not the IDCODE bits that
   its random TAP walk checks.
+- The revision 2 ECO (commit 2d9bb0f) never made a layout past release 1.2's (runs r29 to r31),
+  and its release 1.2 layout misses setup at slow by 12.004 ns (`runs/r28_release_1_2.rst`).
 
 ## Layout of the repository
 
