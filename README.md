@@ -313,6 +313,11 @@ Revision 2 and the present RTL:
   write lands about 115 ns after its last nibble, so the one extra cycle behind the two row reads
   at a shot's start never carries it past `rst_n` at 161 ns. Only the law write race fails on
   that RTL, so the zone memory's part of the one-cycle wait has no failing test.
+- A reset that falls within a register's setup window of the clock edge that starts a host
+  memory access can still leave that access with partly shifted data. Closing the window would
+  need the reset's assertion synchronized across the core. The `host_tb` unit bench skips its
+  `law_written` check while the reset is asserted, since the strobe's synchronous clear leaves it
+  unknown until the first clock edge.
 - The memory input check (`make memory-inputs`) still reports the delay memories and the output
   FIFO, whose inputs asynchronously reset registers reach; their contents are not promised across
   `rst_n`, and the check fails only for the law and zone memories.
