@@ -16,6 +16,7 @@ all: place
 -include flow/handoff.mk
 -include tests/final_netlist.mk
 -include tests/memory_inputs.mk
+-include tests/host_wait.mk
 
 # Unit benches of the RTL and the coefficient table
 unit:
@@ -40,7 +41,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
 # Everything that CI runs
-ci: unit proofs signoff-function place early
+ci: unit memory-inputs host-wait proofs signoff-function place early
 
 clean:
 	rm -rf build/flow build/signoff build/verif

@@ -10,6 +10,9 @@ import subprocess
 import sys
 from collections import defaultdict
 
+sys.path.insert(0, os.path.abspath(os.path.join(os.path.dirname(__file__), "..")))
+from rtl_source import rtl_files  # noqa: E402
+
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/nonexistent"), "ihp-sg13g2/libs.ref")
 LIBERTY = [
@@ -46,32 +49,6 @@ def say(message):
 def fail(message):
     say("FAIL " + message)
     sys.exit(1)
-
-
-def rtl_files(rtl, commit, work):
-    design = json.load(open(os.path.join(ROOT, "design.json")))
-    names = [os.path.basename(path) for path in design.get("files", [])]
-    if not names:
-        fail("design.json lists no RTL files")
-
-    # Take the files of a commit from git, read-only
-    if commit:
-        folder = os.path.join(work, "rtl_" + commit[:12])
-        os.makedirs(folder, exist_ok=True)
-        for name in names:
-            result = subprocess.run(["git", "-C", ROOT, "show", "%s:rtl/%s" % (commit, name)],
-                                    capture_output=True, text=True)
-            if result.returncode != 0:
-                fail("cannot read rtl/%s at %s: %s" % (name, commit, result.stderr.strip()))
-            with open(os.path.join(folder, name), "w") as stream:
-                stream.write(result.stdout)
-        rtl = folder
-    files = [os.path.join(rtl, name) for name in names]
-    missing = [path for path in files if not os.path.isfile(path)]
-    if missing:
-        fail("missing RTL files: " + ", ".join(missing))
-    say("reading %d RTL files from %s" % (len(files), os.path.relpath(rtl, ROOT)))
-    return files, design["top"]
 
 
 def netlist(files, top, work):
@@ -267,7 +244,7 @@ def main():
 
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
-    files, top = rtl_files(os.path.abspath(args.rtl), args.commit, work)
+    rtl, files, top = rtl_files(os.path.abspath(args.rtl), args.commit, work, say, fail)
     graph = Graph(netlist(files, top, work))
     macros = sum(1 for cell in graph.cells.values() if cell["type"] in (SINGLE_PORT, TWO_PORT))
     say("netlist of %s: %d cells, %d memory macros" % (top, len(graph.cells), macros))

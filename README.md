@@ -123,7 +123,8 @@ The test command, which CI runs:
 
     make ci
 
-It runs the unit benches, the formal proofs behind timing exceptions, `signoff run
+It runs the unit benches, the memory input check, the host write wait check, the formal proofs
+behind timing exceptions, `signoff run
 signoff/armyworm.toml --only lock,design,bench,coverage,mutants`, the flow through global
 placement with its floorplan, placement and scan checks, and `signoff run --early` on the placed
 database.
@@ -158,7 +159,8 @@ Both were seen to fail on run r26's last ECO round, which missed both at sign-of
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds`,
 `check-rtl`, `memory-inputs` (the law and zone memory input check) and
-`memory-inputs-fail-demo`, `picture`, `checks` (the project checks on the existing databases), `checks-fail-demo` (each
+`memory-inputs-fail-demo`, `host-wait` (a host write waits at most one cycle behind the engine's
+reads of the law and zone memories, on the RTL with probes inside the chip) and `host-wait-fail-demo`, `picture`, `checks` (the project checks on the existing databases), `checks-fail-demo` (each
 project check on a doctored input), `handoff`, `bscan-netlist`, `bist-netlist`, `bench`,
 `bench-icarus`, `cases`, `taps6`, `unit`, `proofs`.
 
@@ -311,8 +313,10 @@ Revision 2 and the present RTL:
   puts the core reset on data paths into those registers.
 - The zone write race of the `requests` run passes on the RTL before the mends as well: the
   write lands about 115 ns after its last nibble, so the one extra cycle behind the two row reads
-  at a shot's start never carries it past `rst_n` at 161 ns. Only the law write race fails on
-  that RTL, so the zone memory's part of the one-cycle wait has no failing test.
+  at a shot's start never carries it past `rst_n` at 161 ns, and no reset timing that the
+  interface guide allows shows it at the pins. The zone memory's part of the one-cycle wait is
+  tested only inside the chip, by `make host-wait`, which probes `cfg_decode` and the macro pins
+  of the RTL and is not run on a netlist.
 - A reset that falls within a register's setup window of the clock edge that starts a host
   memory access can still leave that access with partly shifted data. Closing the window would
   need the reset's assertion synchronized across the core. The `host_tb` unit bench skips its
