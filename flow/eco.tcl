@@ -194,9 +194,47 @@ foreach inst [$block getInsts] {
 # Trim the SRAM clock leads ahead of the hold repair
 source [file join [file dirname [info script]] sram_lead_eco.tcl]
 
-# Shorten the fire pads' select edges in the first round
+# Shorten the fire pads' select edges and the falling-edge reset path in the first round
 if { $eco_round == 1 } {
   source [file join [file dirname [info script]] fire_select_buffers.tcl]
+  source [file join [file dirname [info script]] reset_branch.tcl]
+}
+
+# Tell whether a clock-typed net reaches register clock pins
+# A pad clock observed by a boundary-scan cell reaches the cell's data input
+# through its capture gate, and that net is typed CLOCK, so no repair touches
+# it (the adc_clk capture net ran 980 um from an o21ai_1 in run r33). Such a
+# net counts as a clock net only when its loads lead to a clock pin within a
+# few gates.
+proc ::armyworm::reaches_clock_pin { net depth } {
+  if { $depth > 4 } { return 1 }
+  foreach load [$net getITerms] {
+    if { [$load isOutputSignal] } { continue }
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    if { [string match sg13g2_antenna* [$master getName]] } { continue }
+    if { [$master getType] eq "BLOCK" } {
+      if { [string match *CLK [[$load getMTerm] getName]] } { return 1 }
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$load getMTerm] getName]"]
+    if { [get_property $pin is_register_clock] } { return 1 }
+
+    # Stop at registers, whose other inputs are data
+    set register 0
+    foreach iterm [$inst getITerms] {
+      set other [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if { $other ne "NULL" && $other ne "" && [get_property $other is_register_clock] } { set register 1 }
+    }
+    if { $register } { continue }
+
+    # Follow a gate's outputs
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } { continue }
+      if { [reaches_clock_pin [$iterm getNet] [expr { $depth + 1 }]] } { return 1 }
+    }
+  }
+  return 0
 }
 
 # Buffer each extracted slew or capacitance miss at its cause
@@ -218,7 +256,9 @@ proc ::armyworm::buffer_misses { misses } {
     set iterm [sta::sta_to_db_pin $pin]
     if { $iterm eq "NULL" || $iterm eq "" } { continue }
     set net [$iterm getNet]
-    if { $net == "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $done [$net getName]] } { continue }
+    if { $net == "NULL" || [dict exists $done [$net getName]] } { continue }
+    if { [$net getSigType] ni { SIGNAL CLOCK } } { continue }
+    if { [$net getSigType] eq "CLOCK" && [reaches_clock_pin $net 0] } { continue }
     dict set done [$net getName] 1
     set inst [$iterm getInst]
     if { [[$inst getMaster] getType] eq "BLOCK" } {
@@ -250,7 +290,9 @@ proc ::armyworm::buffer_misses { misses } {
 # they are routed again, so it repairs to a margin.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 ::armyworm::keep_sram_pin_buffers 1
-repair_timing_helper -setup -setup_margin 0.2
+# Remove no buffer, since that move crashed in a round of run r33 (Signal 11 in
+# UnbufferMove's slew estimate)
+repair_timing_helper -setup -setup_margin 0.2 -skip_buffer_removal
 ::armyworm::timing_figures "after the setup repair"
 ::armyworm::keep_sram_pin_buffers 0
 repair_timing_helper -hold
