@@ -47,7 +47,7 @@ route: cts
 eco: route
 	$(BACKEND_STAGE) eco --input $(CURDIR)/flow/eco.tcl --input $(CURDIR)/flow/eco_rounds.sh \
 	  --input $(CURDIR)/flow/sram_lead_eco.tcl --input $(CURDIR)/flow/sram_pins.tcl \
-	  --input $(CURDIR)/flow/fire_select_buffers.tcl \
+	  --input $(CURDIR)/flow/fire_select_buffers.tcl --input $(CURDIR)/flow/reset_branch.tcl \
 	  --input $(CURDIR)/flow/clock_tools.tcl \
 	  $(BACKEND_CONSTRAINTS) --input $(CURDIR)/flow/check_route.tcl \
 	  --check 'bash $(CURDIR)/flow/eco_rounds.sh "$(FLOW_OPENROAD)" $(CURDIR)/flow/eco.tcl \
