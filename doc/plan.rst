@@ -74,6 +74,11 @@ In ``shift`` and ``capture`` the tester drives ``clk``, ``adc_clk`` and ``host_c
 (core, ADC, host). ``trst_n`` resets the TAP and the boundary-scan register alone. In test mode the
 synchronizers are bypassed, so the tester controls the resets.
 
+The output link's ten falling-edge registers see the core reset's release half a cycle after the
+synchronizer, a recovery path of 4.237 ns. At the end of the buffer tree that repair builds for
+their branch of the core reset (968 reset pins) it missed by 0.36 ns at slow in run r33, so the first ECO round
+gives these pins a ``sg13g2_buf_8`` of their own beside the tree's root (``flow/reset_branch.tcl``).
+
 Core structure
 --------------
 
@@ -655,6 +660,12 @@ Ratios near 3 remain on a few long gate nets, which no margin can cover. The ECO
 the extraction itself: each slew or capacitance miss that the extraction shows gets a buffer, beside
 the SRAM pin or beside the net's driver, and each round is judged on a new extraction (README,
 section Using the repository).
+
+A boundary-scan cell that observes a clock pad (``adc_clk``, ``clk``, ``host_clk``) takes the
+clock through its capture gate to a data input. The tools type that net CLOCK, so no placement
+or route repair buffers it, and in run r33 the ``adc_clk`` capture net ran 980 um from a
+``sg13g2_o21ai_1`` with 3.23 ns of slew. The ECO buffers a clock-typed net like any other when it
+leads to no register or macro clock pin within four gates.
 
 Forwarded clock and port budget
 -------------------------------

@@ -3,7 +3,8 @@
 # Take the round, its start database and the step
 # Each round reads the previous round's database (ECO_BASE) with its own
 # extraction and writes 5_route.odb. From the third round on no SRAM tap
-# moves, so that the rounds settle.
+# moves, so that the rounds settle, except that of a branch that lags on its
+# fastest rung.
 set eco_round [expr { [info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1 }]
 set eco_base [expr { [info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "5_route_base" }]
 set eco_step [expr { [info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair" }]

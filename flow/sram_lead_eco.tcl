@@ -6,12 +6,16 @@
 set lead_floor 0.72
 set lead_ceiling 0.78
 
-# Tap and driver sizes from the fastest rung to the slowest, as the tree
-# stage trims its branches
+# Tap and driver sizes from the fastest rung to the slowest
+# A weaker tap on the long wire moved a lead by 0.11 to 0.14 ns in run r33,
+# wider than the window, so a sg13g2_buf_2 driver beside the SRAM gives a
+# step between the tap sizes.
 set sram_ladder {
   { sg13g2_buf_16 sg13g2_buf_16 } { sg13g2_buf_16 sg13g2_buf_8 } { sg13g2_buf_16 sg13g2_buf_4 }
   { sg13g2_buf_8 sg13g2_buf_16 } { sg13g2_buf_8 sg13g2_buf_8 } { sg13g2_buf_8 sg13g2_buf_4 }
+  { sg13g2_buf_8 sg13g2_buf_2 }
   { sg13g2_buf_4 sg13g2_buf_16 } { sg13g2_buf_4 sg13g2_buf_8 } { sg13g2_buf_4 sg13g2_buf_4 }
+  { sg13g2_buf_4 sg13g2_buf_2 }
   { sg13g2_buf_2 sg13g2_buf_8 } { sg13g2_buf_2 sg13g2_buf_4 } { sg13g2_buf_2 sg13g2_buf_2 }
   { sg13g2_buf_1 sg13g2_buf_8 } { sg13g2_buf_1 sg13g2_buf_4 } { sg13g2_dlygate4sd1_1 sg13g2_buf_8 }
 }
@@ -138,7 +142,8 @@ dict for {name branch} $lead_branches {
   dict with branch {
     set lead [::armyworm::branch_lead $pins $registers]
     if { $lead >= $::armyworm::lead_low } { continue }
-    if { !$::eco_tap_moves } {
+    # A branch on the fastest rung has no other way to an earlier clock
+    if { !$::eco_tap_moves && $rung > 0 } {
       puts [format "sram lead: %s lags at %.3f ns after the trim; this round moves no tap" $name $lead]
       continue
     }
