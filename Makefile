@@ -1,7 +1,7 @@
 # Armyworm-BF build
 
 SHELL := /bin/bash
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 export NUM_CORES
 
 SIGNOFF_CONFIG := signoff/armyworm.toml

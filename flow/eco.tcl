@@ -154,11 +154,13 @@ proc ::armyworm::judge { stage report } {
   puts "eco: $stage, [llength $misses] slew, capacitance and fanout misses"
   set leads [sram_leads]
   puts "eco: $stage, $leads SRAMs outside the clock lead window"
-  return [expr { $worst < 0.0 || [llength $misses] > 0 || $leads > 0 ? 3 : 0 }]
+  if { $worst < 0.0 || [llength $misses] > 0 } { return 3 }
+  return [expr { $leads > 0 ? 5 : 0 }]
 }
 
 # Judge the extracted result and stop
-# ECO_STEP=judge exits with status 3 while a miss is left.
+# ECO_STEP=judge exits with status 3 while a timing or design rule miss is
+# left, and with status 5 when only SRAM clock leads miss.
 if { $eco_step eq "judge" } {
   exit [::armyworm::judge "extracted result" $::env(REPORTS_DIR)/${eco_base}_rules.rpt]
 }

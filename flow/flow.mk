@@ -1,6 +1,6 @@
 # Armyworm physical-design flow through global placement
 
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 # Pin the thread count of each stage, since a stage's result depends on it
 # ROUTE_CORES serves synthesis through detailed routing, and NUM_CORES the
 # ECO and the stages after it.
