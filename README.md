@@ -141,8 +141,9 @@ final-netlist TAP tests and the hand-off views. Each flow stage saves its databa
 runs again only when the content of its inputs changes. A stage repeats exactly only at a fixed
 thread count and with its inputs in a fixed order (run r22 found one order that followed memory
 addresses, fixed since), so the counts are pinned by stage (`flow/flow.mk`): `ROUTE_CORES` from synthesis to
-detailed routing and `NUM_CORES` for the ECO and after it. Release 1.0 pinned 4 and 8, the counts
-of run r11; the present commit pins 4 and 4, the counts of runs r16 to r27.
+detailed routing and `NUM_CORES` for the ECO and after it. The present commit pins 4 and 8, the
+counts of run r33, whose route stage gave byte-identical databases at 4 and 8 threads. Runs r16
+to r27 pinned 4 and 4.
 
 Each ECO round starts from the database and extraction of the round before it. It buffers every
 slew or capacitance miss of the extraction beside the SRAM pin or the net's driver, buffers the
@@ -150,8 +151,10 @@ SRAM pins whose nets reach over 150 um, trims the SRAM clock branches, repairs s
 routes the changed nets. The stage then extracts the round's result and times it at slow and fast
 (`flow/eco_rounds.sh`, `flow/eco.tcl`, lines `eco: extracted result` in the log). It runs another
 round while a setup, hold, slew, capacitance, fanout or SRAM clock lead miss is left, and stops
-with an error when `ECO_ROUND_LIMIT` (5) rounds leave one, or when an antenna violation survives
-the repair. Once a round leaves no such miss, the stage judges what the rounds do not repair, on
+with an error when `ECO_ROUND_LIMIT` (5) rounds leave a timing or design rule miss, or when an
+antenna violation survives the repair. SRAM clock lead misses alone after the last round do not
+stop it: the layout goes on, and the clock tree check reports them. `ECO_RESUME_ROUND=N` judges
+round N's saved database again, for a stage stopped after that round on the same route database. Once a round leaves no such miss, the stage judges what the rounds do not repair, on
 that round's slow and fast extraction and one corner to a session: the `clk_core` port budget
 (`ECO_STEP=ports`, against `PORT_BUDGET_NS`, 0.5 ns) and the output link's setup and hold
 (`flow/out_link_check.tcl` with `LINK_STRICT`). A miss of either stops the stage with an error.
