@@ -398,3 +398,15 @@ did not produce that figure.
      - 0
      - 865,440
      - ``r32_revision2_full_run.rst``
+   * - r33
+     - 9364f20 to 760bebd
+     - the mended revision 2 RTL, full run; three ECO starts (reset branch of the output link's
+       falling-edge registers, clock-typed capture net, SRAM lead ladder), the last resumed at
+       round 5 with one SRAM lead outside; GDS built, sign-off not ended at landing
+     - 0.656 (flow's finish)
+     - 0.000
+     - 0.035
+     - 0
+     - 0
+     - 843,912
+     - ``r33_revision2_mended_run.rst``

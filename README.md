@@ -7,30 +7,28 @@ interpolation lanes, summation with depth gain, and a DDR output link. The host 
 a 4-bit link. The chip has about 30,000 cells, 12 SRAM macros and 90 pads, with full scan, clock
 gating, March C- memory BIST and an IEEE 1149.1 port.
 
-**The design is not signed off, and the present RTL has no layout yet.** The sources are
-revision 2 of the part (`STATUS.stale` and IDCODE version 2, interface guide, section Stale
-reads), with five defects of release 1.2's RTL mended: a readback's four data words now follow
-its header with only output samples between them, every change of LAW_SEQ restarts the sequence,
-MBIST starts a run only when it becomes the current instruction (not again after `rst_n`), the
-law and zone memories' inputs move only at clock edges, and a host access waits at most one
-cycle behind the engine. `make signoff` builds revision 2 from synthesis on, as a full run, and
-no longer as an ECO on the release 1.1 database.
+**The design is not signed off.** The sources are revision 2 of the part (`STATUS.stale` and
+IDCODE version 2, interface guide, section Stale reads), with five defects of release 1.2's RTL
+mended: a readback's four data words now follow its header with only output samples between
+them, every change of LAW_SEQ restarts the sequence, MBIST starts a run only when it becomes the
+current instruction (not again after `rst_n`), the law and zone memories' inputs move only at
+clock edges, and a host access waits at most one cycle behind the engine. `make signoff` builds
+revision 2 from synthesis on, as a full run.
 
-Run r32 (`runs/r32_revision2_full_run.rst`) is a trial of that path on the revision 2 RTL before
-the mends. Once a clock net that kept nine loads had been split at its cause (commit 3cd927c),
-it reached the GDS after two ECO rounds, and its sign-off met setup (+0.159 ns) and hold
-(+0.053 ns) in every mode and corner and passed DRC, LVS, IR drop, the bench and the gate
-simulation:
-
-    SIGNOFF FAIL armyworm (not signed off): 26 passed; failed: rtl, rebuilt, record; open: routing,
-    electrical; not applicable: frozen, levels, faults
-
-`rtl` is now a `tool:` row (Open items), and `rebuilt` and `record` compare with release 1.1's
-chain file and figures. No layout of the present RTL was made, so there is no sign-off verdict
-for it.
+Run r33 (`runs/r33_revision2_mended_run.rst`) laid out the present RTL to a GDS with seal ring
+and fill. The flow's own timing of the final extraction meets setup (+0.656 ns) and hold
+(+0.035 ns), with no slew, capacitance or fanout miss, the `clk_core` port budget at 0.173 ns
+against 0.5 and the output link's setup and hold met at both corners. One SRAM clock lead, zone
+memory 0's, is 0.810 ns against the 0.70 to 0.80 ns window (Open items). The sign-off run of
+this layout (`make signoff`) had not ended when this commit was made, so there is no sign-off
+verdict for the present design, and `runs/signoff.csv` still holds release 1.1's figures. Run r32
+(`runs/r32_revision2_full_run.rst`) signed off a trial layout of revision 2 before the mends:
+setup +0.159 ns and hold +0.053 ns in every mode and corner; SIGNOFF FAIL on `rtl` (now a
+`tool:` row), and on `rebuilt` and `record`, which compared with release 1.1's files.
 
 Release 1.2 is the revision 2 ECO layout of run r28 and release 1.1 the layout of run r27; both
-stand as released (`doc/release.rst`), and the present RTL's mends are not in either. The
+stand as released (`doc/release.rst`), and the present RTL's mends are not in either. Run r33's
+layout is not a release. The
 revision 2 ECO's scripts, patches and sign-off configuration (`eco/`, `flow/eco1/`,
 `flow/eco1.mk`, `signoff/armyworm_eco1.toml`, `views/armyworm_rev2.bsd`,
 `views/armyworm_rev2_chains.txt`) stay in the tree, outside the build and CI, except the netlist
@@ -87,30 +85,31 @@ tree, repair and hold buffers), and the die that the pad ring gives, 2904 x 2904
 
 ## Targets and results
 
-Each figure names its run. r27 is release 1.1 (`runs/r27_release_1_1.rst`), whose sign-off left only the `tool:` rows open,
-and r12 is release 1.0 (commit 16a1b6f). The present RTL has no layout.
+Each figure names its run. r33 is the layout of the present RTL, with the flow's own figures, since
+its sign-off had not ended at this commit. r27 is release 1.1 (`runs/r27_release_1_1.rst`), whose
+sign-off left only the `tool:` rows open, and r12 is release 1.0 (commit 16a1b6f).
 
-| Target | Specification | r27, release 1.1 | r12, release 1.0 |
-|---|---|---|---|
-| Core clock, slow corner | 8.474 ns | met: setup +0.212 ns, sign-off timing on the extracted layout | **miss**: -1.654 ns, 51 of 12,424 endpoints |
-| Setup, typical and fast corners | no miss | +0.778 ns, +0.780 ns (both at the output link) | +1.142 ns, +0.980 ns |
-| Hold, every mode and corner | no miss | no miss; hold WNS +0.131 ns slow, +0.085 ns typical, +0.050 ns fast; output hold at `out_d` +0.935 ns at slow | no miss; +0.145, +0.080, +0.047 ns |
-| Throughput | at most 5.34 core cycles per sum | 5.334 (bench `capacity`) | 5.334 |
-| Trigger to first fire edge | at most 7 core cycles beyond the programmed delay | 4.99 (bench `trigger`) | 4.99 |
-| Memory BIST of all 12 macros | under 15,000 core cycles | 5,124 (RTL bench and final netlist) | 5,124 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches | pass on the RTL and on the final netlist (gate simulation, 16 of 16); coverage (100% lines, 99.8% branches) and mutants pass, one control survivor (see Known weaknesses) | pass; one control survivor |
-| Cells | about 30,000 (ceiling 60,000) | 32,228 logic cells, 40,553 after synthesis, at `TAPS` = 3 (the RTL of release 1.0) | the same |
-| Utilization of the square core | 52% | 56.12% final (51.64% placed) | 56.00% final (51.64% placed) |
-| Scan chains | 16, lengths within 2% | 16 chains of 338 or 339 flops (0.30%); all 16 shift on the final netlist | 16 chains of 338 or 339 flops; all shift |
-| Routing | no overflow, no DRC | global route 0 overflow; 0 router violations after the route stage and after each of the four ECO rounds | the same |
-| Kit DRC on the filled GDS | no marker | pass, every rule | pass |
-| LVS | every pin and port on its net | pass | pass |
-| Power on the workload; static IR drop per rail | drop at most 1.6% | 115.1 mW; 0.90% on VDD, 0.72% on VSS | 115.1 mW; 0.91% and 0.70% |
-| Electrical limits | no pin over its slew or capacitance limit | no slew pin over its limit; one capacitance pin, the `tdo` pad at 10.25 pF against 10 pF, which is the timer counting the pad's own pin capacitance (`make check-tdo-load`: pass, 10.0 pF of board load and no wire at every corner) | **miss**: 10 slew, 4 capacitance pins |
-| Port budgets | registers of a port within its budget of the mean clock arrival | every port passes; `clk_core` 0.267 ns against 0.5 at slow (r26: 0.632 ns) | **miss**: `clk_adc` 0.641 ns against 0.6 |
-| Hold buffers | under 10% of cell area | 1.92% | 2.35% |
-| Firing-pad window | 1.0 ns at each corner | slow 0.727 ns (late edges alone 0.098 ns), fast 0.302 ns | **miss**: slow 1.017 ns; fast 0.421 ns |
-| SRAM clock lead (review R6) | 0.7 to 0.8 ns at the slow corner | all 12 inside, 0.734 to 0.800 ns | **miss**: 9 of 12 inside |
+| Target | Specification | r33, present RTL (flow's figures) | r27, release 1.1 | r12, release 1.0 |
+|---|---|---|---|---|
+| Core clock, slow corner | 8.474 ns | met on the flow's final extraction: setup +0.656 ns; sign-off not ended | met: setup +0.212 ns, sign-off timing on the extracted layout | **miss**: -1.654 ns, 51 of 12,424 endpoints |
+| Setup, typical and fast corners | no miss | not run (sign-off not ended) | +0.778 ns, +0.780 ns (both at the output link) | +1.142 ns, +0.980 ns |
+| Hold, every mode and corner | no miss | flow: hold WNS +0.035 ns; output hold +0.818 ns slow, +3.125 ns fast; sign-off not ended | no miss; hold WNS +0.131 ns slow, +0.085 ns typical, +0.050 ns fast; output hold at `out_d` +0.935 ns at slow | no miss; +0.145, +0.080, +0.047 ns |
+| Throughput | at most 5.34 core cycles per sum | 5.334 (bench `capacity` on the RTL, CI of commit 06ebd1e) | 5.334 (bench `capacity`) | 5.334 |
+| Trigger to first fire edge | at most 7 core cycles beyond the programmed delay | 4.99 (bench `trigger` on the RTL, CI of commit 06ebd1e) | 4.99 (bench `trigger`) | 4.99 |
+| Memory BIST of all 12 macros | under 15,000 core cycles | 5,124 on the RTL (CI of commit 06ebd1e); final netlist not run | 5,124 (RTL bench and final netlist) | 5,124 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches | pass on the RTL (18 of 18, CI of commit 06ebd1e), coverage and mutants pass; final netlist not run | pass on the RTL and on the final netlist (gate simulation, 16 of 16); coverage (100% lines, 99.8% branches) and mutants pass, one control survivor (see Known weaknesses) | pass; one control survivor |
+| Cells | about 30,000 (ceiling 60,000) | not read (sign-off not ended) | 32,228 logic cells, 40,553 after synthesis, at `TAPS` = 3 (the RTL of release 1.0) | the same |
+| Utilization of the square core | 52% | cell area 843,912 um2 at finish | 56.12% final (51.64% placed) | 56.00% final (51.64% placed) |
+| Scan chains | 16, lengths within 2% | 16 chains, 5,480 scan cells, 14 lockup latches; shift test not run | 16 chains of 338 or 339 flops (0.30%); all 16 shift on the final netlist | 16 chains of 338 or 339 flops; all shift |
+| Routing | no overflow, no DRC | global route 0 overflow; 0 router violations after the route stage | global route 0 overflow; 0 router violations after the route stage and after each of the four ECO rounds | the same |
+| Kit DRC on the filled GDS | no marker | not run (sign-off not ended) | pass, every rule | pass |
+| LVS | every pin and port on its net | not run (sign-off not ended) | pass | pass |
+| Power on the workload; static IR drop per rail | drop at most 1.6% | not run (sign-off not ended) | 115.1 mW; 0.90% on VDD, 0.72% on VSS | 115.1 mW; 0.91% and 0.70% |
+| Electrical limits | no pin over its slew or capacitance limit | flow: no slew, capacitance or fanout miss on the last ECO round's extraction; sign-off not ended | no slew pin over its limit; one capacitance pin, the `tdo` pad at 10.25 pF against 10 pF, which is the timer counting the pad's own pin capacitance (`make check-tdo-load`: pass, 10.0 pF of board load and no wire at every corner) | **miss**: 10 slew, 4 capacitance pins |
+| Port budgets | registers of a port within its budget of the mean clock arrival | flow: `clk_core` 0.173 ns slow, 0.102 ns fast against 0.5; other ports not judged | every port passes; `clk_core` 0.267 ns against 0.5 at slow (r26: 0.632 ns) | **miss**: `clk_adc` 0.641 ns against 0.6 |
+| Hold buffers | under 10% of cell area | 1.97% (flow's finish) | 1.92% | 2.35% |
+| Firing-pad window | 1.0 ns at each corner | not run (fire-pad spread up to 0.069 ns in the flow's report) | slow 0.727 ns (late edges alone 0.098 ns), fast 0.302 ns | **miss**: slow 1.017 ns; fast 0.421 ns |
+| SRAM clock lead (review R6) | 0.7 to 0.8 ns at the slow corner | **miss**: 11 of 12 inside; zone memory 0 at 0.810 ns (flow's finish) | all 12 inside, 0.734 to 0.800 ns | **miss**: 9 of 12 inside |
 
 ## Using the repository
 
@@ -246,8 +245,9 @@ attempt a run with its record in `runs/`. Figures are at the slow corner.
 |---|---|---|---|
 | `tdo` capacitance (`armyworm:electrical:capacitance/*`, a `tool:` row) | 10.25 pF against 10 pF at slow, 10.24 pF at typical and fast, every mode (r26, r27) | the timer counts the three-state pad's own pin capacitance on its output (see Project checks); the board load is within the tables | none can pass it; `make check-tdo-load` stands in and passes; tried again with sign-off 1.6d (r26's layout, and r32's): the same |
 | routing limit (`armyworm:routing`, a `tool:` row) | 74 pad nets on TopMetal2 | the `top_layer` item counts the pad ring's TopMetal2 pins (see Project checks) | none can meet it; the floorplan check stands in and passes; tried again with sign-off 1.6d (r26's layout, and r32's): the same |
-
 | RTL equivalence (`armyworm:rtl`, a `tool:` row) | 613 of 5,667 registers and 233 of 3,660 macro inputs called different (r32) | the item fails on the revision 2 RTL against the flow's own synthesis of it, with no ECO involved; a tracker register whose next state compares `position_high[9:6]` as a group sets it off, and release 1.1's RTL passed | none can pass it; `make check-rtl` (an independent synthesis proved equal, register by register, to the final netlist) stands in; seen again on r32's layout |
+| SRAM clock lead (`sram_clock_lead`, project check) | zone memory 0 at 0.810 ns against 0.70 to 0.80 ns at slow; the other eleven 0.719 to 0.798 ns (r33, flow's finish) | the ECO's trim judges each branch on the wires of the round before, and a moved tap's new wire made the routed leads up to 60 ps lower than trimmed | r33: a sg13g2_buf_2 driver rung between tap sizes and a tap move for a branch lagging on its fastest rung (commit 513337e) took the misses from three to two; five rounds, then the layout went on with the miss (commit 760bebd) |
+
 Closed since release 1.0, each at its cause:
 
 | Item | Release 1.0 (r12) | Now | Change |
@@ -273,9 +273,11 @@ These were found by probes or by reasoning and are not covered by a failing chec
   the rounds, each corner in a session of its own, and stop the stage on a miss, but the rounds do
   not repair them. The other ports' budgets (`clk_adc`, `clk_host`, `clk_tck`) are not judged by
   the flow at all; in r27 they read 0.292, 0.435 and 0.493 ns against 0.6, 1.2 and 3 ns at slow.
-- The ECO stage stops with an error when five rounds leave a miss (`ECO_ROUND_LIMIT`), and the
-  layout is then not built further. Runs r26 and r27 needed four rounds, so one more round is all
-  the margin that the bound leaves.
+- The ECO stage stops with an error when five rounds leave a timing or design rule miss
+  (`ECO_ROUND_LIMIT`), and the layout is then not built further. Runs r26 and r27 needed four
+  rounds. The SRAM lead trim does not converge on every layout: in r33 a tap moved in one round
+  made the routed leads up to 60 ps lower than trimmed, and five rounds left one or two leads a
+  few picoseconds outside the window, which the stage now lets through to the clock tree check.
 - With the fourth delay cell the output link is the worst setup path at typical and fast (+0.778
   and +0.780 ns in r27), and the cell was chosen on the tree stage's placement estimate of one
   run. The link's window at slow is +0.825 ns of setup against +0.935 ns of hold.
@@ -310,10 +312,10 @@ These were found by probes or by reasoning and are not covered by a failing chec
 
 Revision 2 and the present RTL:
 
-- No layout of the present RTL exists. Run r32 laid out the revision 2 RTL before the mends of
-  commit d4fe9d8, so its timing, scan chains and sign-off figures stand for that RTL only. The
-  mends add a synchronous clear to the registers that drive the law and zone memories, which
-  puts the core reset on data paths into those registers.
+- The present RTL's layout (run r33) has the flow's own timing only; its sign-off had not ended
+  at this commit. The mends add a synchronous clear to the registers that drive the law and zone
+  memories, which puts the core reset on data paths into those registers; r33's flow timing met
+  them.
 - The zone write race of the `requests` run passes on the RTL before the mends as well: the
   write lands about 115 ns after its last nibble, so the one extra cycle behind the two row reads
   at a shot's start never carries it past `rst_n` at 161 ns, and no reset timing that the
