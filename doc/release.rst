@@ -2,7 +2,9 @@ Armyworm-BF releases
 ====================
 
 Release 1.2, the third section, is the present release. The present sources are revision 2 with
-five defects of release 1.2's RTL mended, and no layout of them has been released.
+five defects of release 1.2's RTL mended, and no layout of them has been released. Run r33 laid
+them out to a GDS, whose sign-off had not ended when this was written, so that layout is not a
+release.
 
 Release 1.0
 -----------

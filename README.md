@@ -70,7 +70,7 @@ ECO buffers each slew or capacitance miss of the extraction at its cause, repair
 an extraction scaled to each corner, and runs round after round, each judged on its own
 extraction, until no setup, hold, slew, capacitance, fanout or SRAM clock lead miss is left.
 
-![Final layout with seal ring and fill, run r27](runs/layout.png)
+![Final layout with seal ring and fill, run r33 (flow/picture.py)](runs/layout.png)
 
 ## RTL freeze and outline
 
