@@ -40,6 +40,7 @@ module out_fifo (
 
     wire        full;
     wire        readback_open;
+    wire        hold_samples;
     wire        report_lost;
     wire        tag_taken;
     wire        rb_taken;
@@ -58,19 +59,25 @@ module out_fifo (
     // handshake and the FIFO is full again once the word is in.
     // The receiver counts the four data words after a readback header, so
     // only samples may come between them. The readback holds rb_valid from
-    // its header to its last data word, goes ahead of tags, waits rather than
-    // drops on a full FIFO, and holds the overflow word once its header is in.
+    // its header to its last data word and waits rather than drops on a full
+    // FIFO. Its header goes in only when no tag waits, so that the shot word
+    // and the shot sample word stay together; once the header is in, tags wait
+    // for the fourth data word. An overflow word that falls due meanwhile
+    // waits too, and the samples that come before it are dropped and counted
+    // in it, so that no sample enters between a dropped word and its count.
     assign full          = count[9];
     assign readback_open = rb_valid && readback_started;
     assign report_lost   = lost_pending && !full && !readback_open;
-    assign tag_ready     = !report_lost && !samp_valid && (full || !rb_valid);
+    assign hold_samples  = lost_pending && readback_open;
+    assign tag_ready     = !report_lost && !samp_valid && (full || !readback_open);
     assign tag_taken     = tag_valid && tag_ready;
-    assign rb_ready      = !full && !report_lost && !samp_valid && !tag_taken;
+    assign rb_ready      = !full && !report_lost && !samp_valid && !tag_taken
+                           && (readback_started || !tag_valid);
     assign rb_taken      = rb_valid && rb_ready;
 
-    assign drop      = (samp_valid && (full || report_lost)) || (tag_taken && full);
+    assign drop      = (samp_valid && (full || report_lost || hold_samples)) || (tag_taken && full);
     assign lost_next = (drop && (lost != 12'hFFF)) ? lost + 12'd1 : lost;
-    assign write     = report_lost || (!full && (samp_valid || tag_taken || rb_taken));
+    assign write     = report_lost || (!full && ((samp_valid && !hold_samples) || tag_taken || rb_taken));
 
     assign write_entry = report_lost ? {1'b1, 4'h5, lost_next} :
                          samp_valid  ? {1'b0, samp_data} :
