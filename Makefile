@@ -17,6 +17,7 @@ all: place
 -include tests/final_netlist.mk
 -include tests/memory_inputs.mk
 -include tests/host_wait.mk
+-include tests/fifo_wait.mk
 
 # Unit benches of the RTL and the coefficient table
 unit:
@@ -41,7 +42,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
 # Everything that CI runs
-ci: unit memory-inputs host-wait proofs signoff-function place early
+ci: unit memory-inputs host-wait fifo-wait proofs signoff-function place early
 
 clean:
 	rm -rf build/flow build/signoff build/verif

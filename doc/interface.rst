@@ -187,8 +187,9 @@ A packet whose length does not match its opcode (a packet that ends inside a wor
 whose opcode is neither 1 nor 2, is discarded and counts in ``STATUS.bad_packets``. Packets take
 effect in the order they were sent. The chip takes packets back to back, with the one idle cycle
 between them, and never stalls the host. A write takes effect within four ``host_clk`` cycles
-(160 ns) of its last nibble, and a read's readback enters the output FIFO within four ``host_clk``
-cycles and 20 core cycles.
+(160 ns) of its last nibble. A read's readback enters the output FIFO within four ``host_clk``
+cycles and 20 core cycles while the FIFO has room. Readback words are never dropped. When the FIFO
+is full, they wait for room.
 
 Address map
 -----------
@@ -493,10 +494,17 @@ Tagged words carry their kind in bits 15:12:
      - 11:0 the sample number ``s`` of the time origin, modulo 4096; follows the shot word
 
 Words go out in the order the chip makes them. Within a shot, a readback or refused word can fall
-between two output samples; the receiver keeps counting samples across it. A trigger's shot word,
-or its refused word, enters the output FIFO within 7 core cycles of the trigger edge at the pad.
-The output FIFO holds 512 words. If it is full, new words are dropped and counted, and an overflow
-word follows as soon as there is room.
+between two output samples, and the receiver keeps counting samples across it. The shot sample
+word comes right after the shot word, and only output samples come between a readback header and
+its fourth data word. A trigger's shot word, or its refused word, enters the output FIFO within 11
+core cycles of the trigger edge at the pad. It can wait for the data words of a readback whose
+header is already in.
+
+The output FIFO holds 512 words. If it is full, new output samples and tagged words are dropped and
+counted, and an overflow word follows as soon as there is room. Readback words are never dropped
+(see `Host link`_). An overflow word that is due while a readback is being queued follows its
+fourth data word, and output samples meanwhile are dropped and counted in it. No output sample
+enters the FIFO between a dropped word and the overflow word that counts it.
 
 Requests that meet
 ------------------

@@ -122,7 +122,8 @@ The test command, which CI runs:
 
     make ci
 
-It runs the unit benches, the memory input check, the host write wait check, the formal proofs
+It runs the unit benches, the memory input check, the host write wait check, the output FIFO wait
+check, the formal proofs
 behind timing exceptions, `signoff run
 signoff/armyworm.toml --only lock,design,bench,coverage,mutants`, the flow through global
 placement with its floorplan, placement and scan checks, and `signoff run --early` on the placed
@@ -162,7 +163,9 @@ Both were seen to fail on run r26's last ECO round, which missed both at sign-of
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds`,
 `check-rtl`, `memory-inputs` (the law and zone memory input check) and
 `memory-inputs-fail-demo`, `host-wait` (a host write waits at most one cycle behind the engine's
-reads of the law and zone memories, on the RTL with probes inside the chip) and `host-wait-fail-demo`, `picture`, `checks` (the project checks on the existing databases), `checks-fail-demo` (each
+reads of the law and zone memories, on the RTL with probes inside the chip) and `host-wait-fail-demo`,
+`fifo-wait` (a trigger's shot or refused word and a read's readback enter the output FIFO within
+the interface guide's figures, on the RTL with probes inside the chip) and `fifo-wait-fail-demo`, `picture`, `checks` (the project checks on the existing databases), `checks-fail-demo` (each
 project check on a doctored input), `handoff`, `bscan-netlist`, `bist-netlist`, `bench`,
 `bench-icarus`, `cases`, `taps6`, `unit`, `proofs`.
 
