@@ -17,7 +17,7 @@ OP_WAIT_NS, OP_TRIAL, OP_CHECK_IDLE, OP_MARK, OP_STORM, OP_BIST, OP_WRITE_AT, OP
 
 TRIG_SHOT, TRIG_REFUSED, TRIG_SILENT = range(3)
 
-RACE_REFUSED, RACE_SHOT, RACE_END, RACE_LAW_WRITE, RACE_ZONE_WRITE = range(5)
+RACE_REFUSED, RACE_SHOT, RACE_END, RACE_LAW_WRITE, RACE_ZONE_WRITE, RACE_PAIR, RACE_FLOOD = range(7)
 
 FLAG_ORIGIN = 1
 FLAG_CAPACITY = 2
@@ -44,6 +44,9 @@ NO_ALT = 0xFFFFFFFF
 # the samples' crossings into the core clock
 ORIGIN_LAG_STEPS = 9
 STORM_ZONE_LEN = 39
+FLOOD_ZONE_LEN = 255
+FLOOD_READS = 1700
+FLOOD_FIRST_SAMPLE = 10
 
 
 # Focal laws and echo data
@@ -1313,6 +1316,30 @@ def build_requests(taps):
     start_part(run, 9)
     race_op(run, RACE_ZONE_WRITE, 17, 0x3456_789A_BCDE_0000, 0x2A0, short, -160000, 10000, delay_ns=161)
     run.check_idle()
+
+    # Reads whose last nibble comes 50 to 110 ns before an accepted trigger, in 1 ns steps
+    # The bench moves the trigger offset from 10 to 20.4 ns to take up the host clock grid.
+    start_part(run, 10)
+    pair = run.entry(5, 0, offset_low_ps=10000 - lag_ps, offset_high_ps=20400 - lag_ps, zone_len=3,
+                     offsets=offsets, margin=5)
+    race_op(run, RACE_PAIR, 61, run.memory.read(0x05B), 0x05B, pair, 50000, 1000, offset_step_ps=2600)
+    run.check_idle()
+
+    # Reads back to back during a record of 8,192 output samples fill the output FIFO, which then
+    # drops output samples alone. Law 4's gains are 20 to 40, so that a misnumbered sample shows.
+    start_part(run, 11, zone_len=FLOOD_ZONE_LEN, law_seq=4 | (4 << 8))
+    law, zones = focal_law(run.rng, **shape)
+    law.gain = [int(run.rng.integers(20, 41)) for _ in range(model.ZONES)]
+    store_law(run, 4, law, zones)
+    run.sync(300)
+    flood = run.entry(5, 4, offset_low_ps=10000 - lag_ps, offset_high_ps=10000 - lag_ps,
+                      zone_len=FLOOD_ZONE_LEN, offsets=offsets, margin=5)
+    record_ns = run.shot_span(flood) * sample_ps / 1000
+    reads_end_ns = (FLOOD_FIRST_SAMPLE + 4) * sample_ps / 1000 + FLOOD_READS * 5 * 40
+    if record_ns - reads_end_ns < 40000:
+        raise ValueError("requests run: the read flood ends less than 40 us before the record does")
+    race_op(run, RACE_FLOOD, FLOOD_READS, run.memory.read(0x54F), 0x54F, flood, FLOOD_FIRST_SAMPLE, 0)
+    run.check_idle()
     return run
 
 
@@ -1350,8 +1377,8 @@ def main():
         print(f"gen_cases: {name}: {len(run.ops)} steps, {len(run.entries)} shot entries, "
               f"{len(run.expected)} expected words, {size // 1024} KiB", flush=True)
     print(f"gen_cases: {total // 1024} KiB in all", flush=True)
-    if total > 5 * 1024 * 1024:
-        print("gen_cases: generated files exceed 5 MB", file=sys.stderr)
+    if total > 6 * 1024 * 1024:
+        print("gen_cases: generated files exceed 6 MB", file=sys.stderr)
         sys.exit(1)
 
 

@@ -194,6 +194,7 @@ module armyworm_tb;
     integer    host_packets = 0;
     reg [95:0] host_shift = 96'd0;
     integer    host_last_start = -100;
+    integer    host_spacing = 20;
     integer    host_last_end = -100;
     reg        host_drive_on = 1'b1;
     integer    bad_sent = 0;
@@ -229,7 +230,7 @@ module armyworm_tb;
                 host_left = host_left - 1;
                 host_sent = host_sent + 1;
                 if (host_left == 0) host_last_end = taking;
-            end else if (queue_tail != queue_head && taking - host_last_start >= 20 && taking >= host_ready_edge
+            end else if (queue_tail != queue_head && taking - host_last_start >= host_spacing && taking >= host_ready_edge
                          && taking >= host_last_end + 2 && taking >= queue_edge[queue_head % 256]) begin
                 if (queue_edge[queue_head % 256] > 0 && taking != queue_edge[queue_head % 256])
                     fail($sformatf("bench could not start a packet at host edge %0d", queue_edge[queue_head % 256]));
@@ -297,6 +298,7 @@ module armyworm_tb;
     task automatic host_read(input [11:0] address, input [63:0] data, input [63:0] mask,
                              input status, input has_alt, input [63:0] alt, input integer at_edge);
         begin
+            if (expected_tail - expected_head >= 256) fail("readback expectation queue overflow in the bench");
             expected_address[expected_tail % 256] = address;
             expected_data[expected_tail % 256] = data;
             expected_mask[expected_tail % 256] = mask;
@@ -507,6 +509,9 @@ module armyworm_tb;
     reg      shot_bad_other = 1'b0;
     integer  readback_left = 0;
     reg      overflow_allowed = 1'b0;
+    reg [15:0] shot_word = 16'd0;
+    integer  shot_skipped = 0;
+    integer  shot_overflows = 0;
     integer  overflow_words = 0;
     integer  lost_words = 0;
     integer  lost_since_refused = 0;
@@ -532,6 +537,7 @@ module armyworm_tb;
     integer  meet_shot = 0;
     integer  meet_end = 0;
     integer  meet_overflow = 0;
+    integer  meet_shot_sample = 0;
     integer  readbacks_checked = 0;
     integer  readbacks_lost = 0;
     integer  shot_readbacks_lost_start = 0;
@@ -557,6 +563,15 @@ module armyworm_tb;
     realtime last_shot_end_time = 0.0;
     realtime last_sample_time = 0.0;
     real     latency_worst = 0.0;
+
+    // Output samples numbered across overflow words
+    // Where only output samples can be lost, an overflow word inside a record moves the sample
+    // index on by its count, so that a sample written between a dropped word and its count
+    // reaches the model check with the wrong index.
+    reg      numbered_overflow = 1'b0;
+    reg      flood_ran = 1'b0;
+    integer  numbered_overflows = 0;
+    integer  numbered_lost = 0;
 
     // Expected STATUS.stale: 0, 1, or 2 where the read times leave it open
     // A readback within STALE_GUARD output samples of the first stale read of its shot is not
@@ -676,6 +691,18 @@ module armyworm_tb;
             readback_left = 4;
         end
     endtask
+
+    function automatic string kind_name(input integer kind);
+        case (kind)
+            1: kind_name = "shot word";
+            2: kind_name = "shot-end word";
+            3: kind_name = "refused word";
+            4: kind_name = "readback header";
+            5: kind_name = "overflow word";
+            6: kind_name = "shot sample word";
+            default: kind_name = "tagged word of unknown kind";
+        endcase
+    endfunction
 
     // Name a tagged word that took the place of a readback data word
     function automatic string intruder_name(input [15:0] word);
@@ -814,6 +841,10 @@ module armyworm_tb;
             last_sample_time = $realtime;
             received[shot_index] = value;
             if (!diagnose && value !== main_word[15:0]) begin
+                if (shot_other < 0 && shot_overflows > 0)
+                    fail($sformatf("shot %0d (law %0d, origin %0d) output sample %0d is %0d, model %0d; its index takes in the %0d output samples that %0d overflow words before it in the record reported lost",
+                                   shots_seen, shot_law, shot_origin, shot_index, $signed(value),
+                                   $signed(main_word[15:0]), shot_skipped, shot_overflows));
                 if (shot_other < 0)
                     fail($sformatf("shot %0d (law %0d, origin %0d) output sample %0d is %0d, model %0d",
                                    shots_seen, shot_law, shot_origin, shot_index, $signed(value),
@@ -898,11 +929,18 @@ module armyworm_tb;
                 readback_word(word);
             end else if (valid_fall) begin
                 if (readback_left > 0) readback_split = readback_split + 1;
+                if (decode_state == 1)
+                    fail($sformatf("output sample %04h between the shot word %04h and its shot sample word",
+                                   word, shot_word));
                 if (decode_state != 2) fail("output sample outside a shot record");
                 sample_check(word);
             end else begin
+                if (decode_state == 1 && kind != 6)
+                    fail($sformatf("%s %04h between the shot word %04h and its shot sample word (the shot sample word must follow the shot word)",
+                                   kind_name(kind), word, shot_word));
                 if (kind != 4 && stream_last == 4) readback_meet(kind);
                 if (kind == 4 && stream_last != 4) readback_meet(stream_last);
+                if (kind == 4 && stream_last == 6) meet_shot_sample = meet_shot_sample + 1;
                 stream_last = kind;
                 case (kind)
                     1: begin
@@ -920,6 +958,9 @@ module armyworm_tb;
                         law_checks = law_checks + 1;
                         shot_length = entry_field(shot_entry, 368, 16);
                         shot_index = 0;
+                        shot_word = word;
+                        shot_skipped = 0;
+                        shot_overflows = 0;
                         shot_bad_main = 1'b0;
                         shot_bad_other = 1'b0;
                         if (shot_law != entry_field(shot_entry, 384, 8)
@@ -951,9 +992,9 @@ module armyworm_tb;
                         end
                         samples_lost = (lost_words - shot_lost_start) - (refused_gap - shot_gap_start)
                                        - 5 * (readbacks_lost - shot_readbacks_lost_start);
-                        if (shot_index + samples_lost != shot_length)
+                        if (shot_index - shot_skipped + samples_lost != shot_length)
                             fail($sformatf("shot ended after %0d output samples and %0d lost, expected %0d",
-                                           shot_index, samples_lost, shot_length));
+                                           shot_index - shot_skipped, samples_lost, shot_length));
                         if (word[11:0] != shot_length % 4096)
                             fail($sformatf("shot end word counts %0d, expected %0d", word[11:0], shot_length % 4096));
                         if (diagnose) diagnose_shot;
@@ -1000,8 +1041,19 @@ module armyworm_tb;
                         readback_open(word[11:0]);
                     end
                     5: begin
-                        if (!overflow_allowed) fail($sformatf("output overflow word, %0d words lost", word[11:0]));
+                        if (!overflow_allowed && !numbered_overflow)
+                            fail($sformatf("output overflow word, %0d words lost", word[11:0]));
                         if (word[11:0] == 12'd0) fail("overflow word reports no lost words");
+                        if (numbered_overflow) begin
+                            if (decode_state != 2)
+                                fail($sformatf("overflow word %04h outside a shot record, where only output samples can be lost",
+                                               word));
+                            shot_index = shot_index + word[11:0];
+                            shot_skipped = shot_skipped + word[11:0];
+                            shot_overflows = shot_overflows + 1;
+                            numbered_overflows = numbered_overflows + 1;
+                            numbered_lost = numbered_lost + word[11:0];
+                        end
                         lost_words = lost_words + word[11:0];
                         lost_since_refused = lost_since_refused + word[11:0];
                         overflow_words = overflow_words + 1;
@@ -1199,8 +1251,9 @@ module armyworm_tb;
     // A race op gives the kind, the sweep and a readback or write: b[191:176] rst_n delay in ns,
     // b[175:160] count, c the data, d[95:84] address, d[83:72] shot entry, d[71:56] and d[55:40]
     // the first trigger offset and its step in ps, d[39:16] the first gap in ps (signed) and
-    // d[15:0] its step.
-    localparam RACE_REFUSED = 0, RACE_SHOT = 1, RACE_END = 2, RACE_LAW_WRITE = 3, RACE_ZONE_WRITE = 4;
+    // d[15:0] its step. The read flood takes d[39:16] as the output sample from which it reads.
+    localparam RACE_REFUSED = 0, RACE_SHOT = 1, RACE_END = 2, RACE_LAW_WRITE = 3, RACE_ZONE_WRITE = 4,
+               RACE_PAIR = 5, RACE_FLOOD = 6;
     localparam RACE_OFFSETS = 5;
 
     function automatic real race_offset(input [207:0] op, input integer index);
@@ -1236,7 +1289,7 @@ module armyworm_tb;
         integer edge_index;
         begin
             edge_index = host_edges + 2;
-            if (edge_index < host_last_start + 20) edge_index = host_last_start + 20;
+            if (edge_index < host_last_start + host_spacing) edge_index = host_last_start + host_spacing;
             if (edge_index < host_last_end + 2) edge_index = host_last_end + 2;
             if (edge_index < host_ready_edge) edge_index = host_ready_edge;
             host_free_edge = edge_index;
@@ -1350,6 +1403,97 @@ module armyworm_tb;
             $display("requests: shot race: %0d reads of 0x%03h, accepted trigger %0d to %0d ns after the last nibble, %0d readbacks met a shot word",
                      count, op[95:84], race_low, race_high, meet_shot - meets);
             if (meet_shot == meets) fail("shot race: no readback met a shot word");
+        end
+    endtask
+
+    // A read whose last nibble comes an exact time before an accepted trigger
+    // The trigger offset moves within the entry's window, from d[71:56] over four of its steps,
+    // to take up the host clock grid, and the slot moves on until an offset fits.
+    task automatic race_pair(input [207:0] op);
+        integer index, count, entry, sample, start, slot, met, followed, meets;
+        real gap, low, high, offset, follow_low, follow_high;
+        begin
+            count = op[175:160];
+            entry = op[83:72];
+            low = op[71:56] / 1000.0;
+            high = low + (RACE_OFFSETS - 1) * op[55:40] / 1000.0;
+            follow_low = 1.0e9;
+            follow_high = -1.0e9;
+            meets = meet_shot_sample;
+            for (index = 0; index < count; index = index + 1) begin
+                wait_ready;
+                gap = race_gap(op, index);
+                next_slot(entry, 12, sample);
+
+                // Find a slot and a start edge that give the gap with an offset in the window
+                start = -1;
+                for (slot = 0; slot < 8 && start < 0; slot = slot + 1) begin
+                    start = $rtoi($ceil((sample_end_ns(sample) + low - gap - host_delay_ns - host_offset_ns) / 40.0)) - 3;
+                    offset = nibble_end_ns(start, 4) + gap - sample_end_ns(sample);
+                    if (offset > high || start < host_free_edge()) begin
+                        start = -1;
+                        sample = sample + data_period;
+                    end
+                end
+                if (start < 0) fail($sformatf("bench cannot place the read %0.1f ns before the trigger", gap));
+
+                met = meet_shot_sample;
+                host_read(op[95:84], op[159:96], ALL_BITS, 1'b0, 1'b0, 64'd0, start);
+                race_note(gap);
+                trigger_at(TRIG_SHOT, sample, offset, entry);
+                wait_shots(shots_done + 1, 40000.0);
+                wait_readbacks(5000.0);
+                if (meet_shot_sample > met) begin
+                    if (gap < follow_low) follow_low = gap;
+                    if (gap > follow_high) follow_high = gap;
+                end
+            end
+            followed = meet_shot_sample - meets;
+            $display("requests: shot pair race: %0d reads of 0x%03h, accepted trigger %0d to %0d ns after the last nibble, %0d readbacks right after the shot sample word",
+                     count, op[95:84], race_low, race_high, followed);
+            if (followed == 0) fail("shot pair race: no readback came right after a shot sample word");
+            $display("requests: shot pair race: readbacks right after the shot sample word at %0.1f to %0.1f ns",
+                     follow_low, follow_high);
+        end
+    endtask
+
+    // Reads back to back during a long record, so that samples and readbacks outrun the link
+    // The FIFO fills and drops output samples alone, because readbacks wait rather than drop,
+    // and the receiver numbers the samples across the overflow words.
+    task automatic race_flood(input [207:0] op);
+        integer index, count, entry, sample, first, start, overflows, lost;
+        begin
+            count = op[175:160];
+            entry = op[83:72];
+            first = op[39:16];
+            wait_ready;
+            next_slot(entry, 8, sample);
+            overflows = numbered_overflows;
+            lost = numbered_lost;
+            numbered_overflow = 1'b1;
+            flood_ran = 1'b1;
+            trigger_at(TRIG_SHOT, sample, race_offset(op, 0), entry);
+            wait_record(20000.0);
+            while (shot_index < first) #20.0;
+
+            // Send one read every five host cycles, keeping the queue short
+            host_spacing = 5;
+            start = host_free_edge();
+            for (index = 0; index < count; index = index + 1) begin
+                while (queue_tail - queue_head >= 16) @(posedge host_clk);
+                host_read(op[95:84], op[159:96], ALL_BITS, 1'b0, 1'b0, 64'd0, start + 5 * index);
+                if (index % 500 == 499) $display("requests: read flood: %0d reads sent, %0d overflow words so far",
+                                                 index + 1, numbered_overflows - overflows);
+            end
+            wait_host(0.0);
+            host_spacing = 20;
+            wait_shot_end(shot_length * 10.0 * adc_half_ns + 100000.0);
+            numbered_overflow = 1'b0;
+            overflows = numbered_overflows - overflows;
+            lost = numbered_lost - lost;
+            $display("requests: read flood: %0d reads of 0x%03h from output sample %0d, %0d overflow words counted %0d lost output samples",
+                     count, op[95:84], first, overflows, lost);
+            if (overflows == 0) fail("read flood: the output FIFO never overflowed");
         end
     endtask
 
@@ -1467,6 +1611,8 @@ module armyworm_tb;
                 RACE_END: race_end(op);
                 RACE_LAW_WRITE: race_write(op, 1'b0);
                 RACE_ZONE_WRITE: race_write(op, 1'b1);
+                RACE_PAIR: race_pair(op);
+                RACE_FLOOD: race_flood(op);
                 default: fail($sformatf("unknown race %0d", op[203:192]));
             endcase
         end
@@ -2502,6 +2648,7 @@ module armyworm_tb;
             $display("FIGURE law_checks %0d", law_checks);
             $display("FIGURE write_resets %0d", write_resets);
         end
+        if (flood_ran) $display("FIGURE flood_overflows %0d", numbered_overflows);
         $display("BENCH PASS");
         $finish;
     end
