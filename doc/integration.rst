@@ -449,18 +449,22 @@ timing corners cover ``VDD`` from 1.08 to 1.32 V and ``IOVDD`` from 3.0 to 3.6 V
      - Specification
      - Release 1.0 (run r12)
      - Release 1.1 (run r27)
+     - Release 1.3 (run r34)
    * - power on the workload
      -
      - 115.1 mW
      - 115.1 mW
+     - 122.4 mW
    * - static IR drop on ``VDD``
      - at most 1.6% (19.2 mV)
      - 0.91% (10.9 mV)
      - 0.90% (10.8 mV)
+     - 1.01% (12.1 mV)
    * - static IR drop on ``VSS``
      - at most 1.6% (19.2 mV)
      - 0.70% (8.4 mV)
      - 0.72% (8.7 mV)
+     - 0.79% (9.5 mV)
 
 The ``fire`` pads draw their pulse current from ``IOVDD``. One pulse into the 10 pF board load takes
 90 pJ at the slow corner and 130 pJ at the fast corner, and the pad itself takes another 11.6 to
@@ -804,8 +808,9 @@ The stitching follows the global placement, so a new floorplan or netlist gives 
 the file that comes with the GDS you have. The file names each lockup latch and its clock but not
 its position, which is in the layout (DEF and GDS); with positions, the file of runs r11 to r24
 differed from r26's in nine latches that the detailed placement had moved a few microns, though the
-chains were the same. The present file was generated from the layout of run r26, its chains are
-those of runs r11 to r27, and release 1.1 (run r27) built the same file.
+chains were the same. The present file was generated from the layout of run r34: 16 chains of 342
+or 343 cells (a spread of 0.29%), 5,480 scan cells and 13 lockup latches. Release 1.1 (run r27)
+has chains of 338 or 339 cells, and its file is the one of commit 4c3d351.
 
 In release 1.0 (run r12) the 16 chains hold 338 or 339 cells each (a spread of 0.30%) and 14
 lockup latches.
@@ -873,7 +878,7 @@ Shift-DR.
    * - ``0001``
      - IDCODE
      - device identification (32 bits), ``0x1A3B1001`` in revision 1 (release 1.1),
-       ``0x2A3B1001`` in revision 2 (release 1.2)
+       ``0x2A3B1001`` in revision 2 (releases 1.2 and 1.3)
    * - ``0010``
      - SAMPLE/PRELOAD
      - boundary scan (69 bits)
@@ -934,13 +939,13 @@ bits 37 to 52 with SAMPLE/PRELOAD before you load EXTEST. No pad has an output-e
 Hand-off views
 --------------
 
-Release 1.2 (revision 2) is the functional ECO of release 1.1. Its views carry the revision in
-their names (``armyworm_rev2.gds``, ``armyworm_rev2.lef``, ``armyworm_rev2.v``,
-``lib/armyworm_rev2_func_<corner>.lib``, ``spef/armyworm_rev2_<corner>.spef``,
-``sdc/armyworm_rev2_<mode>.sdc``, ``armyworm_rev2_chains.txt``, ``armyworm_rev2.bsd``) and stand
-beside release 1.1's. The die, pads, pins and macros are release 1.1's, and so is the clock tree but for its 65 new sinks, so a board or
-package laid out for release 1.1 takes revision 2 as it is; the chains are 338 to 344 cells long,
-and the IDCODE tells the two revisions apart.
+The present views are release 1.3's: revision 2 of the part with its RTL mends, laid out by a
+full run (run r34). They carry the names of release 1.1's views (``armyworm.gds``,
+``armyworm.lef``, ``armyworm.v`` and so on). The die, pads, pins and macro placement are release
+1.1's, so a board or package laid out for release 1.1 takes release 1.3 as it is. The chains are
+342 or 343 cells long, so use release 1.3's chain file, and the IDCODE tells the two revisions
+apart. Release 1.2's views, the ECO of release 1.1, carry the revision in their names
+(``armyworm_rev2*``) and are built at commit 2d9bb0f.
 
 The views are built from the final database and GDS of the flow and from the whole sign-off run on
 that database:
@@ -1022,11 +1027,11 @@ revision. The TopMetal1 and TopMetal2 power grid crosses it, and no signal pad f
 Known limits
 ------------
 
-The design is not signed off. Release 1.1 (run r27) gave SIGNOFF OPEN, with only two open items,
-both ``tool:`` rows where the sign-off command cannot serve this chip (``doc/release.rst``, section
-Release 1.1). Release 1.0 (commit 16a1b6f, run r12) gave SIGNOFF OPEN with more. The views that
-``make handoff`` builds from the present commit are of release 1.1's layout. Each open item stands
-here with its figure.
+The design is not signed off. Release 1.3 (run r34) gave SIGNOFF OPEN, with only three open
+items, all ``tool:`` rows where the sign-off command cannot serve this chip (``doc/release.rst``,
+section Release 1.3). Release 1.1 (run r27) gave SIGNOFF OPEN with the first two of them. The
+views that ``make handoff`` builds from the present commit are of release 1.3's layout. Each open
+item stands here with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -1039,22 +1044,28 @@ here with its figure.
    * - ``armyworm:electrical:capacitance/*``
      - ``tdo`` at 10.25 pF against the pad's 10 pF, at every corner; no other pin over its slew
        or capacitance limit
-     - r27
+     - r34
      - The 0.25 pF above your board load on ``tdo`` is the pad's own Liberty pin capacitance,
        which the timer counts on the pad's output, and not a bond wire. A board load of up to
        10 pF on ``tdo`` stays within the pad's tables.
    * - ``armyworm:routing``
      - the sign-off tool counts the bond pads and pad pins of the I/O cells, TopMetal2 shapes of
        the pad ring, as 74 signal nets above Metal5
-     - r27
+     - r34
      - None. The project's floorplan check finds no routed signal or pad-net wire above Metal5.
+   * - ``armyworm:rtl``
+     - the sign-off tool calls 648 of 5,670 registers different between the RTL and the final
+       netlist, on the revision 2 RTL against the flow's own synthesis
+     - r34
+     - None. The project's ``check-rtl`` proves every register of the RTL equal to the final
+       netlist through a synthesis of its own.
 
 Since release 1.0 the ``clk_adc`` port budget, the fire window, setup at the slow corner, the
-SRAM clock leads and the slew and capacitance pins of the layout are met: setup +0.212 ns at the
-slow corner, the fire window 0.727 and 0.302 ns at the slow and fast corners against 1.0 ns, every
-SRAM lead 0.734 to 0.800 ns (run r27). The output link meets its 3.0 ns setup and hold at every
-corner with at least +0.778 ns of setup and +0.935 ns of hold in hand (run r27); run r26 had missed
-hold at ``out_d[6]`` by 0.067 ns at the slow corner.
+SRAM clock leads and the slew and capacitance pins of the layout are met: setup +0.222 ns at the
+slow corner, the fire window 0.689 and 0.296 ns at the slow and fast corners against 1.0 ns, every
+SRAM lead 0.748 to 0.789 ns (run r34). The output link meets its 3.0 ns setup and hold at every
+corner with at least +0.256 ns of setup and +0.233 ns of hold in hand (run r34; +0.778 and
++0.935 ns in release 1.1, run r27).
 
 The layout of run r08 also had 78 open nets, which the ECO's repairs had created; the corrected ECO
 left none in runs r11 to r27. The records in ``runs/`` give the output of each sign-off run.

@@ -1,10 +1,8 @@
 Armyworm-BF releases
 ====================
 
-Release 1.2, the third section, is the present release. The present sources are revision 2 with
-five defects of release 1.2's RTL mended, and no layout of them has been released. Run r33 laid
-them out to a GDS, whose sign-off had not ended when this was written, so that layout is not a
-release.
+Release 1.3, the fourth section, is the present release. Release 1.2 and earlier stand as they
+were described.
 
 Release 1.0
 -----------
@@ -427,3 +425,119 @@ What is not in this release
 - Sign-off: the verdict is not PASS.
 - The revision's stream of ``make signoff`` did not run once whole (above).
 - The reset check's RTL part, and the chip bench at ``TAPS`` 4 to 6, were not run on revision 2.
+
+Release 1.3
+-----------
+
+Release 1.3 is revision 2 of the part with six defects of release 1.2's RTL mended (commits
+d4fe9d8 and 542938a): a readback stays whole in the output stream, the shot sample word follows
+the shot word, no output sample passes a pending overflow word, every change of LAW_SEQ restarts
+the sequence, MBIST starts only on an update of the instruction, and the law and zone memories'
+inputs move only at clock edges, with a host access waiting at most one cycle behind the engine.
+Its layout is run r34 (``runs/r34_output_fifo_run.rst``), a full run of these sources from
+synthesis, and not an ECO. The release commit is the commit that carries this section. Its flow is
+that of commit 542938a, and the commits after it change the bench, checks, records and
+documents only. The die, pads and macro placement are release 1.1's.
+
+Verdict
+~~~~~~~
+
+::
+
+    SIGNOFF OPEN armyworm (not signed off): 27 passed; open: rtl, routing, electrical;
+    not applicable: frozen, levels, faults, record
+
+**The design is not signed off.** The three open items are the ``tool:`` rows below, each with a
+project check that passes in its place. Nothing else is open or failed. ``signoff run
+signoff/armyworm.toml --release`` was not run, since its bars fail any open item.
+
+How the release was made
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A clean clone of the repository at 542938a, with an empty build folder, on the machine's
+  installed tools, 8 threads at every stage: ``make gds NUM_CORES=8 ROUTE_CORES=8``, from 15:19 to
+  17:37 UTC on 2026-12-29, without an error.
+- ``make handoff-chains`` on that layout, whose chain file was committed (3f6048d). The clone was
+  then moved on to 3f6048d, and ``make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_ARGS=--record``
+  ran from 17:50 to 19:01 UTC without an error. Every flow stage found its inputs unchanged, and
+  the target ran the whole sign-off run, the scan shift test, the project checks, ``check-rtl``,
+  the boundary-scan and BIST tests through the TAP on the final netlist and ``make handoff``.
+- ``--record`` wrote the run's figures to ``runs/signoff.csv``, which the release commit carries.
+
+Figures of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off on the extracted layout, every mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - setup WNS
+     - +0.222 ns
+     - +0.436 ns
+     - +0.575 ns
+   * - hold WNS
+     - +0.120 ns
+     - +0.069 ns
+     - +0.017 ns
+   * - output link (func): setup, hold
+     - +0.256, +0.233 ns
+     - +0.436, +1.956 ns
+     - +0.575, +2.217 ns
+   * - ``clk_core`` port budget (0.5 ns)
+     - 0.270 ns
+     - 0.148 ns
+     - 0.131 ns
+
+Cell area 875,936 um2 (56.58% of the core), 32,992 logic cells, power 122.4 mW on the workload,
+IR drop 1.01% on VDD and 0.79% on VSS, 0 DRC markers, LVS and antenna pass. No slew pin is over its limit, and no
+capacitance pin but ``tdo``. The project checks pass: scan shift 16 of 16 chains, reset,
+floorplan, chain lengths (0.29%), TopMetal2 spacing, hold buffers 1.67%, fire window 0.689 / 0.296
+ns, SRAM clock leads 12 of 12 inside (0.748 to 0.789 ns), ``tdo`` load, and ``check-rtl`` (5,639
+of 5,639 registers equal). Boundary scan passes 11 of 11 checks and BIST 12 of 12 macros in 5,124
+core cycles on the final netlist. Every hand-off view was built.
+
+Open items
+~~~~~~~~~~
+
+Every row of ``signoff/pending`` at the release commit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Row
+     - Figure in run r34 and cause
+   * - ``armyworm:electrical:capacitance/*``
+     - ``tool:`` row. ``tdo`` reads 10.25 pF at slow (10.24 pF at typical and fast) against the
+       pad's 10 pF tables, because the timer adds the three-state pad's own 0.2505 pF pin
+       capacitance to the specification's 10 pF board load. ``make check-tdo-load`` stands in
+       and passes.
+   * - ``armyworm:routing``
+     - ``tool:`` row. The ``top_layer`` item counts the pad ring's 74 pad nets, whose TopMetal2
+       shapes are the I/O cells' and bond pads' pins. The floorplan check stands in and finds no
+       routed wire above Metal5.
+   * - ``armyworm:rtl``
+     - ``tool:`` row. The item calls 648 of 5,670 registers and 233 of 3,660 macro inputs
+       different on the revision 2 RTL against the flow's own synthesis of it. ``make check-rtl``
+       stands in and proves 5,639 of 5,639 registers equal.
+
+Deliverables
+~~~~~~~~~~~~
+
+From the release commit: the RTL, constraints, flow and checks; the views that ``make signoff``
+builds into ``build/handoff/`` (not committed), named ``armyworm*`` as in release 1.1;
+``views/armyworm.bsd``; ``views/armyworm_chains.txt`` (run r34's chains); ``doc/``; and
+``runs/``.
+
+What is not in this release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Sign-off: the verdict is OPEN, not PASS.
+- The Liberty models are of the functional mode only.
+- The layout was built once. Its repetition at the pinned thread counts rests on run r33, whose
+  route stage gave the same database at 4 and 8 threads.

@@ -402,11 +402,23 @@ did not produce that figure.
      - 9364f20 to 760bebd
      - the mended revision 2 RTL, full run; three ECO starts (reset branch of the output link's
        falling-edge registers, clock-typed capture net, SRAM lead ladder), the last resumed at
-       round 5 with one SRAM lead outside; GDS built, sign-off not ended at landing
-     - 0.656 (flow's finish)
+       round 5 with one SRAM lead outside; sign-off FAIL on one Metal2 DRC marker (M2.b), the
+       rest passing or ``tool:`` rows; two SRAM leads outside on sign-off's extraction
+     - 0.196
      - 0.000
-     - 0.035
+     - 0.051
      - 0
-     - 0
-     - 843,912
+     - 1
+     - 869,419
      - ``r33_revision2_mended_run.rst``
+   * - r34
+     - 542938a, sign-off at 3f6048d
+     - the output FIFO mend, full run; three ECO rounds; sign-off OPEN with only the three
+       ``tool:`` rows open, every project check passing
+     - 0.222
+     - 0.000
+     - 0.017
+     - 0
+     - 0
+     - 875,936
+     - ``r34_output_fifo_run.rst``

@@ -110,12 +110,38 @@ against 0.80 ns at slow (``signoff/pending``, ``sram_clock_lead``). Every other 
 ``make handoff-chains`` wrote 16 chains, 5,480 scan cells and 14 lockup latches, committed as
 ``views/armyworm_chains.txt`` (commit 19ac252).
 
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on this layout at commit 19ac252 from 07:39 to 08:38
+UTC, after the commit that first recorded the run. Its verdict:
+
+.. code-block:: text
+
+    SIGNOFF FAIL armyworm (not signed off): 26 passed; failed: drc; open: rtl, routing, electrical;
+    not applicable: frozen, levels, faults, record
+    fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (2120.64, 1754.59)
+
+The one DRC marker is a corner-to-corner distance of 0.205 um between two Metal2 shapes of one
+net (``_06378_``, an ``sg13g2_nand2_1`` output into the A2 pin of the ``sg13g2_a21o_1`` beside
+it), where the detailed router's pin access put a via enclosure 5 nm off the wire it joins. The
+route stage left the cells and the wire as they are in the final database, and the router's own
+check reported no violation. Runs r27 and r32 had no DRC marker.
+
+Setup and hold were met in every mode and corner (setup +0.196 ns at slow, +0.511 ns at typical,
++0.633 ns at fast; hold +0.087, +0.059 and +0.051 ns). The open items were the three ``tool:``
+rows. The bench passed 18 of 18, gate simulation 24 of 24, and LVS, antenna, IR drop (0.82%),
+power (116.19 mW), crossings, equivalence and the clocks' port budgets passed. ``record`` wrote
+the figures instead of comparing them, but the run's ``runs/signoff.csv`` was not committed,
+since the next layout replaces this one.
+
+The project checks passed except the clock tree check, which read two SRAM leads outside the
+window on sign-off's extraction: delay memory 5 at 0.809 ns and zone memory 0 at 0.826 ns. The
+scan shift passed on 16 of 16 chains, ``check-rtl`` passed (5,639 registers equal), and both TAP
+tests and the hand-off views passed on the final netlist.
+
 What was not run
 ----------------
 
-``make signoff SIGNOFF_ARGS=--record`` was started on this layout at 07:39 UTC, in the same clone
-at commit 19ac252, and had not ended when these records were written. So there is no sign-off
-verdict for the layout yet, and ``runs/signoff.csv`` still holds release 1.1's figures. The
-project checks, the final-netlist TAP tests and the hand-off views of ``make signoff`` had not
-run either. The 4-thread clone's ECO was stopped before its first round ended, so the two thread
-counts were compared only through the route stage.
+The 4-thread clone's ECO was stopped before its first round ended, so the two thread counts
+were compared only through the route stage.

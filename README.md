@@ -8,27 +8,35 @@ a 4-bit link. The chip has about 30,000 cells, 12 SRAM macros and 90 pads, with 
 gating, March C- memory BIST and an IEEE 1149.1 port.
 
 **The design is not signed off.** The sources are revision 2 of the part (`STATUS.stale` and
-IDCODE version 2, interface guide, section Stale reads), with five defects of release 1.2's RTL
-mended: a readback's four data words now follow its header with only output samples between
-them, every change of LAW_SEQ restarts the sequence, MBIST starts a run only when it becomes the
-current instruction (not again after `rst_n`), the law and zone memories' inputs move only at
-clock edges, and a host access waits at most one cycle behind the engine. `make signoff` builds
-revision 2 from synthesis on, as a full run.
+IDCODE version 2, interface guide, section Stale reads), with six defects of release 1.2's RTL
+mended. A readback's four data words follow its header with only output samples between them,
+and the shot sample word follows the shot word. No output sample enters the output FIFO between
+a dropped word and the overflow word that counts it. Every change of LAW_SEQ restarts the
+sequence. MBIST starts a run only when it becomes the current instruction (not again after
+`rst_n`). The law and zone memories' inputs move only at clock edges, and a host access waits at
+most one cycle behind the engine.
 
-Run r33 (`runs/r33_revision2_mended_run.rst`) laid out the present RTL to a GDS with seal ring
-and fill. The flow's own timing of the final extraction meets setup (+0.656 ns) and hold
-(+0.035 ns), with no slew, capacitance or fanout miss, the `clk_core` port budget at 0.173 ns
-against 0.5 and the output link's setup and hold met at both corners. One SRAM clock lead, zone
-memory 0's, is 0.810 ns against the 0.70 to 0.80 ns window (Open items). The sign-off run of
-this layout (`make signoff`) had not ended when this commit was made, so there is no sign-off
-verdict for the present design, and `runs/signoff.csv` still holds release 1.1's figures. Run r32
-(`runs/r32_revision2_full_run.rst`) signed off a trial layout of revision 2 before the mends:
-setup +0.159 ns and hold +0.053 ns in every mode and corner; SIGNOFF FAIL on `rtl` (now a
-`tool:` row), and on `rebuilt` and `record`, which compared with release 1.1's files.
+Run r34 (`runs/r34_output_fifo_run.rst`) is a full run of the present sources in a clean clone:
+`make gds` from an empty build folder, then `make signoff`, which found every flow stage's inputs
+unchanged and ran the whole sign-off, the project checks, the TAP tests on the final netlist and
+the hand-off views. It gave:
+
+    SIGNOFF OPEN armyworm (not signed off): 27 passed; open: rtl, routing, electrical;
+    not applicable: frozen, levels, faults, record
+
+The three open items are the `tool:` rows of `signoff/pending`, where the command cannot serve
+this chip, each with a project check that passes in its place (Open items). Setup and hold are
+met in every mode and corner (setup +0.222 ns at slow, hold +0.017 ns at fast), DRC has no marker,
+LVS, the bench and the gate simulations pass, and every project check passes, every SRAM clock
+lead included. `record` wrote r34's figures to `runs/signoff.csv`, so it compares against them
+from now on. Release 1.3 is this layout (`doc/release.rst`).
+
+Run r33 (`runs/r33_revision2_mended_run.rst`) laid out the RTL before the output FIFO mend. Its
+sign-off failed on one Metal2 DRC marker and two SRAM clock leads outside the window, and the
+layout was not released.
 
 Release 1.2 is the revision 2 ECO layout of run r28 and release 1.1 the layout of run r27; both
-stand as released (`doc/release.rst`), and the present RTL's mends are not in either. Run r33's
-layout is not a release. The
+stand as released (`doc/release.rst`), and the present RTL's mends are not in either. The
 revision 2 ECO's scripts, patches and sign-off configuration (`eco/`, `flow/eco1/`,
 `flow/eco1.mk`, `signoff/armyworm_eco1.toml`, `views/armyworm_rev2.bsd`,
 `views/armyworm_rev2_chains.txt`) stay in the tree, outside the build and CI, except the netlist
@@ -70,7 +78,7 @@ ECO buffers each slew or capacitance miss of the extraction at its cause, repair
 an extraction scaled to each corner, and runs round after round, each judged on its own
 extraction, until no setup, hold, slew, capacitance, fanout or SRAM clock lead miss is left.
 
-![Final layout with seal ring and fill, run r33 (flow/picture.py)](runs/layout.png)
+![Final layout with seal ring and fill, run r34 (flow/picture.py)](runs/layout.png)
 
 ## RTL freeze and outline
 
@@ -85,31 +93,31 @@ tree, repair and hold buffers), and the die that the pad ring gives, 2904 x 2904
 
 ## Targets and results
 
-Each figure names its run. r33 is the layout of the present RTL, with the flow's own figures, since
-its sign-off had not ended at this commit. r27 is release 1.1 (`runs/r27_release_1_1.rst`), whose
-sign-off left only the `tool:` rows open, and r12 is release 1.0 (commit 16a1b6f).
+Each figure names its run. r34 is the layout of the present RTL and release 1.3, with sign-off's
+figures (`runs/r34_output_fifo_run.rst`). r27 is release 1.1 (`runs/r27_release_1_1.rst`), and
+r12 is release 1.0 (commit 16a1b6f).
 
-| Target | Specification | r33, present RTL (flow's figures) | r27, release 1.1 | r12, release 1.0 |
+| Target | Specification | r34, present RTL, release 1.3 | r27, release 1.1 | r12, release 1.0 |
 |---|---|---|---|---|
-| Core clock, slow corner | 8.474 ns | met on the flow's final extraction: setup +0.656 ns; sign-off not ended | met: setup +0.212 ns, sign-off timing on the extracted layout | **miss**: -1.654 ns, 51 of 12,424 endpoints |
-| Setup, typical and fast corners | no miss | not run (sign-off not ended) | +0.778 ns, +0.780 ns (both at the output link) | +1.142 ns, +0.980 ns |
-| Hold, every mode and corner | no miss | flow: hold WNS +0.035 ns; output hold +0.818 ns slow, +3.125 ns fast; sign-off not ended | no miss; hold WNS +0.131 ns slow, +0.085 ns typical, +0.050 ns fast; output hold at `out_d` +0.935 ns at slow | no miss; +0.145, +0.080, +0.047 ns |
-| Throughput | at most 5.34 core cycles per sum | 5.334 (bench `capacity` on the RTL, CI of commit 06ebd1e) | 5.334 (bench `capacity`) | 5.334 |
-| Trigger to first fire edge | at most 7 core cycles beyond the programmed delay | 4.99 (bench `trigger` on the RTL, CI of commit 06ebd1e) | 4.99 (bench `trigger`) | 4.99 |
-| Memory BIST of all 12 macros | under 15,000 core cycles | 5,124 on the RTL (CI of commit 06ebd1e); final netlist not run | 5,124 (RTL bench and final netlist) | 5,124 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches | pass on the RTL (18 of 18, CI of commit 06ebd1e), coverage and mutants pass; final netlist not run | pass on the RTL and on the final netlist (gate simulation, 16 of 16); coverage (100% lines, 99.8% branches) and mutants pass, one control survivor (see Known weaknesses) | pass; one control survivor |
-| Cells | about 30,000 (ceiling 60,000) | not read (sign-off not ended) | 32,228 logic cells, 40,553 after synthesis, at `TAPS` = 3 (the RTL of release 1.0) | the same |
-| Utilization of the square core | 52% | cell area 843,912 um2 at finish | 56.12% final (51.64% placed) | 56.00% final (51.64% placed) |
-| Scan chains | 16, lengths within 2% | 16 chains, 5,480 scan cells, 14 lockup latches; shift test not run | 16 chains of 338 or 339 flops (0.30%); all 16 shift on the final netlist | 16 chains of 338 or 339 flops; all shift |
-| Routing | no overflow, no DRC | global route 0 overflow; 0 router violations after the route stage | global route 0 overflow; 0 router violations after the route stage and after each of the four ECO rounds | the same |
-| Kit DRC on the filled GDS | no marker | not run (sign-off not ended) | pass, every rule | pass |
-| LVS | every pin and port on its net | not run (sign-off not ended) | pass | pass |
-| Power on the workload; static IR drop per rail | drop at most 1.6% | not run (sign-off not ended) | 115.1 mW; 0.90% on VDD, 0.72% on VSS | 115.1 mW; 0.91% and 0.70% |
-| Electrical limits | no pin over its slew or capacitance limit | flow: no slew, capacitance or fanout miss on the last ECO round's extraction; sign-off not ended | no slew pin over its limit; one capacitance pin, the `tdo` pad at 10.25 pF against 10 pF, which is the timer counting the pad's own pin capacitance (`make check-tdo-load`: pass, 10.0 pF of board load and no wire at every corner) | **miss**: 10 slew, 4 capacitance pins |
-| Port budgets | registers of a port within its budget of the mean clock arrival | flow: `clk_core` 0.173 ns slow, 0.102 ns fast against 0.5; other ports not judged | every port passes; `clk_core` 0.267 ns against 0.5 at slow (r26: 0.632 ns) | **miss**: `clk_adc` 0.641 ns against 0.6 |
-| Hold buffers | under 10% of cell area | 1.97% (flow's finish) | 1.92% | 2.35% |
-| Firing-pad window | 1.0 ns at each corner | not run (fire-pad spread up to 0.069 ns in the flow's report) | slow 0.727 ns (late edges alone 0.098 ns), fast 0.302 ns | **miss**: slow 1.017 ns; fast 0.421 ns |
-| SRAM clock lead (review R6) | 0.7 to 0.8 ns at the slow corner | **miss**: 11 of 12 inside; zone memory 0 at 0.810 ns (flow's finish) | all 12 inside, 0.734 to 0.800 ns | **miss**: 9 of 12 inside |
+| Core clock, slow corner | 8.474 ns | met: setup +0.222 ns, sign-off timing on the extracted layout | met: setup +0.212 ns | **miss**: -1.654 ns, 51 of 12,424 endpoints |
+| Setup, typical and fast corners | no miss | +0.436 ns, +0.575 ns (both at the output link) | +0.778 ns, +0.780 ns (both at the output link) | +1.142 ns, +0.980 ns |
+| Hold, every mode and corner | no miss | no miss; hold WNS +0.120 ns slow, +0.069 ns typical, +0.017 ns fast (shift and capture; +0.048 ns in func); output hold +0.233 ns at slow | no miss; hold WNS +0.131 ns slow, +0.085 ns typical, +0.050 ns fast; output hold at `out_d` +0.935 ns at slow | no miss; +0.145, +0.080, +0.047 ns |
+| Throughput | at most 5.34 core cycles per sum | 5.334 (bench `capacity`) | 5.334 (bench `capacity`) | 5.334 |
+| Trigger to first fire edge | at most 7 core cycles beyond the programmed delay | 4.99 (bench `trigger`) | 4.99 (bench `trigger`) | 4.99 |
+| Memory BIST of all 12 macros | under 15,000 core cycles | 5,124 (RTL bench and final netlist) | 5,124 (RTL bench and final netlist) | 5,124 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches | pass on the RTL (18 of 18) and on the final netlist (gate simulation, 24 of 24); coverage (100% lines and branches) and mutants pass, one control survivor (see Known weaknesses) | pass on the RTL and on the final netlist (gate simulation, 16 of 16); coverage (100% lines, 99.8% branches) and mutants pass, one control survivor | pass; one control survivor |
+| Cells | about 30,000 (ceiling 60,000) | 32,992 logic cells, 41,531 after synthesis, at `TAPS` = 3 | 32,228 logic cells, 40,553 after synthesis, at `TAPS` = 3 (the RTL of release 1.0) | the same |
+| Utilization of the square core | 52% | 56.58% final (51.91% placed) | 56.12% final (51.64% placed) | 56.00% final (51.64% placed) |
+| Scan chains | 16, lengths within 2% | 16 chains of 342 or 343 flops (0.29%), 13 lockup latches; all 16 shift on the final netlist | 16 chains of 338 or 339 flops (0.30%); all 16 shift on the final netlist | 16 chains of 338 or 339 flops; all shift |
+| Routing | no overflow, no DRC | global route 0 overflow; 0 router violations after the route stage and after each of the three ECO rounds | global route 0 overflow; 0 router violations after the route stage and after each of the four ECO rounds | the same |
+| Kit DRC on the filled GDS | no marker | pass, every rule | pass, every rule | pass |
+| LVS | every pin and port on its net | pass | pass | pass |
+| Power on the workload; static IR drop per rail | drop at most 1.6% | 122.4 mW; 1.01% on VDD, 0.79% on VSS | 115.1 mW; 0.90% on VDD, 0.72% on VSS | 115.1 mW; 0.91% and 0.70% |
+| Electrical limits | no pin over its slew or capacitance limit | no slew pin over its limit; one capacitance pin, the `tdo` pad at 10.25 pF against 10 pF (a `tool:` row; `make check-tdo-load`: pass) | no slew pin over its limit; one capacitance pin, the `tdo` pad at 10.25 pF against 10 pF, which is the timer counting the pad's own pin capacitance (`make check-tdo-load`: pass, 10.0 pF of board load and no wire at every corner) | **miss**: 10 slew, 4 capacitance pins |
+| Port budgets | registers of a port within its budget of the mean clock arrival | every port passes; `clk_core` 0.270 ns against 0.5 at slow | every port passes; `clk_core` 0.267 ns against 0.5 at slow (r26: 0.632 ns) | **miss**: `clk_adc` 0.641 ns against 0.6 |
+| Hold buffers | under 10% of cell area | 1.67% | 1.92% | 2.35% |
+| Firing-pad window | 1.0 ns at each corner | slow 0.689 ns, fast 0.296 ns | slow 0.727 ns (late edges alone 0.098 ns), fast 0.302 ns | **miss**: slow 1.017 ns; fast 0.421 ns |
+| SRAM clock lead (review R6) | 0.7 to 0.8 ns at the slow corner | all 12 inside, 0.748 to 0.789 ns | all 12 inside, 0.734 to 0.800 ns | **miss**: 9 of 12 inside |
 
 ## Using the repository
 
@@ -141,8 +149,9 @@ final-netlist TAP tests and the hand-off views. Each flow stage saves its databa
 runs again only when the content of its inputs changes. A stage repeats exactly only at a fixed
 thread count and with its inputs in a fixed order (run r22 found one order that followed memory
 addresses, fixed since), so the counts are pinned by stage (`flow/flow.mk`): `ROUTE_CORES` from synthesis to
-detailed routing and `NUM_CORES` for the ECO and after it. The present commit pins 4 and 8, the
-counts of run r33, whose route stage gave byte-identical databases at 4 and 8 threads. Runs r16
+detailed routing and `NUM_CORES` for the ECO and after it. The present commit pins 4 and 8. Run
+r33's route stage gave byte-identical databases at 4 and 8 threads, and run r34 ran every stage at
+8. Runs r16
 to r27 pinned 4 and 4.
 
 Each ECO round starts from the database and extraction of the round before it. It buffers every
@@ -177,7 +186,9 @@ project check on a doctored input), `handoff`, `bscan-netlist`, `bist-netlist`, 
 | full March C- BIST through the TAP (MBIST, MBIST_STATUS), with the cycle count, and once with a stuck SRAM cell | the bench's run `bist` under sign-off's gate simulation; `tests/bist_tap/run.py` (`make bist-netlist`, `final-netlist-fail-demo`) | sign-off: Verilator, cells from Liberty; project: Icarus, as above |
 | IDCODE after Test-Logic-Reset, BYPASS, SAMPLE/PRELOAD, EXTEST on every pad in the BSDL file's cell order | the bench's run `tap` under sign-off's gate simulation; `tests/bscan/run.py` (`make bscan-netlist`), which fails on a BSDL with two cells swapped | as above |
 
-In run r27 the scan shift passed on all 16 chains, and the project's two TAP tests passed on the final
+In run r34 the scan shift passed on all 16 chains, the project's two TAP tests passed on the final
+netlist (boundary scan 11 of 11 checks; BIST 12 of 12 macros in 5,124 core cycles), and sign-off's
+gate simulation passed 24 of 24 items. In run r27 the scan shift passed on all 16 chains, and the project's two TAP tests passed on the final
 netlist (boundary scan 11 of 11 checks; BIST 12 of 12 macros in 5,124 core cycles); sign-off's
 gate simulation passed every bench run (16 of 16). In the release run r12 the scan shift passed on all 16 chains and the
 project's two TAP tests passed on the final netlist (boundary scan 11 of 11 checks; BIST 12 of 12
@@ -187,7 +198,7 @@ also seen to fail on its doctored input. Sign-off's gate simulation passed every
 
 ### Hand-off views
 
-`make handoff` builds them from the final database into `build/handoff/`; none is committed. The release runs r12 and r27 built every one.
+`make handoff` builds them from the final database into `build/handoff/`; none is committed. The release runs r12, r27 and r34 built every one.
 
 | View | File | Target |
 |---|---|---|
@@ -206,21 +217,22 @@ What `signoff` does not measure is checked by the project's own scripts, each ru
 signoff`, each seen to fail on a doctored input (`make checks-fail-demo`; run on r24's layout, see
 its record):
 
-| Check | Script | Run r27 |
+| Check | Script | Run r34 |
 |---|---|---|
 | scan shift through every chain on the final netlist | `tests/scan_shift/run.py` | pass, 16 of 16 |
 | no control output unknown after reset (four-state, RTL and final netlist) | `tests/reset_x/run.py` | pass |
 | core utilization, keep-out free of cells and signal wires, signals and pad-net wires on Metal1 to Metal5, pins on their sides, macro orientation | `scripts/checks/final_floorplan.tcl` | pass |
-| chain lengths within 2% | `scripts/scan_chains_check.tcl` | pass, 0.30% |
-| hold-buffer area under 10% | `scripts/checks/hold_buffers.tcl` | pass, 1.92% |
-| fire pads' switching window, 1.0 ns at each corner | `scripts/checks/fire_window.tcl` | pass: 0.727 ns at slow, 0.302 ns at fast |
-| clock skew and insertion per domain, SRAM clock leads | `scripts/checks/clock_tree.tcl` | pass at slow (every SRAM lead 0.734 to 0.800 ns) and at fast |
+| chain lengths within 2% | `scripts/scan_chains_check.tcl` | pass, 0.29% |
+| hold-buffer area under 10% | `scripts/checks/hold_buffers.tcl` | pass, 1.67% |
+| fire pads' switching window, 1.0 ns at each corner | `scripts/checks/fire_window.tcl` | pass: 0.689 ns at slow, 0.296 ns at fast |
+| clock skew and insertion per domain, SRAM clock leads | `scripts/checks/clock_tree.tcl` | pass at slow (every SRAM lead 0.748 to 0.789 ns) and at fast |
 | TopMetal2 spacing beside wide lines | `scripts/checks/tm2_spacing.py` | pass, 0 markers |
 | clock-path slew | `scripts/checks/clock_slew.tcl` | not applicable: the SDC sets no clock-path limit |
 | `tdo` wire and board load against the three-state pad's tables, every corner | `scripts/checks/tdo_load.tcl` | pass: 10.0 pF against 10.0 pF at slow, typical and fast (no wire on the net) |
 
-For release 1.1, two items stand open because the command cannot serve this chip, and each has a row in
-`signoff/pending` whose reason starts with `tool:`, with a project check standing in:
+Three items stand open because the command cannot serve this chip, and each has a row in
+`signoff/pending` whose reason starts with `tool:`, with a project check standing in (for release
+1.1, the first two):
 
 - `routing`: sign-off's `top_layer` item counts ports against the top signal layer (Metal5), and
   every port of a chip with its own pad ring is a bond pad on TopMetal2 (74 pad nets, whose
@@ -236,8 +248,14 @@ For release 1.1, two items stand open because the command cannot serve this chip
   `tdo` load check adds the net's extracted wire capacitance to the board load, without the pad's
   own pin, and holds the sum to the tables at every corner. It fails on a doctored board load of
   12 pF. The command's items cover a mode and corner at a time, so the row covers every
-  capacitance pin; in runs r26 and r27 no other pin was over its limit. Both rows were tried again
-  with sign-off 1.6d on r26's layout and read as before.
+  capacitance pin; in runs r26, r27 and r34 no other pin was over its limit. Both rows were tried
+  again with sign-off 1.6d on the layouts of r26, r32, r33 and r34 and read as before.
+- `rtl`: the item fails on the revision 2 RTL against the flow's own synthesis of it, with no ECO
+  involved (r34: 648 of 5,670 registers and 233 of 3,660 macro inputs called different). Any
+  tracker register whose next state compares `position_high[9:6]` as a group sets it off, while
+  release 1.1's RTL passed. `make check-rtl` stands in: an independent Yosys synthesis of the RTL,
+  proved equal register by register to the final netlist (r34: 5,639 of 5,639 registers), which
+  fails on a doctored RTL whose `lead_high` compare is inverted.
 
 ## Open items, their causes and the attempts on them
 
@@ -246,10 +264,9 @@ attempt a run with its record in `runs/`. Figures are at the slow corner.
 
 | Open item | Best figure | Cause | Attempts (run: change, result) |
 |---|---|---|---|
-| `tdo` capacitance (`armyworm:electrical:capacitance/*`, a `tool:` row) | 10.25 pF against 10 pF at slow, 10.24 pF at typical and fast, every mode (r26, r27) | the timer counts the three-state pad's own pin capacitance on its output (see Project checks); the board load is within the tables | none can pass it; `make check-tdo-load` stands in and passes; tried again with sign-off 1.6d (r26's layout, and r32's): the same |
-| routing limit (`armyworm:routing`, a `tool:` row) | 74 pad nets on TopMetal2 | the `top_layer` item counts the pad ring's TopMetal2 pins (see Project checks) | none can meet it; the floorplan check stands in and passes; tried again with sign-off 1.6d (r26's layout, and r32's): the same |
-| RTL equivalence (`armyworm:rtl`, a `tool:` row) | 613 of 5,667 registers and 233 of 3,660 macro inputs called different (r32) | the item fails on the revision 2 RTL against the flow's own synthesis of it, with no ECO involved; a tracker register whose next state compares `position_high[9:6]` as a group sets it off, and release 1.1's RTL passed | none can pass it; `make check-rtl` (an independent synthesis proved equal, register by register, to the final netlist) stands in; seen again on r32's layout |
-| SRAM clock lead (`sram_clock_lead`, project check) | zone memory 0 at 0.810 ns against 0.70 to 0.80 ns at slow; the other eleven 0.719 to 0.798 ns (r33, flow's finish) | the ECO's trim judges each branch on the wires of the round before, and a moved tap's new wire made the routed leads up to 60 ps lower than trimmed | r33: a sg13g2_buf_2 driver rung between tap sizes and a tap move for a branch lagging on its fastest rung (commit 513337e) took the misses from three to two; five rounds, then the layout went on with the miss (commit 760bebd) |
+| `tdo` capacitance (`armyworm:electrical:capacitance/*`, a `tool:` row) | 10.25 pF against 10 pF at slow, 10.24 pF at typical and fast, every mode (r26, r27, r34) | the timer counts the three-state pad's own pin capacitance on its output (see Project checks); the board load is within the tables | none can pass it; `make check-tdo-load` stands in and passes; tried again with sign-off 1.6d (the layouts of r26, r32, r33 and r34): the same |
+| routing limit (`armyworm:routing`, a `tool:` row) | 74 pad nets on TopMetal2 | the `top_layer` item counts the pad ring's TopMetal2 pins (see Project checks) | none can meet it; the floorplan check stands in and passes; tried again with sign-off 1.6d (the layouts of r26, r32, r33 and r34): the same |
+| RTL equivalence (`armyworm:rtl`, a `tool:` row) | 648 of 5,670 registers and 233 of 3,660 macro inputs called different (r34; 613 of 5,667 in r32) | the item fails on the revision 2 RTL against the flow's own synthesis of it, with no ECO involved; a tracker register whose next state compares `position_high[9:6]` as a group sets it off, and release 1.1's RTL passed | none can pass it; `make check-rtl` (an independent synthesis proved equal, register by register, to the final netlist) stands in and passes on r34's layout; seen again on the layouts of r32, r33 and r34 |
 
 Closed since release 1.0, each at its cause:
 
@@ -257,8 +274,8 @@ Closed since release 1.0, each at its cause:
 |---|---|---|---|
 | `clk_adc` port skew (`armyworm:clocks`) | 0.641 ns against 0.6 | no miss (r16, r17, r19 to r27) | the ADC pad passes a falling edge 0.66 ns after a rising one, so the falling-edge capture registers hang on a branch of their own, tapped high on the ADC tree (commit 6abb568) |
 | fire window (`firing_window`) | 1.017 ns at slow | 0.727 ns (r27) | buffers on the constant selects of the fire pads' output gates and a buffer in front of each fire pad (commit fbe9689; design plan, section Firing window) |
-| setup at the slow corner | -1.654 ns, 51 endpoints | +0.212 ns (r27); +0.218 ns (r26); +0.144 ns (r23, r24) | ECO rounds on the extraction of the layout that the round before left (r20 to r23), and since commit 22fa135 as many rounds as the stage's own extraction asks for (r26, r27: four) |
-| SRAM clock lead (`sram_clock_lead`, project check) | 3 of 12 outside | all 12 inside, 0.734 to 0.800 ns (r27) | each ECO round trims the branches on the routed wires, and the stage's judge runs another round while a lead is outside (commit 22fa135) |
+| setup at the slow corner | -1.654 ns, 51 endpoints | +0.222 ns (r34); +0.212 ns (r27); +0.218 ns (r26); +0.144 ns (r23, r24) | ECO rounds on the extraction of the layout that the round before left (r20 to r23), and since commit 22fa135 as many rounds as the stage's own extraction asks for (r26, r27: four) |
+| SRAM clock lead (`sram_clock_lead`, project check) | 3 of 12 outside | all 12 inside, 0.748 to 0.789 ns (r34); 0.734 to 0.800 ns (r27) | each ECO round trims the branches on the routed wires, and the stage's judge runs another round while a lead is outside (commit 22fa135); r33 left two outside after five rounds, and a sg13g2_buf_2 driver rung between tap sizes and a tap move for a branch lagging on its fastest rung (commit 513337e) served r34, whose third round left none |
 | slew and capacitance pins of the layout (`armyworm:electrical`) | 10 slew, 4 capacitance pins | none but `tdo` (r26, r27); 4 slew and 2 capacitance pins in r23 and r24 | buffers in front of SRAM pins with long nets, 30% margins at placement and global route derived from measured ratios, and ECO buffers at each extracted miss (commit 22fa135; design plan, section Slew and capacitance). Earlier attempts: repair with a wire-length bound (r05 to r08), on the extracted wires (r11), on corner-scaled extraction (r13 b, r17), second and third rounds (r20 to r23) |
 | output-link hold at slow (`armyworm:slack:output_hold`) | no miss | +0.935 ns at `out_d[6]` (r27); -0.067 ns in r26 | `out_clk`'s delay chain kept beside its OR gate, a `sg13g2_buf_8` on its long wire and a fourth delay cell, so no delay cell drives the 920 um wire whose load changed between r24 and r26; the ECO stage times the link on its corner-scaled extraction and stops on a miss (commits 9b130fd, d469ba9; design plan, section Forwarded clock and port budget) |
 | `clk_core` port budget at slow (`armyworm:clocks`) | no miss | 0.267 ns against 0.5 (r27); 0.632 ns in r26 | a `sg13g2_buf_16` beside the output link branch's tap buffer takes the 840 um wire that a `sg13g2_buf_2` drove in r26; the ECO stage judges the budget with sign-off's measure and stops on a miss (commits 9b130fd, 2a423b4) |
@@ -315,10 +332,25 @@ These were found by probes or by reasoning and are not covered by a failing chec
 
 Revision 2 and the present RTL:
 
-- The present RTL's layout (run r33) has the flow's own timing only; its sign-off had not ended
-  at this commit. The mends add a synchronous clear to the registers that drive the law and zone
-  memories, which puts the core reset on data paths into those registers; r33's flow timing met
-  them.
+- The mends add a synchronous clear to the registers that drive the law and zone memories, which
+  puts the core reset on data paths into those registers; r34's sign-off timing met them.
+- `make fifo-wait` holds the readback to the interface guide's four `host_clk` cycles and 20 core
+  cycles, and measured at most 2 cycles and 15.0 core cycles (1 ns sweep). Its sweep meets a
+  readback with one tagged word at a time and never with the shot word, the shot sample word and
+  output samples together, nor a zone row read with the engine's own row read, and it has no case
+  with a full FIFO. Each such meeting could add about a cycle, which the guide's figure still
+  covers. The trigger figure (11 core cycles, measured 10.6) agrees with a count of the cycles in
+  the RTL.
+- The bench's shot pair race (`requests`, part 10) finds the defect it tests only in a window of
+  about 2 ns of read-to-trigger time, and its 1 ns sweep crosses that window at the bench's fixed
+  clock phases. The race fails if no readback ever lands right after a shot sample word, but not
+  if the sweep stays near the window without entering it.
+- The detailed router's checker does not see every Metal2 spacing rule of the kit's deck. In run
+  r33 one same-net notch of 0.205 um at a pin access (M2.b) passed the route and ECO stages and
+  failed sign-off's DRC; no flow step looks for it before sign-off.
+- The finish stage's stock report times hold with both corners in one session and read -0.028 ns
+  in r34, where the ECO's judge, one corner to a session, read +0.046 ns and sign-off +0.017 ns.
+  The flow's summary line for that stage is therefore not a hold figure to rely on.
 - The zone write race of the `requests` run passes on the RTL before the mends as well: the
   write lands about 115 ns after its last nibble, so the one extra cycle behind the two row reads
   at a shot's start never carries it past `rst_n` at 161 ns, and no reset timing that the
